@@ -1,0 +1,93 @@
+=======================
+Sayama-AA design review
+=======================
+
+The architecture plan was reviewed before any design work, from the requirements and
+the plan alone. The review worked concrete cases through the plan, recomputed its
+budgets and kept only faults shown with a failing case. The plan was fixed as listed,
+and the specification and the interface document carry the fixes. A row stays open
+until its test or run exists and passes.
+
+Plan review
+===========
+
+=== ============================================ ======== ============================== ================ ======
+no. failing case                                 severity fix                            test or run      status
+=== ============================================ ======== ============================== ================ ======
+1   Tiles dealt in strict rotation. With every   high     A new tile goes to the slice   bench run        open
+    fourth tile at 1,200 fragments and the rest           free longest, from a queue     workload, model
+    at 400, the heavy tiles all land on one               that the dispatcher and the    run protocol
+    slice, and the block reaches 0.58 fragments           rasterizer keep alike.
+    per cycle instead of 0.99.
+2   Two fragments on one empty pixel. The second high     A pending table holds each     model run        open
+    reads the empty head before the first's head          pixel until its last write,    pipeline, bench
+    write lands, and the first entry is lost.             apart from the two walk slots. run hazard
+3   Equal tiles served in strict turn make all   high     Send order and tile mix        model run        open
+    slices resolve together (0.74 at 360                  stated, cycle model to show    throughput,
+    fragments a tile), and sizes of 100 to 1,100          0.95 before insert_ctrl.       bench run
+    give 0.87.                                                                           workload
+4   A 16-entry free stack keeps 16 of 256        high     512-bit free map with find-    bench run        open
+    entries unlinked by a nearer panel, so later          first, unlinked entries return insertion
+    fragments are absorbed with 272 entries               at once.
+    live.
+5   128 pixels with four fragments each fill the medium   Entries held back for empty    bench run        open
+    pool, and every later pixel's first fragment          lists, free map reset every    exhaustion
+    has nowhere to go. A stale stack entry is             tile.
+    handed out twice.
+6   A dropped first and its seven followers      high     Fragments name their slice,    model run        open
+    spend credits that never return and the link          drops return their credit and  protocol, bench
+    stops. A tag opened twice overflows a FIFO.           are counted.                   run protocol
+7   A new entry copies a head pointer with a     medium   Uncorrectable pointers end the bench run ecc    open
+    double error under a fresh code. A later              list and are never followed or
+    walk follows it into another list and frees           copied.
+    a linked entry.
+8   With asynchronous assertion the AXI side     medium   Resets synchronized for        bench run resets open
+    accepts a read while the core is in reset,            assertion and release, clocks
+    or drops ready in the master's setup window.          run in reset, minimum lengths
+                                                          stated.
+9   pix_ready goes 1, 1, 0. With one output      high     Two-entry skid buffer in the   bench run        open
+    register and a registered ready, a beat is            east strip.                    backpressure
+    sent while the previous one is held, and one
+    is lost.
+10  Return lanes meet each slice's budget, yet   medium   Own lane register at the west  slice            open
+    three feedthroughs after the own lane reach           edge (7.55 ns output delay),   constraints,
+    u_slice0's west pin at 8.60 ns against 8.15           feedthroughs at 3.15 ns in and flat timing per
+    ns.                                                   3.8 ns out.                    bus segment
+11  52% of the core less macros reads about 64%  medium   Definition and expected sign-  floorplan check  open
+    in sign-off's utilisation_pct.                        off figure stated.             script
+12  The cells figures were called ceilings,      low      Wording fixed, the figure is   first synthesis  open
+    though the size check admits 1.5 times each.          twice each estimate.           run of each
+                                                                                         level
+=== ============================================ ======== ============================== ================ ======
+
+Second review
+=============
+
+A second review of the fixed plan gave five more cases, all fixed in the
+specification.
+
+=== ============================================ ======================================== ================ ======
+no. failing case                                 outcome                                  test or run      status
+=== ============================================ ======================================== ================ ======
+1   A frame buffer writer that waits for         Fixed. The buffer's upstream ready is    bench run        open
+    pix_valid before raising pix_ready hangs the its own free-entry flag, and pix_ready   backpressure
+    block, because the empty skid buffer takes   advances the output register directly.
+    no beat while the registered ready is low.
+2   A corrected head pointer may not be copied   Fixed. Only uncorrectable words are      bench run ecc    open
+    into a new entry, so the rest of the list    damaged, corrected pointers are encoded
+    vanishes.                                    afresh, and the eight-entry walk limit
+                                                 bounds a miscorrected list.
+3   With all entries in use, a pixel whose head  Fixed. A damaged list allocates only     bench run        open
+    turns uncorrectable has no free entry and    while free entries outnumber empty       exhaustion
+    nothing to absorb its next fragment, so the  lists, and a fragment with nowhere to go
+    slice waits forever or overwrites a live     is discarded.
+    entry.
+4   A same-surface merge before the walk ends,   Fixed. Each sample has one owner, merge  bench run        open
+    or a depth tie, gives one sample to two      and absorb wait for the whole walk, the  insertion
+    fragments. Popcounts add up to 24 and a      existing fragment wins a tie, and
+    color of 200 wraps to 44.                    resolve clamps at 255.
+5   A dropped last leaves its tile open in the   Fixed. A first that names a slice other  model run        open
+    dispatcher while the rasterizer frees the    than the queue's head realigns the       protocol, bench
+    slice, and then every fourth tile is         queue, and a slice holding an open tile  run protocol
+    discarded.                                   resolves it first.
+=== ============================================ ======================================== ================ ======

@@ -1,0 +1,345 @@
+===================
+Sayama-AA interface
+===================
+
+Sayama-AA takes tiles of fragments from the rasterizer on the west edge, returns
+credits on the same edge, and sends resolved pixels to the frame buffer writer on the
+east edge. Error counts are read over an AXI4-Lite port at the north-west. This
+document gives everything that can be seen at the pins of ``sayama_aa``, so that you
+can verify the block from it. The function behind the ports is in the Sayama-AA
+specification.
+
+Ports
+=====
+
+Budgets are the external input and output delays in mode ``func``. They count from
+the mean clock arrival at the port registers, with an ``sg13g2_buf_4`` driver and a
+10 fF load. Minimum input and output delays are 0 ns.
+
+================ ==== ===== ======= ======================================================
+port             dir  width clock   budget or timing
+================ ==== ===== ======= ======================================================
+clk              in   1             8.40 ns period
+axi_clk          in   1             16.80 ns period, rises on every other rising edge of
+                                    ``clk``
+rst_n            in   1             asynchronous, active low, core reset
+axi_rst_n        in   1             asynchronous, active low, AXI reset
+frag_valid       in   1     clk     5.46 ns
+frag_data        in   128   clk     5.46 ns
+frag_credit      out  4     clk     5.46 ns, one pulse is one credit of slice ``k``
+pix_valid        out  1     clk     3.8 ns
+pix_data         out  128   clk     3.8 ns
+pix_ready        in   1     clk     3.8 ns
+s_axi_awaddr     in   12    axi_clk 8.4 ns
+s_axi_awvalid    in   1     axi_clk 8.4 ns
+s_axi_awready    out  1     axi_clk 8.4 ns
+s_axi_wdata      in   32    axi_clk 8.4 ns, ignored
+s_axi_wstrb      in   4     axi_clk 8.4 ns
+s_axi_wvalid     in   1     axi_clk 8.4 ns
+s_axi_wready     out  1     axi_clk 8.4 ns
+s_axi_bresp      out  2     axi_clk 8.4 ns, always OKAY
+s_axi_bvalid     out  1     axi_clk 8.4 ns
+s_axi_bready     in   1     axi_clk 8.4 ns
+s_axi_araddr     in   12    axi_clk 8.4 ns
+s_axi_arvalid    in   1     axi_clk 8.4 ns
+s_axi_arready    out  1     axi_clk 8.4 ns
+s_axi_rdata      out  32    axi_clk 8.4 ns
+s_axi_rresp      out  2     axi_clk 8.4 ns, always OKAY
+s_axi_rvalid     out  1     axi_clk 8.4 ns
+s_axi_rready     in   1     axi_clk 8.4 ns
+test_mode        in   1             static, 1 during scan test
+scan_en          in   1             mode ``shift``
+scan_in          in   20            mode ``shift``, chains ``4k`` to ``4k+3`` in slice
+                                    ``k``, chains 16 to 19 in the top
+scan_out         out  20            mode ``shift``, same numbering
+================ ==== ===== ======= ======================================================
+
+The fragment link's pins are on the west edge, the pixel link's on the east edge, the
+AXI4-Lite port at the west end of the north edge, the clocks and resets on the north
+edge and the test ports on the south edge.
+
+Formats
+=======
+
+Fragment (``frag_data``):
+
+======== ================================================================
+bits     field
+======== ================================================================
+3:0      x in the tile
+7:4      y in the tile
+20:8     tile tag (0 to 6929 are used)
+36:21    coverage mask, bit ``s`` is sample ``s``
+60:37    depth at the pixel centre, unsigned, smaller is nearer
+72:61    slope x, two's complement, depth units per pixel
+84:73    slope y, two's complement
+108:85   color, red 108:101, green 100:93, blue 92:85
+120:109  surface ID
+121      ``first``, first fragment of its tile
+122      ``last``, last fragment of its tile (both flags may be set)
+124:123  slice whose credit the rasterizer spent
+127:125  reserved, ignored
+======== ================================================================
+
+Pixel beat (``pix_data``). Beat ``k`` of row ``y`` carries the pixels ``x = 4k + p``,
+``p`` = 0 to 3.
+
+========================= ==================================================
+bits                      field
+========================= ==================================================
+24p+23 : 24p (p = 0..3)   pixel ``p``, red in the top byte, then green, then
+                          blue
+108:96                    tile tag
+114:109                   beat index ``4y + k`` (0 to 63, raster order)
+115                       ``last``, set on beat 63
+127:116                   zero
+========================= ==================================================
+
+Every tile that opens produces exactly 64 beats. A pixel with no fragment is black.
+
+Fragment link and credits
+=========================
+
+A fragment is transferred in every cycle in which ``frag_valid`` is high. There is no
+ready. Instead the rasterizer keeps one credit count per slice:
+
+* Every count is 0 while ``rst_n`` is asserted. The rasterizer must clear its counts
+  with the same reset.
+* After reset and the slices' head initialization, each slice grants 8 credits, one
+  per cycle, on its bit of ``frag_credit``. The first of them comes no earlier than
+  256 and no later than 300 ``clk`` cycles after ``rst_n`` is released.
+* Each ``frag_credit[k]`` pulse adds one credit for slice ``k``. A slice returns one
+  credit for every fragment that leaves its FIFO.
+* The rasterizer spends one credit of the slice that it names in every fragment, and
+  sends only with a credit.
+* A dropped fragment returns its credit on ``frag_credit`` of the slice that it names,
+  unless it was dropped because that slice had no credit in the dispatcher's count. When that slice returns a credit of its own in the same cycle, one pulse is sent at
+  once and the other in a later cycle, so no credit is lost.
+
+The dispatcher keeps its own count for each slice. It rises with every credit that
+the slice itself returns and falls with every fragment delivered to the slice.
+Returned credits of dropped fragments do not enter it, so the dispatcher never lets a
+slice's FIFO overflow.
+
+Tile assignment
+===============
+
+A tile begins with its ``first`` fragment and ends with its ``last`` fragment.
+Fragments of up to four tiles can interleave on the link, each routed by its tag.
+
+The rasterizer and the dispatcher each keep the same free-slice queue and must stay in
+step:
+
+1. The queue holds 0, 1, 2, 3 after reset.
+2. A ``first`` fragment takes the slice at the queue's head and opens its tag there.
+   The rasterizer names that slice in every fragment of the tile.
+3. A ``last`` fragment closes its tag, and its slice joins the queue's tail. A
+   fragment with both flags does both.
+
+The dispatcher's open-tile table holds one tag for each slice with an open tile. A slice
+can already be at the queue's head while it still resolves its previous tile. The new
+tile's fragments then wait in its FIFO.
+
+The throughput figure of the specification assumes this send order. The rasterizer
+opens a new tile whenever the queue has a slice. In every cycle it sends a fragment of
+the oldest open tile whose slice has a credit.
+
+Protocol errors
+===============
+
+The dispatcher checks every fragment registered at the pin. A fragment is dropped and
+counted as one protocol error when any of these holds:
+
+* it is not ``first`` and its tag is not open,
+* it is ``first`` and its tag is already open,
+* it is not ``first`` and the slice that it names differs from the slice that holds its
+  tag,
+* the slice that it names has no credit in the dispatcher's count.
+
+A dropped fragment changes neither the queue nor the table. When a ``first`` fragment
+is dropped, the rest of its tile is dropped too, because its tag never opens. Every
+dropped fragment returns its credit, except one sent without a credit. Such a fragment
+spent a credit that the slice never granted, so the rasterizer's count was one too high.
+A refund would keep it too high for good, and without one the two counts agree again.
+
+A ``first`` that is not dropped but names a slice other than the queue's head makes the
+dispatcher realign, and counts as one protocol error:
+
+* The named slice is taken out of the queue, and the other slices keep their order.
+* If the named slice still holds an open tile (its ``last`` was lost), that tile is
+  closed in the table and the slice does not rejoin the queue. The slice itself ends
+  and resolves the old tile when the new ``first`` reaches it, and its 64 beats leave
+  as usual.
+* The ``first`` fragment is delivered and opens its tag on the named slice.
+
+A ``first`` that finds no free slice names a slice that holds an open tile, so it is
+realigned in the same way. One lost ``last`` therefore costs no more than its own tile
+and a few counted realigns.
+
+Pixel link
+==========
+
+A beat is transferred at every ``clk`` edge at which ``pix_valid`` and ``pix_ready``
+are both high. ``pix_valid`` does not depend on ``pix_ready``, and once raised it stays
+high with ``pix_data`` unchanged until the beat is transferred. The frame buffer writer
+may raise ``pix_ready`` only after it sees ``pix_valid``. It may also hold
+``pix_ready`` low for any time. The writer must place each beat by its tag and index.
+
+Register port
+=============
+
+The AXI4-Lite slave handles one transaction at a time. The write address and the write
+data may arrive in either order or together. The write response follows once both are
+accepted. A read is answered with ``rvalid`` in the cycle after its address is
+accepted. Bits 1:0 of an address are ignored. Every response is OKAY.
+
+The 24 error counters and the protocol-error counter are saturating 16-bit counters in
+the ``clk`` domain. Error counter ``c = 6*slice + 2*memory + kind`` counts one slice's
+events of one memory (0 pool word 0, 1 pool word 1, 2 head) and kind (0 corrected, 1
+uncorrectable). Register ``n`` (0 to 11) holds counters ``2n`` and ``2n+1``.
+
+========= ====================================== ======================================
+address   bits 15:0                              bits 31:16
+========= ====================================== ======================================
+0x000     slice 0, pool word 0, corrected        slice 0, pool word 0, uncorrectable
+0x004     slice 0, pool word 1, corrected        slice 0, pool word 1, uncorrectable
+0x008     slice 0, head, corrected               slice 0, head, uncorrectable
+0x00C     slice 1, pool word 0, corrected        slice 1, pool word 0, uncorrectable
+0x010     slice 1, pool word 1, corrected        slice 1, pool word 1, uncorrectable
+0x014     slice 1, head, corrected               slice 1, head, uncorrectable
+0x018     slice 2, pool word 0, corrected        slice 2, pool word 0, uncorrectable
+0x01C     slice 2, pool word 1, corrected        slice 2, pool word 1, uncorrectable
+0x020     slice 2, head, corrected               slice 2, head, uncorrectable
+0x024     slice 3, pool word 0, corrected        slice 3, pool word 0, uncorrectable
+0x028     slice 3, pool word 1, corrected        slice 3, pool word 1, uncorrectable
+0x02C     slice 3, head, corrected               slice 3, head, uncorrectable
+0x030     protocol errors                        0
+other     0                                      0
+========= ====================================== ======================================
+
+A write to 0x000 to 0x030 clears the halves whose byte strobes are set (``wstrb[1:0]``
+for bits 15:0, ``wstrb[3:2]`` for bits 31:16). The write data is ignored. A write to
+any other address does nothing. ``rst_n`` clears every counter.
+
+A read returns the counters' values at the ``clk`` edge that coincides with the
+``axi_clk`` edge at which its address is accepted. A clear takes effect before the
+write response is transferred, so every read whose address is accepted after that
+sees the cleared value plus later events.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - two fragments on one pixel
+     - Processed in arrival order. The second waits at issue, with the fragments behind
+       it, until the first's last write. The result equals inserting them one after the
+       other.
+   * - fragments on different pixels of one tile
+     - Processed in arrival order. They overlap in the pipeline, but the result equals
+       inserting them one after the other, also when the pool is nearly full.
+   * - pool exhausted
+     - A pixel with an empty, undamaged list takes an entry while any is free. Any
+       other pixel takes one only while free entries outnumber empty lists, and
+       otherwise its farthest fragment absorbs the newcomer's samples. With an empty
+       list and no entry allowed (only after an uncorrectable event) the fragment is
+       discarded.
+   * - ``first`` with no free slice, or naming a slice other than the queue's head
+     - Realigned as in Protocol errors and counted once.
+   * - ``first`` reaching a slice whose tile is still open
+     - The slice ends and resolves the open tile and sends its 64 beats, then opens the
+       new tile.
+   * - beats of two tiles at the pixel port
+     - They may interleave in any pattern. Beats of one tile leave in index order. A
+       slice's station alternates between its own and the upstream beats when both are
+       waiting.
+   * - own credit and a returned credit of one slice in one cycle
+     - One pulse at once and one in a later cycle, order free.
+   * - AXI read and a counter increment in one ``clk`` cycle
+     - The read returns the value before the increment.
+   * - AXI clear and an increment of one counter in one ``clk`` cycle
+     - The counter becomes 1.
+   * - AXI read and write requested in one cycle
+     - One after the other, order free.
+   * - two error events in one cycle
+     - Both counted, each in its own counter. A counter takes at most one event per
+       cycle, and a lane bit set in one cycle is one event.
+   * - counter at 0xFFFF and an event
+     - The counter stays at 0xFFFF.
+
+Resets
+======
+
+Both resets are asynchronous at the pins and are synchronized on their own clocks
+inside the block. Both clocks must run during reset. No port accepts a transfer while
+the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - reset
+     - what it does alone
+     - minimum length
+     - ports during and after reset
+   * - ``rst_n``
+     - Clears the slices, the dispatcher, the credit counts, the counters and the
+       pixel path. The AXI slave keeps running.
+     - 8 ``clk`` cycles
+     - ``frag_credit`` and ``pix_valid`` are low, fragments are ignored, beats in
+       flight are lost. The AXI slave holds ``awready``, ``wready`` and ``arready``
+       low, and a response that it has already accepted completes. After release the
+       heads are initialized (256 cycles) and each slice then sends its 8 credits.
+   * - ``axi_rst_n``
+     - Clears only the AXI4-Lite slave. The core goes on inserting, resolving and
+       counting.
+     - 4 ``axi_clk`` cycles
+     - Every AXI valid and ready output is low. A transaction in progress is abandoned
+       without a response, and its clear may or may not take effect.
+   * - both
+     - Both of the above.
+     - the longer of the two
+     - Both of the above.
+
+The error counters and the three AXI ready outputs follow a copy of ``rst_n`` that is
+synchronized on ``axi_clk``. They enter reset on the same ``axi_clk`` edge, which is
+also a ``clk`` edge, so no register access is taken while the counters are in reset.
+The slices and the strips take ``rst_n`` through their own synchronizers on ``clk``
+and may enter reset up to three ``clk`` cycles earlier.
+
+A request that the AXI master presents in the first cycle after a reset ends waits
+with its valid held until the slave's ready rises, which is at most 4 ``axi_clk``
+cycles after the later reset's release. The fragment link is idle after ``rst_n``
+until the credits arrive, because the rasterizer's counts start at 0.
+
+Integration notes
+=================
+
+The chip team must connect the block as follows.
+
+* ``axi_clk`` must come from the same source as ``clk``, at half its rate, with each
+  rising edge on a rising edge of ``clk``. The constraints assume that the two edges
+  coincide at the pins. Any offset must be agreed and entered into the constraints.
+* In mode ``shift`` both clock pins take the 25 MHz scan clock.
+* ``rst_n`` and ``axi_rst_n`` can be asserted and released at any time, with both
+  clocks running, for at least their minimum lengths. The rasterizer's credit counts
+  must be cleared with ``rst_n``, and the AXI4-Lite master must be reset together with
+  ``axi_rst_n``.
+* ``test_mode`` is held at 1 for the whole scan test and at 0 in functional use.
+  ``scan_en``, ``scan_in`` and ``scan_out`` connect to the chip's scan controller.
+* The frame buffer writer can drive ``pix_ready`` as it likes.
+* The rasterizer needs a credit count of 0 to 8 per slice.
+
+A count of 8 covers the credit loop. A fragment launched by the rasterizer is in the
+pin register one cycle later (cycle 0 at the block), reaches slice ``k`` in cycle
+``k + 1``, at most 4, and leaves the slice's FIFO after the slice's own latency of S
+cycles. The credit is at the ``frag_credit`` pin within 3 cycles and is seen by the
+rasterizer one cycle later. The whole loop is therefore at most 9 + S cycles, with S
+at least 2 (the FIFO write and the departure from the FIFO). The testbench's latency
+run will measure S. With 8 credits a slice can take ``8 / (9 + S)`` fragments per
+cycle, 0.73 at S = 2, well above the slice's insertion rate of about one fragment in
+three cycles.

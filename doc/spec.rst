@@ -1,0 +1,673 @@
+=======================
+Sayama-AA specification
+=======================
+
+Sayama-AA resolves coverage-mask fragments into antialiased pixels for one display
+head of the cockpit image generator. It runs at 119 MHz (8.40 ns), the pixel clock of
+a 1680x1050, 60 Hz reduced-blanking head, in IHP SG13G2. The chip carries two
+instances, one per head.
+
+The rasterizer sends 16x16-pixel tiles on a 128-bit fragment link on the west edge.
+Every fragment carries a 16-sample coverage mask, a depth with two slopes, a color and
+a surface ID. The block gives each tile to one of four identical slices. A slice keeps
+a list of up to eight fragments per pixel, in which every sample belongs to at most one
+fragment, and depth-tests the newcomer's samples against the list. When the tile ends,
+the slice weights each fragment's color by its sample count and sends four RGB pixels
+per beat on a 128-bit link on the east edge. Every SRAM word carries an extended
+Hamming SEC-DED code, so that neutron upsets at altitude are corrected or at least
+detected, and the error counts are read over a 32-bit AXI4-Lite port.
+
+The ports, formats, protocols and registers are specified in the Sayama-AA interface
+document.
+
+Levels
+======
+
+The block has two levels. The slice is a hardened partition that is built once and
+placed four times, so that one layout, one set of constraints and one sign-off serve
+all four positions.
+
+======= ============== ============================ ================= ===============
+level   module         instances                    size estimate     ``cells`` limit
+======= ============== ============================ ================= ===============
+top     ``sayama_aa``  1                            10,000 cells      20,000
+slice   ``aa_slice``   4, ``u_slice0`` (west) to    15,000 cells and  30,000
+                       ``u_slice3`` (east)          3 SRAMs
+======= ============== ============================ ================= ===============
+
+The ``cells`` figure in each level's limits is twice the estimate, because synthesis
+settings alone move the count by half, and the size check admits up to 1.5 times that
+figure. The floorplan is sized from the estimates. The first synthesis run of each
+level gives the measured counts, which replace the estimates here.
+
+A slice has no position strap. Each slice takes a fragment when bit 0 of its one-hot
+select is set and passes the select on shifted down one place, so identical slices
+find their own fragments. Every slice budget assumes the latest arrival and the
+earliest requirement over the four positions.
+
+Data flow
+=========
+
+Fragments enter at the west edge and are registered next to their pins. The west
+strip holds the dispatcher, which gives each tile to a free slice and routes the
+tile's fragments by tag to that slice. The fragment bus then runs west to east through
+all four slices, with one register (the fragment station) in each. Resolved beats run
+west to east on the pixel bus, through a skid buffer in each slice, to the east strip.
+Credits and error events run east to west on the return lanes to the west strip.
+
+======================== =============================================================
+unit (top)               function
+======================== =============================================================
+``frag_ingress``         pin registers of the fragment link, dispatcher with the
+                         free-slice queue, open-tile table and per-slice credit counts
+``return_egress``        return-lane registers next to the ``frag_credit`` pins,
+                         owed credits of dropped fragments
+``err_counters``         24 error counters and the protocol-error counter (clk)
+``axi_regs``             AXI4-Lite slave (axi_clk)
+``pix_egress``           two-entry skid buffer driving the ``pix_*`` pins
+``reset_sync``           reset synchronizers of each strip
+======================== =============================================================
+
+============================== =======================================================
+unit (slice)                   function
+============================== =======================================================
+``frag_station``               fragment register of the slice and feedthrough to the
+                               east
+``frag_fifo``                  8-entry input FIFO, a credit is returned as an entry
+                               leaves
+``insert_ctrl``                issue with the same-pixel check, head read, two
+                               interleaved walks, unlink, merge, absorb, allocation
+``depth_test``                 ``SAMPLES_PER_CYCLE`` sample depth evaluators and
+                               comparators
+``secded_enc``, ``secded_dec`` extended Hamming (64,57) and (16,11)
+``pool_ram``, ``head_ram``     wrappers of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (two)
+                               and ``RM_IHPSG13_1P_256x16_c2_bm_bist`` (one), BIST
+                               inputs inactive, ``A_DLY`` tied to 1, bit mask all ones
+``resolve``                    list walk at tile end, color weighting, head clear,
+                               beat packing
+``pix_station``                two-entry skid buffer on the pixel bus, merging the
+                               slice's beats with the upstream beats
+``return_lanes``               own lane register at the west edge, feedthrough of the
+                               eastern slices' lanes
+``clock_gate``, ``reset_sync`` wrappers of ``sg13g2_slgcp_1`` and of a two-flop
+                               reset synchronizer
+============================== =======================================================
+
+A slice's return lane has seven bits, each a one-cycle event: credit, pool word 0
+corrected, pool word 0 uncorrectable, pool word 1 corrected, pool word 1
+uncorrectable, head corrected, head uncorrectable.
+
+Samples and depth
+=================
+
+Sample ``s = 4*j + i`` sits in column ``i`` (0 to 3, left to right) and row ``j``
+(0 to 3, top to bottom), offset ``((2i-3)/8, (2j-3)/8)`` pixel from the pixel centre.
+Bit ``s`` of a mask is sample ``s``. The depth of a fragment at sample ``s`` is
+computed exactly as::
+
+    d_s = clamp(depth + ((slope_x*(2i-3) + slope_y*(2j-3)) >>> 3), 0, 2**24 - 1)
+
+The slopes are sign-extended and ``>>>`` is an arithmetic shift, so the division by 8
+rounds towards minus infinity. Because the offsets are constants, the products are
+shifts and adds. A newcomer N beats an existing fragment E on a sample when
+``d_s(N) < d_s(E)``. At equal depth the existing fragment keeps the sample.
+
+List insertion
+==============
+
+A slice processes the fragments of a tile in their order of arrival, and the result
+equals inserting them one at a time in that order. Insertions of different pixels
+overlap in the pipeline but share only the free map and the counters F and L. The list
+of a pixel keeps one invariant. Every sample belongs to at most one fragment of the
+list.
+
+A newcomer N with mask M and surface S is inserted in two steps. First the whole list
+is walked (at most eight entries), and the remaining set R, which starts as M, is
+reduced:
+
+* An entry E of the same surface loses nothing. The samples in ``M & ME`` already
+  belong to E and leave R without a depth test.
+* For an entry E of another surface, each sample in ``M & ME`` is tested. If N is
+  strictly nearer, E loses the sample and the sample stays in R. Otherwise the sample
+  leaves R.
+* An entry whose mask becomes empty is unlinked, and its address returns to the free
+  map at once. An entry whose mask changed but is not empty is written back (word 1).
+
+After the walk, R holds exactly the samples that N keeps. The first matching case
+applies:
+
+1. R is empty. Nothing more is done.
+2. An entry of the same surface is still linked (the first one in walk order). R is
+   ORed into its mask (merge). Its depth, slopes and color stay.
+3. The list holds fewer than eight entries after the unlinks and an entry may be taken
+   (allocation rule below). A new entry with mask R and N's depth, slopes, color and
+   surface is linked at the head. Its next pointer is the old first entry, or its own
+   address if the list was empty.
+4. The list is not empty. The farthest entry absorbs R (R is ORed into its mask, all its
+   other fields stay). The farthest entry has the largest stored centre depth, and at
+   equal depth it is the first in walk order.
+5. Nothing can absorb R (the list is empty and no entry may be taken). The fragment is
+   discarded. It is counted only through the uncorrectable event that caused the
+   situation.
+
+The merge and the absorb wait for the end of the walk, so the invariant holds after
+every insertion and the popcounts of a pixel never add up to more than 16.
+
+Allocation rule
+---------------
+
+The free map has 512 bits, all free after reset and at the start of each tile. A
+find-first encoder gives the lowest free index. The slice keeps two counters, F (free
+entries, 512 at tile start) and L (empty lists, 256 at tile start). L counts the
+pixels of the open tile whose head word reads as empty and undamaged.
+
+* A pixel whose list is empty and whose head is undamaged may take an entry when
+  ``F > 0``. Taking it decrements L.
+* Any other pixel may take an entry only when ``F > L``. This includes a pixel whose
+  head was uncorrectable, which counts as empty for the walk but not for allocation.
+* Unlinking the last entry of a list increments L. A list that becomes empty because
+  word 0 of its first entry was uncorrectable (its head is rewritten to empty)
+  increments L as well.
+
+Free entries are held back for the empty lists, so every undamaged pixel can keep its
+first fragment (512 entries exceed 256 pixels). Only damage can make an empty list find
+``F = 0``, and then case 5 applies.
+
+Links
+-----
+
+A next pointer equal to its own entry's address marks the tail. To unlink an entry,
+the predecessor's next pointer, or the head, is rewritten to the unlinked entry's next
+pointer. A predecessor that becomes the last entry points to itself, and a list that
+empties gets head valid 0. The head of pixel ``(x, y)`` is at head address
+``16*y + x``.
+
+Memories and protection
+=======================
+
+Each slice has three SRAMs. Both pool words of an entry share one address and are read
+and written together. The fields are packed from data bit 0 upwards.
+
+=============== ==================================== ============================== =======
+memory          SRAM                                 data bits                      code
+=============== ==================================== ============================== =======
+pool word 0 (A) ``RM_IHPSG13_1P_512x64_c2_bm_bist``  depth 23:0, slope x 35:24,     (64,57)
+                                                     slope y 47:36, next 56:48
+pool word 1 (B) ``RM_IHPSG13_1P_512x64_c2_bm_bist``  mask 15:0, color 39:16 (red    (64,57)
+                                                     39:32, green 31:24, blue
+                                                     23:16), surface 51:40, 56:52
+                                                     zero
+head            ``RM_IHPSG13_1P_256x16_c2_bm_bist``  pointer 8:0, valid 9, 10 zero  (16,11)
+=============== ==================================== ============================== =======
+
+The memory protection follows "Designing and Testing a Radiation Hardened 8051-like
+Micro-controller", section III.B. Every word is encoded when written, and decoded and
+corrected when read.
+
+Code
+----
+
+A codeword has positions 0 to 63 (0 to 15 for the head), and SRAM bit ``i`` holds
+position ``i``. Check bits sit at the power-of-two positions. Data bits fill the other
+positions in ascending order, data bit 0 first. Position 0 holds the overall parity.
+
+=============== =================================== ===================================
+positions       (64,57) pool words                  (16,11) head
+=============== =================================== ===================================
+0               overall parity                      overall parity
+1, 2, 4, 8      check bits 0 to 3                   check bits 0 to 3
+16, 32          check bits 4 and 5                  not present
+3               data 0                              data 0
+5 to 7          data 1 to 3                         data 1 to 3
+9 to 15         data 4 to 10                        data 4 to 10
+17 to 31        data 11 to 25                       not present
+33 to 63        data 26 to 56                       not present
+=============== =================================== ===================================
+
+The check bit at position ``2**k`` makes the XOR of all positions whose index has bit
+``k`` set equal to 0. The parity bit then makes the XOR of all bits of the word 0. On a
+read, the syndrome is the XOR of the indices of all set positions, and the parity is
+the XOR of all bits.
+
+============== ========== ================================================ ================
+syndrome       parity     outcome                                          event
+============== ========== ================================================ ================
+0              0          clean                                            none
+any            1          single error at position ``syndrome`` (0 is the  corrected
+                          parity bit), corrected
+not 0          0          double error, data unusable                      uncorrectable
+============== ========== ================================================ ================
+
+Every read of a memory gives at most one event on the slice's own lane, and every
+pool read decodes both words. Corrected words are not written back, so a word that
+is read twice counts twice. Events of different memories in one cycle are all sent.
+
+Damage rules
+------------
+
+A corrected word is used normally and is encoded afresh when any of its fields are
+copied into a new word. Only an uncorrectable word is damaged.
+
+* An uncorrectable head makes the list count as empty for the walk. Its old entries
+  stay allocated until the tile ends, and the pixel counts as non-empty for
+  allocation. A new entry replaces the head and points to itself.
+* An uncorrectable word 0 at entry E means that E's fields are not used. The
+  predecessor becomes the tail and is rewritten so, or the head is rewritten to empty
+  if E was the first entry. E and the entries behind it stay allocated.
+* An uncorrectable word 1 at entry E with a good word 0 unlinks E as if its mask were
+  empty, and E returns to the free map.
+* An uncorrectable pointer is never followed, so no entry is reached through one and
+  none is freed through one.
+* A walk visits at most eight entries. The eighth is treated as the tail, which bounds
+  a list that a miscorrected pointer has closed into a loop.
+
+Resolve and the tile sequence
+=============================
+
+A slice handles one tile at a time:
+
+1. After reset an initialization pass writes every head empty (256 cycles). The slice
+   then sends its eight credits, one per cycle.
+2. A tile opens when its ``first`` fragment is issued. The free map is all free,
+   ``F = 512`` and ``L = 256``.
+3. The tile's fragments are inserted.
+4. The tile ends when its ``last`` fragment has been inserted and all its writes are
+   done. It also ends when a ``first`` fragment of a new tile reaches the slice while
+   the tile is still open, which only a lost ``last`` can cause. The new ``first``
+   then waits in the FIFO.
+5. The slice resolves the tile and sends its 64 beats.
+6. The free map is set all free, ``F = 512`` and ``L = 256``, and the next tile can
+   open.
+
+Resolve takes the pixels in raster order. For each pixel it reads the head, clears it
+(valid 0) and walks the list. For each color channel it forms::
+
+    sum = sum over the entries of channel * popcount(mask)
+    out = min(255, sum >> 4)
+
+Samples that no fragment owns count as black, and a pixel without a list resolves to
+black. An uncorrectable head gives an empty pixel. An uncorrectable word 0 ends the
+walk and its entry adds nothing. An uncorrectable word 1 adds nothing and the walk goes
+on. Four pixels of one row make a beat. Every tile that opens produces exactly 64
+beats, also when it was ended by a new ``first``.
+
+Insertion pipeline
+==================
+
+Issue takes fragments from the FIFO in order. A separate pending table holds the pixel
+of every insertion from issue until its last head or pool write. A fragment whose pixel
+is in that table waits at issue, and the fragments behind it wait too. The read of one
+insertion therefore never sees a list that another is about to write. The pending
+table has one entry for each insertion that can be between issue and its last write.
+The throughput model run sets that depth.
+
+The free map and the counters F and L take the unlinks and the allocation of each
+insertion in issue order. An insertion's allocation decision therefore never sees the
+unlinks of a later insertion, and a later insertion that finishes its walk first waits
+for the decision of the earlier one.
+
+The list hop is fixed at two cycles:
+
+1. The pool read lands in a capture register next to the DOUT pins.
+2. Word 0 is corrected, the next pointer is selected, and the next address is applied
+   to both pool SRAMs.
+
+Two walk slots serve only the hop stages. The two walks in flight read the pool on
+alternate cycles, and they share the port with the write-backs. A walk holds its slot for
+the head read and two cycles per hop. The depth test, the mask update and the
+write-back follow the hop in later stages, and the allocation, merge or absorb
+decision is made after the last hop of the walk.
+
+``SAMPLES_PER_CYCLE`` sets the number of sample evaluators in ``depth_test``. The
+planned value is 16 and values from 8 to 16 are accepted. At 16 one entry is tested
+per cycle, which keeps up with both walks. Below 16 an entry takes two cycles, so only
+one walk can be in flight, and the block is planned at 0.45 fragments per cycle
+instead of 0.9. Every value below 16 therefore needs a written reason. Values from
+9 to 15 cost more evaluators than 8 and gain nothing.
+
+Throughput
+==========
+
+The block must sustain 0.9 fragments per cycle, resolve included, with insertions
+walking 1.5 entries on average. The fragment link carries at most one fragment per
+cycle, so only 10% is left as slack.
+
+One slice is limited by its pool port and its walk slots:
+
+* The pool does one access per cycle, both words together. An insertion costs about
+  1.5 reads and 1.3 writes (the new or merged entry, changed masks, unlinks). New
+  entries are linked at the head, so their link update goes to the head SRAM. This
+  makes about 3 pool cycles, or 0.33 fragments per cycle per slice.
+* The walk slots give one insertion every ``(2 + 2L)/2`` cycles for L entries walked,
+  which is 2.5 cycles at ``L = 1.5`` (0.4 per cycle). The pool port is the tighter
+  limit.
+* Resolve takes about 520 cycles per tile. The head SRAM does 256 reads and 256
+  clears, and the pool reads every linked entry in parallel. A tile can hold at most
+  512 entries, so the pool needs no more cycles than the head.
+
+With tiles of F fragments each and four slices that open their tiles in turn, each
+slice spends ``3F + 520`` cycles per tile, and the block sustains::
+
+    rate = 4F / (3F + 520)
+
+This is 0.9 at ``F = 360``. The figure assumes that no slice sits idle while another
+holds work. Tiles served in strict rotation lose this. With equal tiles all slices then
+resolve at once, and the rate falls to about 0.74 at ``F = 360``. The dispatcher
+therefore gives a new tile to the slice that has been free longest, and the rasterizer
+sends the oldest open tile whose slice has a credit (the send order in the interface
+document).
+
+The throughput workload has this mix of tiles, with insertions walking 1.5 entries on
+average:
+
+============ ================= ==============
+share        fragments a tile  role
+============ ================= ==============
+60%          400               typical
+25%          150               sparse
+15%          1,100             heavy
+============ ================= ==============
+
+The mean tile has 442.5 fragments, for which the formula gives 0.958. The cycle-level
+model must show at least 0.95 on this workload before ``insert_ctrl`` is written. If
+it does not, the microarchitecture changes first (fewer pool writes per insertion,
+deeper FIFOs or a shorter resolve). The model's figure is entered here when the
+throughput model run has given it. The testbench's workload run prints
+``FIGURE fragments_per_kcycle N``, and sign-off holds ``bench_fragments_per_kcycle`` to
+at least 900.
+
+With ``SAMPLES_PER_CYCLE`` at 8 a walk holds the only slot for ``2 + 2L`` cycles, and
+the same formula gives about 0.65 on this workload. The 0.45 planned for that case is
+the requirement's conservative figure.
+
+Latency
+=======
+
+A fragment registered at its pin in cycle 0 must reach the farthest slice's input
+register (``u_slice3``'s fragment station) no later than cycle 4. A credit leaving
+``u_slice3`` must reach its ``frag_credit`` pin within 3 cycles.
+
+=========== ========= ======================================================
+stage       cycle     where
+=========== ========= ======================================================
+pin         0         fragment pin register, west strip
+station 0   1         ``u_slice0``, after the dispatch lookup
+station 1   2         ``u_slice1``
+station 2   3         ``u_slice2``
+station 3   4         ``u_slice3``, limit 4
+=========== ========= ======================================================
+
+The fragment path has no spare cycle, so the dispatch lookup (tag match, queue head,
+credit check and one-hot select) must fit between the pin register and ``u_slice0``'s
+station. Every station-to-station path crosses one slice width and one channel in one
+cycle.
+
+The credit path has one register stage. Each slice's own lane register sits at its
+west edge, and the lanes pass through the western slices without a register. A credit
+leaves ``u_slice3``'s lane register in cycle c and is in the register next to the
+``frag_credit`` pin in cycle c+1, two cycles inside the limit of 3. The chain through
+three slices must fit one cycle:
+
+===================================== ======== ======================================
+segment                               budget   slice constraint
+===================================== ======== ======================================
+own lane, register to west pin        0.6 ns   output delay 7.55 ns
+feedthrough, east pin to west pin     1.2 ns   input delay 3.15 ns, output delay
+                                               3.8 ns
+channel between neighbours            0.05 ns
+west strip leg and setup              1.0 ns
+===================================== ======== ======================================
+
+The worst chain (from ``u_slice3``) is 0.6 + 3 x 1.2 + 4 x 0.05 + 1.0 = 5.4 ns of the
+8.15 ns available (8.40 ns less 0.25 ns uncertainty). The input delay of 3.15 ns is
+the latest arrival at any slice's east pin (at ``u_slice0``), and the output delays
+cover the longest path left after any slice's west pin. The bus plan is to record
+each segment's worst slack from flat timing with extracted parasitics.
+
+The testbench's latency run will measure the loop from ``frag_data`` to
+``frag_credit`` for every slice at the pins. The latency split script will measure the
+two parts separately, from the pin to ``u_slice3``'s station (at most 4 cycles) and from
+``u_slice3``'s lane register to the pin (at most 3).
+
+Clocks and modes
+================
+
+======== ========= ========= =========================================================
+clock    func      shift     source
+======== ========= ========= =========================================================
+clk      8.40 ns   40 ns     pin at the north edge's centre
+axi_clk  16.80 ns  40 ns     pin at the north-west, from the chip's clock unit at half
+                             the core rate
+======== ========= ========= =========================================================
+
+``axi_clk`` rises on every other rising edge of ``clk``. The two clocks are timed as
+one synchronous pair, with no clock groups and no asynchronous crossing. The two
+modes are ``func`` and ``shift`` (scan shift at 25 MHz). Setup is timed at the slow
+corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV, 250 ps
+setup uncertainty and 50 ps hold uncertainty. Every port budget counts from the mean
+clock arrival at the port registers.
+
+Paths between the two clocks, in either direction, are timed over one ``clk`` period,
+the closest pair of edges. The counter
+clear crosses from ``axi_clk`` to ``clk`` as a request that is edge-detected on
+``clk`` into a one-cycle pulse.
+
+``clk`` is built as a balanced trunk in the north band, with one branch to each slice's
+clock pin on its north edge and one to each strip. ``axi_clk`` drives only the AXI side
+at the north-west.
+
+Resets
+======
+
+Both resets are asynchronous and active low at the pins. Each is synchronized on its
+own clock, for assertion as well as release, by a two-flop ``reset_sync`` in each
+slice and each strip. Every internal reset therefore changes on an edge of its own
+clock, and each domain sees the other's reset as a timed signal. Slices and strips
+leave reset within one cycle of each other. Both clocks must run during reset.
+
+=========== ====================================================== ==================
+reset       what it does alone                                     minimum length
+=========== ====================================================== ==================
+rst_n       clears the slices, the dispatcher, the credit counts,   8 clk cycles
+            the counters and the pixel path, then starts the head
+            initialization, after which every slice sends 8
+            credits
+axi_rst_n   clears only the AXI4-Lite slave, the core goes on      4 axi_clk cycles
+                                                                   (8 clk cycles)
+=========== ====================================================== ==================
+
+The minimum for ``rst_n`` covers the synchronizer with the pin's phase (3 cycles), two
+``axi_clk`` cycles in which the AXI side sees the core in reset and holds its readies
+low (4 cycles), and one spare cycle. The minimum for ``axi_rst_n`` covers its
+synchronizer (3 ``axi_clk`` cycles) and one cycle with the slave in reset.
+
+No port accepts a transfer while the logic behind it is in reset. While the core is in
+reset, ``frag_credit`` and ``pix_valid`` are low, fragments are ignored, and the AXI
+slave holds ``awready``, ``wready`` and ``arready`` low. A response that the slave has
+already accepted completes. While ``axi_rst_n`` is asserted every AXI valid and ready
+output is low. The port behaviour at each reset is tabled in the interface document.
+
+``test_mode`` at 1 forces every synchronizer output high, so resets stay released in
+both modes of scan test.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop. There are 20 chains, four in each slice (chains ``4k`` to
+``4k+3`` in ``u_slice<k>``) and four in the top (chains 16 to 19). Chains are stitched
+by location in each slice and in each strip, with lockup latches where a chain crosses
+from one clock tree to another. The scan ports are present in the RTL of both levels,
+so that the slice's LEF and RTL agree, and their outputs are tied low until scan
+insertion connects them. The scan shift simulation will shift a pattern through
+every chain at 25 MHz.
+
+Every register group is clock-gated through ``clock_gate``. Its test enable (``SCE``)
+is ``test_mode``, which holds every gate open during scan test.
+
+Floorplan
+=========
+
+The outline is a rectangle about 2.3 times as wide as tall. The four slices stand in a
+row, ``u_slice0`` at the west, with plain channels of at most 20 um between them. The
+top's own logic sits in two strips, at the west end and at the east end. Bands of about
+30 um above and below the slices carry the clock trunk, the resets and the scan and
+test signals.
+
+=========================== ================ =========================================
+item                        estimate         from
+=========================== ================ =========================================
+slice core                  740 x 1,480 um   cell and SRAM area at 52% (below)
+slices and channels         3,020 um wide    4 x 740 um + 3 x 20 um
+outline core                3,540 x 1,540 um 2.3 : 1 with the bands
+west strip                  about 340 um     ingress, dispatcher, return egress,
+                                             counters and AXI slave
+east strip                  about 140 um     pixel egress
+=========================== ================ =========================================
+
+The strips and a 20 um channel at each end take the rest of the width. These sizes are
+the plan's estimates. The first placement of the slice and the top's
+floorplan run will fix them, and the floorplan check script will report the measured
+values.
+
+Slice size
+----------
+
+The project counts utilization as standard-cell area over the core less the macros and
+their halos. The slice's 15,000 cells, a quarter of them scan flops, take about
+370,000 um2. The three SRAMs take 328,300 um2 (two of 784.48 x 191.34 um and one of
+236.8 x 118.78 um). A halo of 10 um around each SRAM takes about 47,000 um2.
+
+* Cells at 52% need about 711,500 um2.
+* With the SRAMs and halos the core needs about 1,087,000 um2.
+* A core twice as tall as wide then measures 740 x 1,480 um (1,095,200 um2), where the
+  cells sit at 51.4%.
+
+Sign-off's ``utilisation_pct`` counts the macros as well and reads about 64% for the
+same layout.
+
+Slice placement
+---------------
+
+The slice is drawn with north up.
+
+* The two pool SRAMs stand in the north part, turned on their sides, 191 um wide and
+  784 um tall. SRAM A (word 0) is at the west in R90, and SRAM B (word 1) is at the
+  east in R270, or each in its mirrored form. Their pin edges then face each other
+  across one channel of about 250 um that opens to the south.
+* The channel holds the capture registers, the SEC-DED decoders, the address and
+  next-pointer logic and ``depth_test``.
+* The head SRAM sits in R0 at the south end of that channel, to one side, with its pins
+  on its south edge facing the insertion front end.
+* ``insert_ctrl`` and ``resolve`` sit between the channel and the corridor.
+* The feedthrough corridor runs west to east in the south part, away from the SRAM
+  pins. The fragment station, the FIFO input, the pixel station and the return lanes
+  sit on it.
+
+The SRAMs are turned for three reasons. In R0 an SRAM is 784 um wide and does not fit
+a 740 um slice. A slice widened for them would either enclose the channel between two
+facing SRAMs or split the list pipeline across 1.2 mm. Turned, the SRAMs keep the hop
+loop, both read ports and the depth test in one place. Finally, the SRAM supply pins
+are Metal4 stripes that run parallel to the SRAM's short side, so in R90 and R270 they
+run west to east and the slice's north-south TopMetal1 straps cross them.
+
+Turned SRAMs still block Metal1 to Metal4 over 383 um of the slice's 740 um width and
+over the north 784 um of its height. The corridor crosses the slice south of them, so
+the feedthrough buses never compete with the hop loop for the space beside the SRAM
+pins.
+
+Pins and corridor
+-----------------
+
+Fragment, pixel and return-lane pins are on Metal3 and Metal5 on the west and east
+edges, within the corridor. Each pin on the east edge sits at the height of the west-edge
+pin that it meets on the eastern neighbour (``frag_out_data[i]`` and
+``frag_in_data[i]``, ``pix_out_ready`` and ``pix_in_ready``, ``ret_in[i]`` and
+``ret_out[i]``), so the top joins neighbours with straight wires across the channels. The west edge carries 290 signal pins and the east
+edge 283. At a pitch of 2 um per layer they span about 290 um of each edge, and the
+corridor is about 300 um tall. The bus plan is to give the exact pin ranges and repeater
+layers. The clock pin is on the north edge, and the reset, scan and test pins are on
+the south edge.
+
+At the top, the fragment link's pins are on the west edge at the height of the slices'
+fragment rows, and the pixel link's pins are on the east edge at the height of the
+pixel rows. The AXI4-Lite port is on the north edge at its west end, the clocks and
+resets on the north edge, and the test ports on the south edge.
+
+Layers and power
+================
+
+======= ================= ================================== =========== ==========
+level   signal layers     grid                               supply pins IR-drop
+                                                                         share
+======= ================= ================================== =========== ==========
+slice   Metal1 to Metal5  Metal1 rails, Metal5 straps (east- TopMetal1   2.0%
+                          west), TopMetal1 straps (north-
+                          south)
+top     Metal1 to         TopMetal2 straps (the chip's),     TopMetal2   1.0%
+        TopMetal1         down to the slices' TopMetal1 and
+                          to the strips' grid
+======= ================= ================================== =========== ==========
+
+The static IR drop is limited to 3% per rail. In a hierarchy the drops of the levels
+add, so the limit is shared out as 2.0% inside a slice (from its TopMetal1 pins to its
+cells) and 1.0% in the top (from the TopMetal2 straps to the slice pins and the strips'
+cells). The slice's TopMetal1 straps connect to the turned SRAMs' Metal4 supply stripes
+with via stacks where they cross. The slice's Metal5 straps share Metal5 with the
+corridor's buses, so the strap pitch leaves the corridor's pin tracks free. The power
+grid run will set strap widths and pitches, and the IR-drop analysis of each level
+will give the measured drops.
+
+SRAM read path
+==============
+
+At the slow corner ``RM_IHPSG13_1P_512x64_c2_bm_bist`` gives DOUT 6.42 to 6.73 ns after
+its clock, 7.07 ns with the 5% derate. Of the 8.15 ns available about 1.1 ns is left
+for the capture flop's setup, its wire and the SRAM clock's skew. Each capture flop
+must therefore sit within about 50 um of its DOUT pin (the pin's load limit is 64 fF),
+and the SRAM's clock must not arrive later than the capture flops' clock. The head SRAM
+gives about 5.0 ns. The second hop cycle has over 6 ns for the 64-bit syndrome, the
+correction, the next-pointer mux and about 400 um of wire to the address pins. These
+figures come from the kit's slow-corner SRAM Liberty. The slice's timing with
+extracted parasitics will give the measured slack of both hop cycles.
+
+Verification
+============
+
+The reference model and this specification come before the RTL. The tile and credit
+protocol and the insertion pipeline are to be model-checked in Murphi before
+``insert_ctrl`` is written. The message model will check ownership, order, credit
+conservation and deadlock at the smallest size at which requests collide. The
+pipeline model will follow one slice cycle by cycle, with its walk slots, pending table,
+free map and counters, and only the two stalls stated above (at issue, and before an
+allocation decision). What the model runs find, and what their sizes leave out, is
+entered here when ``make model`` has run them.
+
+The self-checking testbench is to be written from this specification and the
+interface document by someone other than the RTL's author. It will compare every pixel
+beat with the reference model. Its runs will be:
+
+=============== =======================================================================
+bench run       covers
+=============== =======================================================================
+workload        the tile mix above, throughput figure, activity for power
+latency         fragment-to-credit loop of every slice, measured at the pins
+hazard          back-to-back fragments on one pixel
+insertion       merge, equal depth, absorb, the eight-entry limit, full-cover overdraw
+                followed by partial fragments
+exhaustion      pool exhaustion with empty lists waiting, and an uncorrectable head
+                with the pool full
+ecc             single and double errors injected in head pointers, next pointers and
+                masks through the SRAM wrapper's fault model, output and later lists
+                checked
+protocol        each protocol error with its credit returned, a lost ``last``, realign,
+                then normal traffic
+backpressure    ``pix_ready`` held low, toggled, and raised only after ``pix_valid``
+axi             every register, clears against increments, saturation
+resets          each reset alone and together at its minimum length, mid-traffic, in
+                each cycle of an AXI transfer, from a random state, with an access in
+                the first cycle after release
+=============== =======================================================================
+
+Project scripts will add the scan shift simulation, a four-state simulation in which no
+control output is unknown after reset, flat timing across both levels, the latency
+split, and the floorplan, utilization, skew and insertion-delay figures.
