@@ -1,0 +1,60 @@
+#!/bin/sh
+# Model checks of the tile protocol and the insertion pipeline, and the throughput figure
+set -eu
+
+model_dir=$(cd "$(dirname "$0")" && pwd)
+build_dir=${BUILD_DIR:-$model_dir/../build/model}
+threads=${MODEL_THREADS:-2}
+limit=${MODEL_SECONDS:-300}
+mkdir -p "$build_dir"
+cd "$build_dir"
+
+command -v rumur >/dev/null || { echo "FAIL rumur is not installed (apt package rumur)"; exit 1; }
+
+# build and run one verifier; $2 is the expected outcome, pass or the invariant that must fail
+check() {
+    name=$1
+    expect=$2
+    echo "checking $name"
+    rumur --deadlock-detection "$3" --threads "$threads" --output "$name.c" "$name.m"
+    cc -O2 -mcx16 -o "$name" "$name.c" -lpthread
+    status=0
+    timeout "$limit" "./$name" > "$name.log" 2>&1 || status=$?
+    if [ "$status" -eq 124 ]; then
+        echo "FAIL $name ran past $limit s"
+        exit 1
+    fi
+    grep -E "states, .* rules fired" "$name.log" || true
+    if [ "$expect" = pass ]; then
+        if [ "$status" -ne 0 ] || ! grep -q "No error found" "$name.log"; then
+            echo "FAIL $name: $(grep -m1 -E 'failed|error' "$name.log" || echo "exit $status")"
+            exit 1
+        fi
+    elif ! grep -q "\"$expect\" failed" "$name.log"; then
+        echo "FAIL $name did not fail on \"$expect\""
+        exit 1
+    fi
+    echo "PASS $name"
+}
+
+# variants that must fail, so that the checks are seen to work
+variant() {
+    sed "$3" "$model_dir/$1.m" > "$2.m"
+    grep -q "$4" "$2.m" || { echo "FAIL variant $2 was not applied"; exit 1; }
+}
+
+cp "$model_dir/protocol.m" protocol.m
+cp "$model_dir/insertion.m" insertion.m
+variant protocol protocol_strict 's/STRICT_RECOVERY: false/STRICT_RECOVERY: true/' 'STRICT_RECOVERY: true'
+variant protocol protocol_early_start 's/(raster_tile\[i\].sent > 0 & /(true \& /' '(true & raster_tile'
+variant insertion insertion_out_of_order 's/IN_ORDER_DECIDE: true/IN_ORDER_DECIDE: false/' 'IN_ORDER_DECIDE: false'
+
+check protocol pass stuck
+check protocol_strict "recovery within one tile" stuck
+check protocol_early_start "no protocol error without a fault" stuck
+check insertion pass stuttering
+check insertion_out_of_order "each pixel equals sequential insertion in arrival order" stuttering
+
+# throughput on the bench workload
+echo "running the throughput model"
+python3 "$model_dir/throughput.py" --tiles 100
