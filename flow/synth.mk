@@ -1,0 +1,50 @@
+# Synthesis and equivalence of both levels
+
+SYNTH_DIR ?= build/synth
+EQUIV_DIR ?= $(abspath $(realpath build))/eq
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.v))
+SLICE_SDC := constraints/aa_slice_func.sdc
+TOP_SDC := constraints/sayama_aa_func.sdc
+
+.PHONY: synth synth-slice synth-top equiv eq-slice eq-top
+
+synth: synth-slice synth-top
+equiv: eq-slice eq-top
+
+# Slice, a hardened partition of its own
+synth-slice: $(SYNTH_DIR)/aa_slice/aa_slice.v
+
+$(SYNTH_DIR)/aa_slice/aa_slice.v: $(RTL_SOURCES) $(SLICE_SDC) $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	@echo "synthesis: aa_slice"
+	$(call SYNTH_LEVEL,aa_slice,$(@D),$(SLICE_SDC),,$(RTL_SOURCES))
+	@cat $(@D)/counts.rpt
+
+# Top, with the slices as black boxes
+synth-top: $(SYNTH_DIR)/sayama_aa/sayama_aa.v
+
+$(SYNTH_DIR)/sayama_aa/sayama_aa.v: $(RTL_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	@echo "synthesis: sayama_aa, aa_slice as a black box"
+	$(call SYNTH_LEVEL,sayama_aa,$(@D),$(TOP_SDC),aa_slice,$(RTL_SOURCES))
+	@cat $(@D)/counts.rpt
+
+# Equivalence of each netlist with its RTL
+# The prover refuses paths through links, so it runs in the resolved build folder.
+eq-slice: $(SYNTH_DIR)/aa_slice/aa_slice.v
+	@echo "equivalence: aa_slice"
+	rm -rf $(EQUIV_DIR)/aa_slice && mkdir -p $(EQUIV_DIR)/aa_slice/in
+	$(call EQUIV_REFERENCE,aa_slice,$(EQUIV_DIR)/aa_slice/in/reference.v,,$(RTL_SOURCES))
+	$(call EQUIV_NETLIST,$<,$(EQUIV_DIR)/aa_slice/in/netlist.v)
+	cp -r $(SYNTH_DIR)/aa_slice/stages $(EQUIV_DIR)/aa_slice/in/stages
+	$(call EQUIV_JOB,aa_slice,clk,$(EQUIV_DIR)/aa_slice/job.yaml)
+	$(call EQUIV_RUN,$(EQUIV_DIR)/aa_slice)
+
+eq-top: $(SYNTH_DIR)/sayama_aa/sayama_aa.v
+	@echo "equivalence: sayama_aa, aa_slice compared at its pins"
+	rm -rf $(EQUIV_DIR)/sayama_aa && mkdir -p $(EQUIV_DIR)/sayama_aa/in
+	$(call EQUIV_REFERENCE,sayama_aa,$(EQUIV_DIR)/sayama_aa/in/reference.v,aa_slice,$(RTL_SOURCES))
+	$(call EQUIV_NETLIST,$<,$(EQUIV_DIR)/sayama_aa/in/netlist.v)
+	cp -r $(SYNTH_DIR)/sayama_aa/stages $(EQUIV_DIR)/sayama_aa/in/stages
+	$(call EQUIV_JOB,sayama_aa,clk axi_clk,$(EQUIV_DIR)/sayama_aa/job.yaml)
+	$(call EQUIV_RUN,$(EQUIV_DIR)/sayama_aa)
