@@ -1,0 +1,92 @@
+# Slice layout settings
+
+export DESIGN_NAME = aa_slice
+export DESIGN_NICKNAME = aa_slice
+export PLATFORM = ihp-sg13g2
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/aa_slice/aa_slice.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/aa_slice_func.sdc
+
+# SRAM views
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Floorplan
+# The plan's estimate (370,000 um2 of cells and 328,336 um2 of SRAM) gave a core of about 740 by
+# 1,480 um. The first synthesis measured 536,881 um2 of cells with 7,428 flops, and its first
+# placement, with the scan flops swapped (14.5 um2 more each), ties and repair buffers, placed
+# 684,994 um2. At 52% these need 1,317,296 um2. The SRAMs take 328,336 um2 and their 10 um halos,
+# clipped at the north edge, about 43,100 um2, so the core holds about 1,688,700 um2. Twice as
+# tall as wide that is 918.9 by 1,837.8 um, which snaps to 1,915 sites of 0.48 um (919.20 um) and
+# 486 rows of 3.78 um (1,837.08 um). The die adds 10.08 um at each side and 11.34 um at top and
+# bottom for the pins.
+export CORE_AREA = 10.08 11.34 929.28 1848.42
+export DIE_AREA = 0 0 939.36 1859.76
+export FOOTPRINT_TCL = $(FLOW_DIR)/aa_slice/pins.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+
+# Feedthrough corridor, in um from the core's south edge
+# 28 lane pins, 132 fragment pins and 130 pixel pins at 0.84 um, with two gaps of 20 um, take
+# 284 um.
+export SLICE_CORRIDOR_START = 40
+export SLICE_CORRIDOR_GAP = 20
+export SLICE_CORRIDOR_HEIGHT = 290
+
+# Macros
+# The pool SRAMs' pin edges face each other across a 250 um channel. That holds the capture
+# registers within 50 um of DOUT, the decoders, the next-pointer logic and the depth test.
+export SLICE_POOL_CHANNEL = 250
+export SLICE_MACRO_HALO = 10
+export SLICE_MOUTH_BLOCKAGE = 40
+export MACRO_ROW_HALO = 10
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/aa_slice/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/aa_slice/pdn.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/aa_slice/first_placement.tcl
+# No chain may end on the first stage of a synchronizer of these resets.
+export RESET_PORTS = rst_n
+export SCAN_CHAIN_PORTS = 0 1 2 3
+
+# Placement
+# The specification's utilization counts cells over the core less macros and halos.
+export UTILIZATION_TARGET = 0.52
+export UTILIZATION_TOLERANCE = 0.03
+# The density follows the 52% target over the rows, with a margin for repair buffers.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 0
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl
+
+# Clock tree
+# The library's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export LAYOUT_SDC := $(SDC_FILE)
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Repair
+# Hold into the SRAMs needs 0.1 ns of margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1

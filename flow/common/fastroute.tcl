@@ -1,0 +1,13 @@
+# Global routing resources
+
+# Leave Metal2 to the cells' pins
+# Crowded Metal2 makes detailed routing slow, so the global router sees less of it.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+if {$::env(MAX_ROUTING_LAYER) eq "TopMetal1"} {
+    set_global_routing_layer_adjustment TopMetal1 0.15
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,4 @@
+# Abstract of a placed level
+
+read_db $::env(ODB_FILE)
+write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)

@@ -1,0 +1,67 @@
+# Top layout settings
+
+export DESIGN_NAME = sayama_aa
+export DESIGN_NICKNAME = sayama_aa
+export PLATFORM = ihp-sg13g2
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/sayama_aa/sayama_aa.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sayama_aa_func.sdc
+
+# Slice views
+# The first placement takes an abstract of the placed slice, without timing views.
+export SLICE_LEF ?= $(PROJECT_DIR)/build/aa_slice/placed/aa_slice.lef
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# Floorplan
+# The placed slice is 939.36 by 1,859.76 um. Bands of 30.24 um (8 rows) above and below the
+# slices carry the clock trunk, resets, scan and test, so the core is 1,920.24 um tall (508
+# rows), and the die 1,942.92 um with 11.34 um margins. At 2.3 times as wide the die is 4,469 um
+# and the core 4,448.64 um (9,268 sites). The slices take 4 x 939.36 + 3 x 19.68 = 3,816.48 um,
+# which leaves 632.16 um for the strips: two thirds, 421.44 um, in the west for the fragment
+# ingress, return lanes, counters and register port, and 210.72 um in the east for the pixel
+# egress. The first synthesis placed about 90,000 um2 there, so the strips stay sparse.
+export CORE_AREA = 10.08 11.34 4458.72 1931.58
+export DIE_AREA = 0 0 4468.80 1942.92
+export TOP_WEST_STRIP = 421.44
+export TOP_SLICE_CHANNEL = 19.68
+export TOP_BAND = 30.24
+export FOOTPRINT_TCL = $(FLOW_DIR)/sayama_aa/pins.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+
+# Macros
+# A halo of 10 um takes the rows out of the channels between slices, which stay plain.
+export MACRO_ROW_HALO = 10
+export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sayama_aa/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/sayama_aa/pdn.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/sayama_aa/first_placement.tcl
+# No chain may end on the first stage of a synchronizer of these resets.
+export RESET_PORTS = rst_n axi_rst_n
+export SCAN_CHAIN_PORTS = 16 17 18 19
+
+# Placement
+# The top has no utilization target of its own and stays under the slices' 52%.
+export UTILIZATION_LIMIT = 0.52
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
