@@ -1,0 +1,2126 @@
+// Sayama-AA top-level testbench
+`timescale 1ns / 1ps
+
+module sayama_aa_tb;
+  import aa_ref_pkg::*;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  real period_ns = 8.4;
+  longint cycle = 0;
+
+  // Fragment link
+  logic         frag_valid = 1'b0;
+  logic [127:0] frag_data = '0;
+  logic [3:0]   frag_credit;
+
+  // Pixel link
+  logic         pix_valid;
+  logic [127:0] pix_data;
+  logic         pix_ready = 1'b0;
+
+  // Register port
+  logic [11:0] s_axi_awaddr = '0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+
+  // Test pins
+  logic [19:0] scan_out;
+
+  sayama_aa dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .frag_valid    (frag_valid),
+    .frag_data     (frag_data),
+    .frag_credit   (frag_credit),
+    .pix_valid     (pix_valid),
+    .pix_data      (pix_data),
+    .pix_ready     (pix_ready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (20'd0),
+    .scan_out      (scan_out)
+  );
+
+  // Generate clk, and axi_clk toggling on every rising edge of clk
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+    forever begin
+      #(period_ns / 2.0);
+      cycle++;
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Error reporting
+  int errors = 0;
+  string test_name = "workload";
+
+  string first_error = "";
+
+  function automatic void fail(string message);
+    if (errors == 0)
+      first_error = $sformatf("[%0d] %s", cycle, message);
+    errors++;
+    if (errors <= 60)
+      $display("[%0d] ERROR %s", cycle, message);
+    else if (errors == 61)
+      $display("[%0d] ERROR further errors not printed", cycle);
+  endfunction
+
+  task automatic finish_run();
+    if (tb_fault_pkg::bad_writes != 0)
+      fail($sformatf("%0d SRAM writes were not clean codewords", tb_fault_pkg::bad_writes));
+    if (errors == 0) begin
+      $display("[%0d] run %s finished without errors", cycle, test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("[%0d] run %s finished with %0d errors, the first: %s", cycle, test_name, errors, first_error);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Stop a run that hangs
+  longint watchdog_cycles = 400000;
+  initial begin
+    while (cycle < watchdog_cycles)
+      @(posedge clk);
+    fail($sformatf("watchdog: run %s still busy after %0d cycles", test_name, watchdog_cycles));
+    report_outstanding();
+    report_rasterizer();
+    finish_run();
+  end
+
+  // ------------------------------------------------------------------
+  // Reset windows seen at the pins. The slices and strips synchronize rst_n with two flops on clk, so
+  // frag_credit and pix_valid must be low from the second clk edge that samples rst_n low until the
+  // second edge that samples it high. The counters and the AXI readys follow their own two-flop copy
+  // of rst_n on axi_clk.
+  int  core_low_edges = 0;
+  int  core_high_edges = 1000;
+  int  axi_low_edges = 0;
+  int  axi_high_edges = 1000;
+  longint core_release_cycle = 0;
+  bit  core_quiet;
+  bit  axi_quiet;
+
+  always @(posedge clk) begin : core_reset_monitor
+    if (!rst_n) begin
+      core_low_edges++;
+      if (core_low_edges >= 3)
+        core_high_edges = 0;
+    end else begin
+      if (core_low_edges > 0)
+        core_release_cycle = cycle;
+      core_low_edges = 0;
+      if (core_high_edges < 1000)
+        core_high_edges++;
+    end
+    core_quiet = core_low_edges >= 3 || core_high_edges <= 2;
+    if (core_quiet) begin
+      if (frag_credit !== 4'b0000)
+        fail($sformatf("frag_credit %b while the core is in reset", frag_credit));
+      if (pix_valid !== 1'b0)
+        fail("pix_valid high while the core is in reset");
+    end
+  end
+
+  // Copy of rst_n on axi_clk as the counters and the AXI readys take it. It starts released, so
+  // nothing is judged before two axi_clk edges have seen the first reset.
+  bit     counter_sync_first = 1'b1;
+  bit     counter_sync = 1'b1;
+  longint counter_reset_cycle = -1;
+  int     counter_reset_edges = 0;
+
+  always @(posedge axi_clk) begin : counter_reset_monitor
+    // Check the cycle before this edge: with the copy low no ready may be high, so nothing is accepted
+    if (!counter_sync) begin
+      counter_reset_edges++;
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+        fail($sformatf("AXI ready outputs aw %b w %b ar %b while the counters are in reset (axi_clk edge %0d after the copy of rst_n fell at cycle %0d; rst_n %b)",
+                       s_axi_awready, s_axi_wready, s_axi_arready, counter_reset_edges, counter_reset_cycle, rst_n));
+    end else begin
+      counter_reset_edges = 0;
+    end
+
+    // Shift the two flops
+    if (counter_sync && !counter_sync_first)
+      counter_reset_cycle = cycle;
+    counter_sync = counter_sync_first;
+    counter_sync_first = rst_n;
+  end
+
+  always @(posedge axi_clk) begin : axi_reset_monitor
+    if (!axi_rst_n) begin
+      axi_low_edges++;
+      if (axi_low_edges >= 3)
+        axi_high_edges = 0;
+    end else begin
+      axi_low_edges = 0;
+      if (axi_high_edges < 1000)
+        axi_high_edges++;
+    end
+    axi_quiet = axi_low_edges >= 3 || axi_high_edges <= 2;
+    if (axi_quiet && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+      fail($sformatf("AXI outputs aw %b w %b b %b ar %b r %b while the AXI side is in reset",
+                     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+  end
+
+  // ------------------------------------------------------------------
+  // Expected counters: 24 error counters, then the protocol-error counter
+  int expected_counter [25];
+  int expected_protocol = 0;
+
+  function automatic void add_events(int slice, int events [6]);
+    for (int k = 0; k < 6; k++) begin
+      expected_counter[slice * 6 + k] += events[k];
+      if (expected_counter[slice * 6 + k] > 16'hFFFF)
+        expected_counter[slice * 6 + k] = 16'hFFFF;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Scoreboard of pixel beats, one queue per open tag
+  logic [127:0] expected_beats [int][$];
+  int           expected_index [int];
+  string        expected_name [int];
+  int           tiles_completed = 0;
+  longint       beats_received = 0;
+  int           beat_errors_printed = 0;
+
+  function automatic void expect_tile(tile_plan plan);
+    int tag = int'(plan.tag);
+    if (expected_beats.exists(tag))
+      fail($sformatf("bench: tag %0d reused while its beats are outstanding", tag));
+    expected_beats[tag] = plan.beats;
+    expected_index[tag] = 0;
+    expected_name[tag] = plan.name;
+  endfunction
+
+  function automatic void flush_expected();
+    expected_beats.delete();
+    expected_index.delete();
+    expected_name.delete();
+  endfunction
+
+  function automatic int outstanding_tiles();
+    return expected_beats.num();
+  endfunction
+
+  function automatic void report_outstanding();
+    foreach (expected_index[tag])
+      $display("[%0d] tile tag %0d (%s): %0d of 64 beats received", cycle, tag, expected_name[tag], expected_index[tag]);
+  endfunction
+
+  function automatic void check_beat(logic [127:0] beat);
+    int tag = int'(beat[108:96]);
+    int index = int'(beat[114:109]);
+    logic [127:0] want;
+    beats_received++;
+    if (!expected_beats.exists(tag)) begin
+      fail($sformatf("beat for tag %0d (index %0d) that no open tile expects: %h", tag, index, beat));
+      return;
+    end
+    want = expected_beats[tag][expected_index[tag]];
+    if (beat !== want) begin
+      string detail = "";
+      if (index != expected_index[tag])
+        detail = $sformatf(" beat index %0d where %0d was due;", index, expected_index[tag]);
+      if (beat[115] !== want[115])
+        detail = {detail, $sformatf(" last %b where %b was due;", beat[115], want[115])};
+      if (beat[127:116] !== 12'd0)
+        detail = {detail, " reserved bits set;"};
+      for (int p = 0; p < 4; p++)
+        if (beat[24 * p +: 24] !== want[24 * p +: 24])
+          detail = {detail, $sformatf(" pixel (%0d,%0d) %h where %h was due;", 4 * (expected_index[tag] % 4) + p,
+                                      expected_index[tag] / 4, beat[24 * p +: 24], want[24 * p +: 24])};
+      fail($sformatf("tile tag %0d (%s) beat %0d:%s", tag, expected_name[tag], expected_index[tag], detail));
+    end
+    expected_index[tag]++;
+    if (expected_index[tag] == 64) begin
+      expected_beats.delete(tag);
+      expected_index.delete(tag);
+      expected_name.delete(tag);
+      tiles_completed++;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Frame-buffer writer: 0 always ready, 1 held low, 2 toggling, 3 random, 4 ready after valid, 5 pattern 1,1,0
+  int  ready_mode = 0;
+  int  ready_percent = 50;
+  int  ready_phase = 0;
+  bit  held_valid = 1'b0;
+  logic [127:0] held_data;
+
+  always @(posedge clk) begin : frame_buffer_writer
+    // Check the held beat stays put under back-pressure
+    if (held_valid && rst_n && !core_quiet) begin
+      if (pix_valid !== 1'b1)
+        fail("pix_valid dropped before its beat was taken");
+      else if (pix_data !== held_data)
+        fail($sformatf("pix_data changed under back-pressure: %h then %h", held_data, pix_data));
+    end
+    held_valid = pix_valid === 1'b1 && pix_ready !== 1'b1;
+    held_data = pix_data;
+
+    if (pix_valid === 1'b1 && pix_ready === 1'b1)
+      check_beat(pix_data);
+    else if (pix_valid !== 1'b0 && pix_valid !== 1'b1 && rst_n && !core_quiet)
+      fail("pix_valid unknown");
+
+    ready_phase++;
+    case (ready_mode)
+      0: pix_ready <= 1'b1;
+      1: pix_ready <= 1'b0;
+      2: pix_ready <= ready_phase % 2;
+      3: pix_ready <= ($urandom_range(99, 0) < ready_percent);
+      4: pix_ready <= pix_valid === 1'b1;
+      5: pix_ready <= (ready_phase % 3) != 2;
+      default: pix_ready <= 1'b1;
+    endcase
+  end
+
+  // ------------------------------------------------------------------
+  // Rasterizer: opens tiles on its free-slice queue and sends the oldest open tile with a credit
+  int       credits [4] = '{default: 0};
+  int       credit_level [4] = '{default: 8};
+  int       credit_full_cycles [4] = '{default: 0};
+  int       credit_pulses [4] = '{default: 0};
+  longint   last_credit_cycle [4] = '{default: 0};
+  longint   first_credit_cycle [4] = '{default: -1};
+  int       free_slices [$] = '{0, 1, 2, 3};
+  tile_plan pending_tiles [$];
+  tile_plan open_tiles [$];
+  frag_item raw_queue [$];
+  longint   fragments_sent = 0;
+  longint   first_send_cycle = -1;
+  longint   last_send_cycle = 0;
+  logic [127:0] last_fragment_sent;
+  int       no_credit_wait = 0;
+  longint   idle_no_tile = 0;
+  bit       credit_arrived [4] = '{default: 0};
+  longint   no_credit_cycle = -1000;
+  int       no_credit_slice = -1;
+  longint   fresh_credit_sends = 0;
+  longint   idle_no_credit = 0;
+  bit       send_during_reset = 1'b0;
+
+  function automatic bit item_ready(frag_item item, int named, int own);
+    if (item.hold)
+      return 0;
+    if (item.no_credit) begin
+      if (credits[named] != 0)
+        return 0;
+    end else if (credits[named] <= 0) begin
+      return 0;
+    end
+    if (item.gap >= 0 && own >= 0 && (credits[own] != 8 || credit_full_cycles[own] < item.gap))
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic void arm_item(frag_item item, int slice);
+    foreach (item.arms[a])
+      tb_fault_pkg::arm(item.arms[a].slot, slice, item.arms[a].memory, item.arms[a].address,
+                        item.arms[a].bits, item.arms[a].reads);
+  endfunction
+
+  function automatic void send_fragment(fragment_t data);
+    frag_valid <= 1'b1;
+    frag_data <= data;
+    credits[data.slice]--;
+    fragments_sent++;
+    if (first_send_cycle < 0)
+      first_send_cycle = cycle;
+    last_send_cycle = cycle;
+    last_fragment_sent = data;
+  endfunction
+
+  // Position in the free-slice queue of the slice a plan may open on: the head, a forced slice, or the
+  // first slice other than an avoided one
+  function automatic int free_index(tile_plan plan);
+    foreach (free_slices[k])
+      if ((plan.force_slice < 0 || free_slices[k] == plan.force_slice) && free_slices[k] != plan.avoid_slice)
+        return k;
+    return -1;
+  endfunction
+
+  // A new tile waits until every open tile has sent its first fragment, so firsts leave in queue order
+  function automatic bit firsts_sent();
+    foreach (open_tiles[t])
+      if (open_tiles[t].sent == 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void open_tile(tile_plan plan);
+    int found = free_index(plan);
+    if (found < 0) begin
+      fail($sformatf("bench: no slice free for tile %0d (forced %0d, avoided %0d)", plan.tag, plan.force_slice,
+                     plan.avoid_slice));
+      found = 0;
+    end
+    plan.slice = free_slices[found];
+    free_slices.delete(found);
+    plan.sent = 0;
+    plan.open_cycle = cycle;
+    if (!plan.no_beats) begin
+      expect_tile(plan);
+      add_events(plan.slice, plan.events);
+    end
+    open_tiles.push_back(plan);
+  endfunction
+
+  always @(posedge clk) begin : rasterizer
+    frag_valid <= 1'b0;
+    if (!rst_n) begin
+      credits = '{default: 0};
+      credit_level = '{default: 8};
+      credit_full_cycles = '{default: 0};
+      free_slices = '{0, 1, 2, 3};
+      open_tiles.delete();
+      pending_tiles.delete();
+      raw_queue.delete();
+      if (send_during_reset) begin
+        automatic fragment_t data = '0;
+        data.first = 1'b1;
+        data.last = 1'b1;
+        data.tag = 13'd4000;
+        data.mask = 16'hFFFF;
+        frag_valid <= 1'b1;
+        frag_data <= data;
+      end
+    end else begin
+      automatic bit sent = 0;
+
+      // Count credits
+      for (int k = 0; k < 4; k++) begin
+        credit_arrived[k] = frag_credit[k] === 1'b1 && credits[k] == 0;
+        if (frag_credit[k] === 1'b1) begin
+          credits[k]++;
+          credit_pulses[k]++;
+          last_credit_cycle[k] = cycle;
+          if (k == no_credit_slice && cycle - no_credit_cycle < 64)
+            $display("[%0d] credit on slice %0d, %0d cycles after the fragment sent with no credit", cycle, k,
+                     cycle - no_credit_cycle);
+          if (first_credit_cycle[k] < 0)
+            first_credit_cycle[k] = cycle;
+          if (cycle - core_release_cycle < 256)
+            fail($sformatf("credit on slice %0d %0d cycles after reset, inside the head initialization",
+                           k, cycle - core_release_cycle));
+          if (credits[k] > 8)
+            fail($sformatf("slice %0d returned more credits than it was given (%0d)", k, credits[k]));
+        end else if (frag_credit[k] !== 1'b0) begin
+          fail($sformatf("frag_credit[%0d] unknown", k));
+        end
+        credit_full_cycles[k] = (credits[k] == 8) ? credit_full_cycles[k] + 1 : 0;
+      end
+
+      // Open tiles on free slices, the next only once every open tile's first fragment has gone
+      while (open_tiles.size() < 4 && pending_tiles.size() > 0 && firsts_sent() && free_index(pending_tiles[0]) >= 0)
+        open_tile(pending_tiles.pop_front());
+
+      // Send raw fragments first, then the oldest open tile with a credit
+      if (raw_queue.size() > 0) begin
+        automatic frag_item item = raw_queue[0];
+        if (item.override_slice == -2)
+          item.data.slice = 2'(free_slices.size() > 0 ? free_slices[0] : 0);
+        if (item_ready(item, int'(item.data.slice), -1)) begin
+          send_fragment(item.data);
+          void'(raw_queue.pop_front());
+          sent = 1;
+        end
+      end
+
+      for (int t = 0; t < open_tiles.size() && !sent; t++) begin
+        automatic tile_plan plan = open_tiles[t];
+        automatic frag_item item = plan.items[plan.sent];
+        automatic int named;
+
+        // A lost fragment never reaches the link but the tile counts as closed
+        if (item.lost) begin
+          plan.sent++;
+          if (plan.sent == plan.items.size()) begin
+            free_slices.push_back(plan.slice);
+            open_tiles.delete(t);
+            t--;
+          end
+          continue;
+        end
+
+        // Extra fragments go ahead of their item
+        if (item.extra.size() > 0) begin
+          automatic frag_item extra = item.extra[0];
+          if (extra.override_slice == -2)
+            extra.data.slice = 2'(free_slices.size() > 0 ? free_slices[0] : 0);
+          if (item_ready(extra, int'(extra.data.slice), -1)) begin
+            send_fragment(extra.data);
+            void'(item.extra.pop_front());
+            sent = 1;
+          end
+          continue;
+        end
+
+        named = item.override_slice >= 0 ? item.override_slice : plan.slice;
+        if (item.no_credit && credits[named] != 0) begin
+          no_credit_wait++;
+          if (no_credit_wait > 3000) begin
+            fail($sformatf("bench: slice %0d never ran out of credits for the fragment without credit", named));
+            item.no_credit = 0;
+          end
+        end
+        if (item_ready(item, named, plan.slice)) begin
+          automatic fragment_t data = item.data;
+          if (credit_arrived[named])
+            fresh_credit_sends++;
+          // Act as a rasterizer whose count is one too high: it spends a credit the slice never granted,
+          // and the dispatcher returns none for it
+          if (item.no_credit) begin
+            no_credit_cycle = cycle;
+            no_credit_slice = named;
+            credits[named]++;
+            $display("[%0d] fragment sent on slice %0d with no credit left", cycle, named);
+          end
+          data.first = (plan.sent == 0);
+          data.last = (plan.sent == plan.items.size() - 1) && !item.clear_last;
+          data.slice = 2'(named);
+          arm_item(item, plan.slice);
+          send_fragment(data);
+          no_credit_wait = 0;
+          plan.sent++;
+          sent = 1;
+          if (plan.sent == plan.items.size()) begin
+            free_slices.push_back(plan.slice);
+            open_tiles.delete(t);
+          end
+        end
+      end
+
+      // Count why the link idles while work waits
+      if (!sent && (pending_tiles.size() > 0 || open_tiles.size() > 0)) begin
+        if (open_tiles.size() == 0)
+          idle_no_tile++;
+        else
+          idle_no_credit++;
+      end
+    end
+  end
+
+  function automatic void report_rasterizer();
+    foreach (open_tiles[t])
+      $display("[%0d] open tile %0d on slice %0d: %0d of %0d fragments sent", cycle, open_tiles[t].tag,
+               open_tiles[t].slice, open_tiles[t].sent, open_tiles[t].items.size());
+    for (int k = 0; k < 4; k++)
+      $display("[%0d] slice %0d: %0d credits, last credit at cycle %0d", cycle, k, credits[k], last_credit_cycle[k]);
+    $display("[%0d] last fragment sent at cycle %0d, beats received %0d", cycle, last_send_cycle, beats_received);
+  endfunction
+
+  function automatic bit rasterizer_idle();
+    return pending_tiles.size() == 0 && open_tiles.size() == 0 && raw_queue.size() == 0;
+  endfunction
+
+  function automatic bit credits_home();
+    return credits[0] == credit_level[0] && credits[1] == credit_level[1] && credits[2] == credit_level[2]
+           && credits[3] == credit_level[3];
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // Wait until every tile is sent and resolved and every credit is back
+  task automatic wait_idle(string label, int limit = 200000);
+    longint start = cycle;
+    while (!(rasterizer_idle() && outstanding_tiles() == 0 && credits_home())) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: block not idle after %0d cycles (credits %0d %0d %0d %0d, %0d tiles open, %0d waiting, %0d unresolved)",
+                       label, limit, credits[0], credits[1], credits[2], credits[3], open_tiles.size(),
+                       pending_tiles.size(), outstanding_tiles()));
+        report_outstanding();
+        report_rasterizer();
+        // Go on with the credits the block has returned, so later checks still run
+        if (rasterizer_idle() && outstanding_tiles() == 0)
+          foreach (credit_level[k])
+            credit_level[k] = credits[k];
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master, one transaction at a time
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          aw_delay;
+    int          w_delay;
+    int          r_delay;
+  } axi_request_t;
+
+  typedef struct {
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          aborted;
+    bit          address_taken;
+    bit          data_taken;
+    longint      address_cycle;
+    longint      data_cycle;
+    longint      response_cycle;
+  } axi_result_t;
+
+  axi_request_t axi_queue [$];
+  axi_result_t  axi_results [int];
+  int           axi_issued = 0;
+  int           axi_completed = 0;
+  bit           axi_active = 0;
+  axi_request_t axi_current;
+  axi_result_t  axi_result;
+  int           axi_age = 0;
+  logic [31:0]  axi_held_rdata;
+  bit           axi_rvalid_held = 0;
+
+  always @(posedge axi_clk) begin : axi_master
+    if (!axi_rst_n) begin
+      // Keep handshakes taken on the edge that sees the reset
+      if (axi_active && s_axi_awvalid && s_axi_awready === 1'b1 && !axi_result.address_taken) begin
+        axi_result.address_taken = 1;
+        axi_result.address_cycle = cycle;
+      end
+      if (axi_active && s_axi_wvalid && s_axi_wready === 1'b1 && !axi_result.data_taken) begin
+        axi_result.data_taken = 1;
+        axi_result.data_cycle = cycle;
+      end
+      if (axi_active && s_axi_arvalid && s_axi_arready === 1'b1 && !axi_result.address_taken) begin
+        axi_result.address_taken = 1;
+        axi_result.address_cycle = cycle;
+      end
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_arvalid <= 1'b0;
+      s_axi_rready <= 1'b0;
+      s_axi_bready <= 1'b0;
+      axi_rvalid_held = 0;
+      if (axi_active) begin
+        axi_result.aborted = 1;
+        axi_results[axi_completed] = axi_result;
+        axi_completed++;
+        axi_active = 0;
+      end
+    end else begin
+      if (!axi_active && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) && !axi_quiet)
+        fail($sformatf("AXI response (bvalid %b rvalid %b) with no transaction outstanding", s_axi_bvalid, s_axi_rvalid));
+
+      if (axi_active) begin
+        axi_age++;
+        if (axi_current.write) begin
+          // Address and data channels
+          if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+            axi_result.address_taken = 1;
+            axi_result.address_cycle = cycle;
+            s_axi_awvalid <= 1'b0;
+          end else if (!axi_result.address_taken && axi_age > axi_current.aw_delay) begin
+            s_axi_awvalid <= 1'b1;
+          end
+          if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+            axi_result.data_taken = 1;
+            axi_result.data_cycle = cycle;
+            s_axi_wvalid <= 1'b0;
+          end else if (!axi_result.data_taken && axi_age > axi_current.w_delay) begin
+            s_axi_wvalid <= 1'b1;
+          end
+          // Response
+          if (s_axi_bvalid === 1'b1 && !(axi_result.address_taken && axi_result.data_taken))
+            fail("BVALID before both address and data were taken");
+          if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+            axi_result.resp = s_axi_bresp;
+            axi_result.response_cycle = cycle;
+            s_axi_bready <= 1'b0;
+            axi_results[axi_completed] = axi_result;
+            axi_completed++;
+            axi_active = 0;
+          end else if (axi_result.address_taken && axi_result.data_taken) begin
+            s_axi_bready <= 1'b1;
+          end
+        end else begin
+          if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+            axi_result.address_taken = 1;
+            axi_result.address_cycle = cycle;
+            s_axi_arvalid <= 1'b0;
+          end else if (!axi_result.address_taken && axi_age > axi_current.aw_delay) begin
+            s_axi_arvalid <= 1'b1;
+          end
+          if (s_axi_rvalid === 1'b1 && !axi_result.address_taken)
+            fail("RVALID before the read address was taken");
+          // Check the held read data under back-pressure
+          if (axi_rvalid_held && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== axi_held_rdata))
+            fail("RVALID or RDATA changed before RREADY");
+          axi_rvalid_held = s_axi_rvalid === 1'b1 && !s_axi_rready;
+          axi_held_rdata = s_axi_rdata;
+          if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+            axi_result.data = s_axi_rdata;
+            axi_result.resp = s_axi_rresp;
+            axi_result.response_cycle = cycle;
+            s_axi_rready <= 1'b0;
+            axi_results[axi_completed] = axi_result;
+            axi_completed++;
+            axi_active = 0;
+            axi_rvalid_held = 0;
+          end else if (axi_result.address_taken && axi_age > axi_current.r_delay) begin
+            s_axi_rready <= 1'b1;
+          end
+        end
+        if (axi_age > 400) begin
+          fail($sformatf("AXI %s of 0x%03h not answered after 400 cycles", axi_current.write ? "write" : "read",
+                         axi_current.address));
+          s_axi_awvalid <= 1'b0;
+          s_axi_wvalid <= 1'b0;
+          s_axi_arvalid <= 1'b0;
+          axi_result.aborted = 1;
+          axi_results[axi_completed] = axi_result;
+          axi_completed++;
+          axi_active = 0;
+        end
+      end
+
+      // Start the next transaction in this cycle
+      if (!axi_active && axi_queue.size() > 0) begin
+        axi_current = axi_queue.pop_front();
+        axi_result = '{default: 0};
+        axi_active = 1;
+        axi_age = 0;
+        s_axi_awaddr <= axi_current.address;
+        s_axi_araddr <= axi_current.address;
+        s_axi_wdata <= axi_current.data;
+        s_axi_wstrb <= axi_current.strobe;
+        if (axi_current.write) begin
+          s_axi_awvalid <= axi_current.aw_delay == 0;
+          s_axi_wvalid <= axi_current.w_delay == 0;
+        end else begin
+          s_axi_arvalid <= axi_current.aw_delay == 0;
+        end
+      end
+    end
+  end
+
+  task automatic axi_transfer(axi_request_t request, output axi_result_t result);
+    int id = axi_issued;
+    axi_issued++;
+    axi_queue.push_back(request);
+    while (axi_completed <= id)
+      @(posedge clk);
+    result = axi_results[id];
+    axi_results.delete(id);
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, input int r_delay = 0);
+    axi_request_t request = '{write: 0, address: address, data: 0, strobe: 0, aw_delay: 0, w_delay: 0, r_delay: r_delay};
+    axi_result_t result;
+    axi_transfer(request, result);
+    data = result.data;
+    if (result.aborted)
+      fail($sformatf("AXI read of 0x%03h aborted", address));
+    else if (result.resp !== 2'b00)
+      fail($sformatf("AXI read of 0x%03h answered %b, not OKAY", address, result.resp));
+    else if (r_delay == 0 && result.response_cycle - result.address_cycle != 2)
+      fail($sformatf("AXI read of 0x%03h answered %0d clk cycles after its address, not in the next axi_clk cycle",
+                     address, result.response_cycle - result.address_cycle));
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                           int aw_delay = 0, int w_delay = 0);
+    axi_request_t request = '{write: 1, address: address, data: data, strobe: strobe, aw_delay: aw_delay,
+                              w_delay: w_delay, r_delay: 0};
+    axi_result_t result;
+    axi_transfer(request, result);
+    if (result.aborted)
+      fail($sformatf("AXI write of 0x%03h aborted", address));
+    else if (result.resp !== 2'b00)
+      fail($sformatf("AXI write of 0x%03h answered %b, not OKAY", address, result.resp));
+  endtask
+
+  function automatic logic [31:0] expected_register(int address);
+    int n = address / 4;
+    if (address % 4 != 0)
+      return 0;
+    if (n < 12)
+      return {16'(expected_counter[2 * n + 1]), 16'(expected_counter[2 * n])};
+    if (n == 12)
+      return {16'd0, 16'(expected_protocol)};
+    return 0;
+  endfunction
+
+  // Read the 13 counter registers and compare them with the model
+  task automatic check_registers(string label);
+    logic [31:0] value;
+    for (int n = 0; n <= 12; n++) begin
+      axi_read(12'(4 * n), value);
+      if (value !== expected_register(4 * n))
+        fail($sformatf("%s: register 0x%03h reads %h where %h was due", label, 4 * n, value, expected_register(4 * n)));
+    end
+  endtask
+
+  task automatic clear_registers();
+    for (int n = 0; n <= 12; n++)
+      axi_write(12'(4 * n), 32'hFFFF_FFFF, 4'b1111);
+    foreach (expected_counter[k])
+      expected_counter[k] = 0;
+    expected_protocol = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Reset helpers
+  tile_model model = new();
+  event      start_test;
+  int        next_tag = 1;
+
+  function automatic logic [12:0] new_tag();
+    next_tag = (next_tag + 1) % 6930;
+    return 13'(next_tag);
+  endfunction
+
+  function automatic void clear_expectations();
+    flush_expected();
+    foreach (expected_counter[k])
+      expected_counter[k] = 0;
+    expected_protocol = 0;
+  endfunction
+
+  // Drop the expectations once the core reset has surely taken effect
+  always @(posedge clk) begin : reset_flush
+    if (core_low_edges == 3)
+      clear_expectations();
+  end
+
+  task automatic wait_credits(string label);
+    longint start = cycle;
+    while (!credits_home()) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: credits %0d %0d %0d %0d, not 8 per slice, %0d cycles after reset",
+                       label, credits[0], credits[1], credits[2], credits[3], cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Plans and directed fragments
+  function automatic tile_plan new_plan(string name);
+    tile_plan plan = new();
+    plan.tag = new_tag();
+    plan.name = name;
+    return plan;
+  endfunction
+
+  function automatic frag_item add(tile_plan plan, int x, int y, logic [15:0] mask, int depth, int surface,
+                                   logic [23:0] color, int slope_x = 0, int slope_y = 0);
+    frag_item item = make_item(x, y, plan.tag, mask, depth, slope_x, slope_y, color, surface);
+    plan.items.push_back(item);
+    return item;
+  endfunction
+
+  // Evaluate a plan with gaps where the pool decision is close, then queue it
+  task automatic queue_plan(tile_plan plan, int gap_margin = 24);
+    int gaps = 0;
+    evaluate(plan, model, gap_margin, 40);
+    foreach (plan.items[k])
+      if (plan.items[k].gap >= 0)
+        gaps++;
+    $display("[%0d] queue tile %0d (%s): %0d fragments, model allocates %0d, merges %0d, absorbs %0d, discards %0d, %0d sent with gaps",
+             cycle, plan.tag, plan.name, plan.items.size(), plan.allocated, plan.merged, plan.absorbed, plan.discarded, gaps);
+    if (plan.ambiguous != 0)
+      fail($sformatf("bench: tile %s depends on an unspecified allocation order", plan.name));
+    pending_tiles.push_back(plan);
+  endtask
+
+  task automatic run_plan(tile_plan plan, string label, int gap_margin = 24);
+    queue_plan(plan, gap_margin);
+    wait_idle(label);
+  endtask
+
+  function automatic tile_plan random_plan(string name, int size, int pixel_count, int full_percent, int surface_count);
+    tile_plan plan = new_plan(name);
+    int surfaces [$];
+    int pixels [$];
+    for (int s = 0; s < surface_count; s++)
+      surfaces.push_back(random_range(1, 4095));
+    for (int p = 0; p < pixel_count; p++)
+      pixels.push_back(random_range(0, 255));
+    for (int f = 0; f < size; f++)
+      plan.items.push_back(random_item(pixels[random_range(0, pixel_count - 1)], plan.tag, full_percent, surfaces));
+    return plan;
+  endfunction
+
+  function automatic fragment_t raw_fragment(logic [12:0] tag, int slice, bit first, bit last);
+    fragment_t data = '0;
+    data.tag = tag;
+    data.slice = 2'(slice);
+    data.first = first;
+    data.last = last;
+    data.mask = 16'hFFFF;
+    data.depth = 24'h100;
+    data.color = 24'hFFFFFF;
+    data.surface = 12'd77;
+    return data;
+  endfunction
+
+  function automatic frag_item raw_item(fragment_t data);
+    frag_item item = new();
+    item.data = data;
+    return item;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Sustained workload
+  // The mix is 60% tiles of 400 fragments, 25% of 150 and 15% heavy tiles of 1,100, 48 tiles in all.
+  // Each tile spreads its fragments over about a quarter as many pixels (one per 4.5 fragments), in
+  // random pixel order, with edge and corner masks, half of them back to front, and twelve surfaces,
+  // so insertions walk about 1.5 entries. Heavy tiles carry 45% full masks to stay within the pool.
+  // A heavy tile is drawn again while any of its allocation decisions lies within 24 entries of the
+  // pool limit, because the outcome there would depend on insertion timing.
+  task automatic workload_protocol_watch();
+    logic [31:0] value;
+    longint previous = cycle;
+    longint reported = 0;
+    while (!rasterizer_idle()) begin
+      wait_cycles(64);
+      axi_read(12'h030, value);
+      if (value[15:0] != reported) begin
+        fail($sformatf("workload: protocol counter rose to %0d between cycles %0d and %0d; %0d fragments so far used a credit on the cycle it arrived",
+                       value[15:0], previous, cycle, fresh_credit_sends));
+        reported = value[15:0];
+      end
+      previous = cycle;
+    end
+  endtask
+
+  task automatic test_workload();
+    int sizes [$];
+    int counts [3] = '{0, 0, 0};
+    longint total = 0;
+    longint walked = 0;
+    longint insertions = 0;
+    int redrawn = 0;
+    longint window;
+    int rate;
+    watchdog_cycles = 200000;
+    for (int k = 0; k < 29; k++)
+      sizes.push_back(400);
+    for (int k = 0; k < 12; k++)
+      sizes.push_back(150);
+    for (int k = 0; k < 7; k++)
+      sizes.push_back(1100);
+    for (int k = sizes.size() - 1; k > 0; k--) begin
+      int j = random_range(0, k);
+      int t = sizes[k];
+      sizes[k] = sizes[j];
+      sizes[j] = t;
+    end
+
+    // Draw the tiles and run the model over each
+    foreach (sizes[k]) begin
+      tile_plan plan;
+      int tries = 0;
+      do begin
+        plan = workload_tile(new_tag(), sizes[k], sizes[k] > 1000 ? 45 : 0, 12, 50, 100, 45);
+        evaluate(plan, model, 0, 0);
+        tries++;
+        if (plan.min_margin < 24)
+          redrawn++;
+      end while (plan.min_margin < 24 && tries < 50);
+      if (plan.min_margin < 24)
+        fail($sformatf("bench: no heavy tile of %0d fragments stays clear of the pool limit", sizes[k]));
+      plan.name = $sformatf("workload tile %0d, %0d fragments", k, sizes[k]);
+      counts[sizes[k] == 400 ? 0 : sizes[k] == 150 ? 1 : 2]++;
+      total += plan.insertions;
+      walked += plan.walked;
+      insertions += plan.insertions;
+      pending_tiles.push_back(plan);
+    end
+    $display("[%0d] workload mix: %0d tiles, %0d of 400 fragments, %0d of 150, %0d heavy of 1100, %0d fragments, %0d heavy tiles redrawn",
+             cycle, sizes.size(), counts[0], counts[1], counts[2], total, redrawn);
+    $display("[%0d] workload model: mean walk length %0d.%03d entries over %0d insertions",
+             cycle, walked / insertions, (walked * 1000 / insertions) % 1000, insertions);
+
+    // Watch the protocol counter while the link is busy, since a valid workload must never raise it
+    fork
+      workload_protocol_watch();
+    join_none
+
+    // Send everything and measure the sustained rate
+    fragments_sent = 0;
+    first_send_cycle = -1;
+    idle_no_tile = 0;
+    idle_no_credit = 0;
+    ready_mode = 0;
+    while (!rasterizer_idle())
+      @(posedge clk);
+    window = last_send_cycle - first_send_cycle + 1;
+    rate = int'(fragments_sent * 1000 / window);
+    $display("[%0d] workload sent %0d fragments in %0d cycles; link idle %0d cycles with no open tile, %0d with no credit",
+             cycle, fragments_sent, window, idle_no_tile, idle_no_credit);
+    $display("FIGURE workload_start_ns %0d", longint'(real'(first_send_cycle) * period_ns));
+    $display("FIGURE workload_end_ns %0d", longint'(real'(last_send_cycle) * period_ns));
+    $display("FIGURE fragments_per_kcycle %0d", rate);
+    wait_idle("workload");
+    $display("[%0d] workload resolved %0d tiles", cycle, tiles_completed);
+    if (tiles_completed != sizes.size())
+      fail($sformatf("workload: %0d tiles resolved of %0d", tiles_completed, sizes.size()));
+    check_registers("workload");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Credit loop and dispatcher queue order
+  task automatic test_latency();
+    tile_plan plans [4];
+    int close_order [4] = '{2, 0, 3, 1};
+    watchdog_cycles = 60000;
+
+    // Measure from the edge that registers the fragment at the pin to the edge that samples its credit
+    for (int k = 0; k < 4; k++) begin
+      tile_plan plan = new_plan($sformatf("credit loop slice %0d", k));
+      longint sent_at;
+      int pulses;
+      void'(add(plan, 5, 5, 16'hFFFF, 1000, 1, 24'h405060));
+      plan.items[0].gap = 20;
+      if (free_slices[0] != k)
+        fail($sformatf("bench: free-slice queue starts with %0d, not %0d", free_slices[0], k));
+      pulses = credit_pulses[k];
+      queue_plan(plan);
+      while (plan.sent == 0)
+        @(posedge clk);
+      sent_at = last_send_cycle;
+      while (credit_pulses[k] == pulses && cycle - sent_at < 200)
+        @(posedge clk);
+      if (credit_pulses[k] == pulses)
+        fail($sformatf("no credit returned on slice %0d within 200 cycles", k));
+      else
+        $display("FIGURE credit_loop_cycles_slice%0d %0d", k, last_credit_cycle[k] - sent_at - 1);
+      wait_idle("credit loop");
+    end
+
+    // Open one tile on every slice, close them as 2, 0, 3, 1, and expect later tiles in that order
+    for (int k = 0; k < 4; k++) begin
+      plans[k] = new_plan($sformatf("queue order tile on slice %0d", k));
+      for (int f = 0; f < 3; f++)
+        void'(add(plans[k], f, k, 16'hFFFF, 2000 + f, 5, 24'h102030 * (k + 1)));
+      evaluate(plans[k], model, 0, 0);
+      plans[k].slice = k;
+      expect_tile(plans[k]);
+    end
+    free_slices.delete();
+    for (int k = 0; k < 4; k++)
+      raw_queue.push_back(raw_item(plans[k].items[0].data));
+    foreach (raw_queue[k]) begin
+      raw_queue[k].data.first = 1'b1;
+      raw_queue[k].data.slice = 2'(k);
+    end
+    for (int k = 0; k < 4; k++) begin
+      frag_item middle = raw_item(plans[k].items[1].data);
+      middle.data.slice = 2'(k);
+      raw_queue.push_back(middle);
+    end
+    foreach (close_order[k]) begin
+      frag_item closing = raw_item(plans[close_order[k]].items[2].data);
+      closing.data.slice = 2'(close_order[k]);
+      closing.data.last = 1'b1;
+      raw_queue.push_back(closing);
+    end
+    while (raw_queue.size() > 0)
+      @(posedge clk);
+    free_slices = '{2, 0, 3, 1};
+    wait_idle("queue order");
+    for (int k = 0; k < 4; k++) begin
+      tile_plan plan = random_plan($sformatf("after queue order %0d", k), 60, 20, 40, 4);
+      queue_plan(plan);
+    end
+    wait_idle("tiles after queue order");
+    check_registers("queue order");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Back-pressure on the pixel link
+  task automatic pixel_phase(string label, int mode, int tiles, int hold_cycles = 0);
+    longint beats_before;
+    ready_mode = mode;
+    for (int k = 0; k < tiles; k++)
+      queue_plan(random_plan($sformatf("%s %0d", label, k), 120, 40, 40, 5));
+    if (hold_cycles > 0) begin
+      beats_before = beats_received;
+      wait_cycles(hold_cycles);
+      if (beats_received != beats_before)
+        fail($sformatf("%s: %0d beats taken while pix_ready was low", label, beats_received - beats_before));
+      ready_mode = 0;
+    end
+    wait_idle(label);
+    $display("[%0d] %s: %0d tiles resolved", cycle, label, tiles_completed);
+  endtask
+
+  task automatic test_pixel();
+    watchdog_cycles = 120000;
+    pixel_phase("pix_ready held low", 1, 6, 4000);
+    pixel_phase("pix_ready toggling", 2, 6);
+    pixel_phase("pix_ready 1,1,0", 5, 6);
+    ready_percent = 30;
+    pixel_phase("pix_ready random 30%", 3, 6);
+    pixel_phase("pix_ready after pix_valid", 4, 6);
+    ready_mode = 0;
+    check_registers("pixel");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Insertion rules
+  function automatic void all_gapped(tile_plan plan, int gap = 40);
+    foreach (plan.items[k])
+      plan.items[k].gap = gap;
+  endfunction
+
+  function automatic tile_plan deep_plan(string name);
+    tile_plan plan = new_plan(name);
+    int pixels [$];
+    for (int p = 0; p < 16; p++)
+      pixels.push_back(random_range(0, 255));
+    for (int f = 0; f < 320; f++) begin
+      int pixel = pixels[random_range(0, 15)];
+      logic [15:0] mask = (16'd1 << random_range(0, 15)) | (random_range(0, 1) == 1 ? 16'd1 << random_range(0, 15) : 16'd0);
+      void'(add(plan, pixel % 16, pixel / 16, mask, 24'hF00000 - f * 24'h8000 + random_range(0, 24'h40000),
+                random_range(1, 4095), 24'($urandom()), random_range(-40, 40), random_range(-40, 40)));
+    end
+    return plan;
+  endfunction
+
+  task automatic test_insert();
+    tile_plan plan;
+    watchdog_cycles = 150000;
+
+    // Send fragments of one pixel back to back
+    plan = new_plan("back-to-back fragments on one pixel");
+    void'(add(plan, 3, 5, 16'h00FF, 5000, 10, 24'hC01020));
+    void'(add(plan, 3, 5, 16'hFF00, 6000, 11, 24'h20C010));
+    for (int k = 0; k < 14; k++)
+      void'(add(plan, 4, 5, edge_mask(), random_range(1000, 9000), 20 + k % 5, 24'($urandom()),
+                random_range(-100, 100), random_range(-100, 100)));
+    for (int k = 0; k < 12; k++)
+      void'(add(plan, k % 2, 0, k < 2 ? 16'hFFFF : edge_mask(), 8000 - 300 * k, 30 + k % 3, 24'($urandom())));
+    void'(add(plan, 7, 7, 16'hFFFF, 100, 1, 24'hFF0000));
+    void'(add(plan, 7, 7, 16'hFFFF, 50, 2, 24'h00FF00));
+    void'(add(plan, 7, 7, 16'h0F0F, 75, 3, 24'h0000FF));
+    run_plan(plan, "back-to-back");
+
+    // A merge never counts a sample twice: both colors 200 must resolve to 200
+    plan = new_plan("merge counts each sample once");
+    void'(add(plan, 2, 2, 16'hFF00, 1000, 2, 24'hC8C8C8));
+    void'(add(plan, 2, 2, 16'h00FF, 5000, 1, 24'hC8C8C8));
+    void'(add(plan, 2, 2, 16'hFF00, 5000, 1, 24'hC8C8C8));
+    void'(add(plan, 3, 2, 16'h00FF, 5000, 1, 24'h6080A0));
+    void'(add(plan, 3, 2, 16'hFF00, 4000, 1, 24'h102030));
+    evaluate(plan, model, 0, 0);
+    if (plan.beats[8][71:48] !== 24'hC8C8C8 || plan.beats[8][95:72] !== 24'h6080A0)
+      fail($sformatf("bench: model resolves the merge case to %h and %h", plan.beats[8][71:48], plan.beats[8][95:72]));
+    run_plan(plan, "merge");
+
+    // Equal depth keeps the sample with the existing fragment
+    plan = new_plan("equal depth");
+    void'(add(plan, 5, 5, 16'hFFFF, 7000, 1, 24'hFF0000, 40, -24));
+    void'(add(plan, 5, 5, 16'hFFFF, 7000, 2, 24'h0000FF, 40, -24));
+    void'(add(plan, 6, 5, 16'hFFFF, 7000, 1, 24'hFF0000));
+    void'(add(plan, 6, 5, 16'h0FF0, 6999, 2, 24'h0000FF));
+    void'(add(plan, 7, 5, 16'hFFFF, 3, 1, 24'hFF0000, -900, -900));
+    void'(add(plan, 7, 5, 16'hFFFF, 1, 2, 24'h00FF00, -700, -700));
+    void'(add(plan, 8, 5, 16'hFFFF, 24'hFFFFF0, 1, 24'hFF0000, 900, 900));
+    void'(add(plan, 8, 5, 16'hFFFF, 24'hFFFFF8, 2, 24'h00FF00, 700, 700));
+    void'(add(plan, 9, 5, 16'hFFFF, 24'h800000, 3, 24'h808080, 2047, -2048));
+    void'(add(plan, 9, 5, 16'hFFFF, 24'h800000, 4, 24'h204060, -2048, 2047));
+    run_plan(plan, "equal depth");
+
+    // Eight entries at most; the farthest absorbs, the first in walk order on a tie
+    plan = new_plan("eight-entry limit");
+    for (int k = 0; k < 8; k++)
+      void'(add(plan, 8, 8, 16'h0003 << (2 * k), 1000 + 100 * k, k + 1, 24'h101010 * (k + 1)));
+    void'(add(plan, 8, 8, 16'h0001, 500, 9, 24'hF0F0F0));
+    void'(add(plan, 8, 8, 16'h000C, 400, 10, 24'h0F0F0F));
+    void'(add(plan, 8, 8, 16'h0002, 300, 11, 24'hFF00FF));
+    void'(add(plan, 8, 8, 16'hC000, 900, 3, 24'hABCDEF));
+    for (int k = 0; k < 8; k++)
+      void'(add(plan, 9, 8, 16'h0003 << (2 * k), k >= 5 ? 1700 : 1000 + 100 * k, k + 1, 24'h0A0B0C * (k + 1)));
+    void'(add(plan, 9, 8, 16'h0101, 10, 12, 24'hFFFFFF));
+    for (int k = 0; k < 12; k++)
+      void'(add(plan, 10, 8, 16'h0001 << k, 2000 - 100 * k, k + 1, 24'h111111 * (k % 15 + 1)));
+    void'(add(plan, 10, 8, 16'hFFFF, 50000, 40, 24'h123456));
+    run_plan(plan, "eight-entry limit");
+
+    // Deep lists: slivers of one or two samples, mostly nearer than the last, fill lists to eight entries
+    for (int k = 0; k < 6; k++)
+      queue_plan(deep_plan($sformatf("deep list tile %0d", k)));
+    for (int k = 0; k < 6; k++)
+      queue_plan(random_plan($sformatf("sparse random tile %0d", k), 200, 150, 50, 3));
+    wait_idle("random insertion tiles");
+    check_registers("insert");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Pool exhaustion. Fragments whose allocation decision lies near the pool limit are sent with gaps,
+  // each insertion finished before the next, because the outcome there depends on timing.
+  task automatic test_pool();
+    tile_plan plan;
+    watchdog_cycles = 150000;
+
+    // 128 pixels with four fragments each fill the pool while 128 lists still wait
+    plan = new_plan("exhaustion with empty lists waiting");
+    for (int round = 0; round < 4; round++)
+      for (int p = 0; p < 128; p++)
+        void'(add(plan, p % 16, p / 16, 16'h000F << (4 * round), random_range(1000, 90000), 100 + round,
+                  24'($urandom()), random_range(-50, 50), random_range(-50, 50)));
+    for (int p = 128; p < 256; p++)
+      void'(add(plan, p % 16, p / 16, 16'hFFFF, random_range(1000, 90000), 200, 24'($urandom())));
+    run_plan(plan, "exhaustion");
+    $display("[%0d] exhaustion: %0d allocated, %0d absorbed, %0d discarded, peak %0d entries",
+             cycle, plan.allocated, plan.absorbed, plan.discarded, plan.peak_entries);
+    if (plan.discarded != 0 || plan.absorbed == 0)
+      fail("bench: exhaustion tile does not reach the pool limit as intended");
+
+    // Opaque overdraw frees every entry; partial symbols then fill the pool, and later ones are absorbed
+    plan = new_plan("overdraw then symbols");
+    for (int p = 0; p < 256; p++)
+      void'(add(plan, p % 16, p / 16, 16'hFFFF, 800000, 1, 24'h202020));
+    for (int p = 0; p < 256; p++)
+      void'(add(plan, (p * 7) % 16, ((p * 7) / 16) % 16, 16'hFFFF, 500000, 2, 24'h4060A0));
+    for (int p = 0; p < 256; p++)
+      void'(add(plan, p % 16, p / 16, edge_mask(), 300000, 3, 24'hF0F000));
+    for (int p = 0; p < 64; p++)
+      void'(add(plan, p % 16, p / 16 + 4, edge_mask(), 200000, 4, 24'h00F0F0));
+    run_plan(plan, "overdraw");
+    $display("[%0d] overdraw: %0d allocated, %0d absorbed, %0d unlinked, peak %0d entries",
+             cycle, plan.allocated, plan.absorbed, model.unlinked, plan.peak_entries);
+    if (plan.peak_entries != 512)
+      fail("bench: overdraw tile does not fill the pool as intended");
+    nearly_full_pool();
+    check_registers("pool");
+  endtask
+
+  // One entry left and no empty list, then fragments to a two-entry list and a one-entry list back to
+  // back. Only the older fragment may take the entry, so the younger is absorbed even though its shorter
+  // walk ends first.
+  task automatic nearly_full_pool();
+    tile_plan plan = new_plan("two-entry and one-entry lists on a nearly full pool");
+    tile_plan swapped = new_plan("same fragments, one-entry list first");
+    int two_list = 4 * 16 + 3;
+    int one_list = 4 * 16 + 4;
+    frag_item older;
+    frag_item younger;
+    bit differs = 0;
+    for (int p = 0; p < 256; p++)
+      void'(add(plan, p % 16, p / 16, 16'hFFFF, 400000 + p, 1, 24'h204060));
+    for (int p = 0; p < 256; p++)
+      if (p != one_list)
+        void'(add(plan, p % 16, p / 16, 16'h00FF, 300000, 2, 24'h806040));
+    older = add(plan, two_list % 16, two_list / 16, 16'h0F0F, 200000, 3, 24'hF0F0F0);
+    younger = add(plan, one_list % 16, one_list / 16, 16'h0F0F, 200000, 4, 24'h10F010);
+    older.gap = 40;
+
+    // Check that the two orders resolve differently, or the test tells nothing
+    foreach (plan.items[k])
+      if (k + 2 < plan.items.size())
+        swapped.items.push_back(plan.items[k]);
+    swapped.items.push_back(younger);
+    swapped.items.push_back(older);
+    evaluate(swapped, model, 0, 0);
+    evaluate(plan, model, 0, 0);
+    foreach (plan.beats[k])
+      if (plan.beats[k][95:0] !== swapped.beats[k][95:0])
+        differs = 1;
+    if (!differs || plan.allocated != 512 || plan.absorbed != 1)
+      fail($sformatf("bench: nearly full pool tile allocates %0d, absorbs %0d, and the orders %s",
+                     plan.allocated, plan.absorbed, differs ? "differ" : "do not differ"));
+    run_plan(plan, "nearly full pool", 0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Protocol errors, each followed by normal traffic
+  task automatic make_protocol_errors(int count);
+    for (int k = 0; k < count; k++)
+      raw_queue.push_back(raw_item(raw_fragment(13'(6000 + k % 100), k % 4, 0, k % 3 == 0)));
+    expected_protocol += count;
+    if (expected_protocol > 16'hFFFF)
+      expected_protocol = 16'hFFFF;
+    while (raw_queue.size() > 0)
+      @(posedge clk);
+    wait_idle("protocol errors");
+  endtask
+
+  function automatic tile_plan short_plan(string name, int size);
+    return random_plan(name, size, 16, 40, 4);
+  endfunction
+
+  task automatic normal_traffic(string label, int tiles = 4);
+    for (int k = 0; k < tiles; k++)
+      queue_plan(short_plan($sformatf("%s, tile %0d", label, k), 40));
+    wait_idle(label);
+    check_registers(label);
+  endtask
+
+  task automatic test_protocol();
+    tile_plan plan;
+    tile_plan holder;
+    int slice;
+    watchdog_cycles = 120000;
+
+    // Tag not open
+    make_protocol_errors(1);
+    normal_traffic("after a tag that is not open");
+
+    // First with an open tag, named on the next free slice
+    plan = short_plan("tile with a second first", 30);
+    begin
+      frag_item again = raw_item(plan.items[0].data);
+      again.data.first = 1'b1;
+      again.override_slice = -2;
+      plan.items[6].extra.push_back(again);
+    end
+    expected_protocol++;
+    run_plan(plan, "first with an open tag");
+    normal_traffic("after a first with an open tag");
+
+    // Slice number that differs from the slice holding the tag
+    plan = short_plan("tile with a wrong slice number", 30);
+    slice = free_slices[0];
+    plan.items[9].override_slice = (slice + 1) % 4;
+    plan.items[9].drop = 1;
+    expected_protocol++;
+    run_plan(plan, "slice mismatch");
+    normal_traffic("after a slice mismatch");
+
+    // Fragment without a credit: the next tile's slice is still resolving, so its FIFO stays full
+    plan = short_plan("tile before the credit test", 5);
+    queue_plan(plan);
+    for (int k = 0; k < 3; k++) begin
+      holder = short_plan($sformatf("held-open tile %0d", k), 2);
+      holder.items[1].gap = 2500;
+      queue_plan(holder);
+    end
+    plan = short_plan("tile with a fragment sent without credit", 20);
+    plan.items[8].no_credit = 1;
+    plan.items[8].drop = 1;
+    expected_protocol++;
+    queue_plan(plan);
+    wait_idle("fragment without credit", 20000);
+    check_registers("fragment without credit");
+    normal_traffic("after a fragment without credit");
+
+    // First naming a slice that is not the queue's head: the dispatcher realigns
+    plan = short_plan("tile on a realigned slice", 30);
+    plan.force_slice = free_slices[2];
+    expected_protocol++;
+    run_plan(plan, "realign");
+    normal_traffic("after a realign", 6);
+
+    // Lost last, then a first on the same slice closes the old tile
+    plan = short_plan("tile whose last fragment is lost", 30);
+    plan.items[29].lost = 1;
+    queue_plan(plan);
+    expected_protocol++;
+    for (int k = 0; k < 4; k++)
+      queue_plan(short_plan($sformatf("tile after a lost last %0d", k), 40));
+    wait_idle("lost last");
+    normal_traffic("after a lost last", 6);
+
+    // Last dropped for a wrong slice number, then the same slice comes round again
+    plan = short_plan("tile whose last fragment is dropped", 30);
+    plan.items[29].override_slice = (free_slices[0] + 2) % 4;
+    plan.items[29].drop = 1;
+    queue_plan(plan);
+    expected_protocol += 2;
+    for (int k = 0; k < 4; k++)
+      queue_plan(short_plan($sformatf("tile after a dropped last %0d", k), 40));
+    wait_idle("dropped last");
+    normal_traffic("after a dropped last", 8);
+
+    cleared_last_elsewhere();
+    first_with_next_tag();
+    first_on_full_fifo();
+  endtask
+
+  task automatic wait_sent(tile_plan plan);
+    while (plan.sent < plan.items.size())
+      @(posedge clk);
+  endtask
+
+  // Last flag cleared, then four tiles over the other slices before the lost tile's slice comes round:
+  // the first tile on that slice realigns once and closes the old tile, which resolves without its last
+  task automatic cleared_last_elsewhere();
+    tile_plan plan;
+    tile_plan others [4];
+    int slice;
+    $display("[%0d] cleared last flag, then four tiles on the other slices", cycle);
+    plan = short_plan("tile whose last flag is cleared", 30);
+    plan.items[29].clear_last = 1;
+    queue_plan(plan);
+    wait_sent(plan);
+    slice = plan.slice;
+    for (int k = 0; k < 4; k++) begin
+      others[k] = short_plan($sformatf("tile %0d off the slice with the cleared last", k), 40);
+      others[k].avoid_slice = slice;
+      queue_plan(others[k]);
+    end
+    expected_protocol++;
+    for (int k = 0; k < 2; k++)
+      queue_plan(short_plan($sformatf("tile after a cleared last %0d", k), 40));
+    wait_idle("cleared last");
+    foreach (others[k])
+      if (others[k].slice == slice)
+        fail($sformatf("bench: tile %0d went to slice %0d, which still holds the cleared tile", k, slice));
+    check_registers("cleared last");
+    normal_traffic("after a cleared last", 6);
+  endtask
+
+  // A first fragment carries the next tile's tag: the dispatcher opens that tag on the faulty tile's slice
+  // and drops the rest of both tiles. The slice resolves the one fragment under the wrong tag when a later
+  // first realigns onto it.
+  task automatic first_with_next_tag();
+    tile_plan faulty;
+    tile_plan next;
+    tile_plan stray;
+    frag_item item;
+    $display("[%0d] first fragment with the next tile's tag", cycle);
+    faulty = short_plan("tile whose first carries the next tag", 12);
+    next = short_plan("tile whose tag was taken", 12);
+    faulty.items[0].data.tag = next.tag;
+    faulty.no_beats = 1;
+    next.no_beats = 1;
+    for (int k = 1; k < 12; k++)
+      faulty.items[k].drop = 1;
+    foreach (next.items[k])
+      next.items[k].drop = 1;
+
+    // Expect the stray fragment alone under the next tile's tag
+    stray = new_plan("stray first under the next tag");
+    stray.tag = next.tag;
+    item = make_item(0, 0, next.tag, 16'h0, 0, 0, 0, 0, 0);
+    item.data = faulty.items[0].data;
+    stray.items.push_back(item);
+    evaluate(stray, model, 0, 0);
+    expect_tile(stray);
+
+    // Eleven fragments of a tag that is not open, twelve of a taken tag or a foreign slice, and three
+    // realigns until the rasterizer's queue and the dispatcher's agree again
+    queue_plan(faulty);
+    queue_plan(next);
+    wait_sent(faulty);
+    wait_sent(next);
+    expected_protocol += 11 + 12 + 3;
+    normal_traffic("after a first with the next tag", 4);
+    normal_traffic("after the queues agree again", 6);
+  endtask
+
+  // The head of the queue has a full FIFO while another slice frees: the new tile's first must still go
+  // before any younger tile's
+  task automatic first_on_full_fifo();
+    tile_plan plan;
+    tile_plan filler;
+    tile_plan started;
+    tile_plan younger;
+    tile_plan holders [3];
+    frag_item held [3];
+    int slice;
+    $display("[%0d] tile started on a slice with a full FIFO", cycle);
+    plan = short_plan("tile before the full FIFO", 4);
+    queue_plan(plan);
+    for (int k = 0; k < 3; k++) begin
+      holders[k] = short_plan($sformatf("tile held open %0d", k), 2);
+      held[k] = holders[k].items[1];
+      held[k].hold = 1;
+      queue_plan(holders[k]);
+    end
+    wait_sent(plan);
+    while (holders[2].sent == 0)
+      @(posedge clk);
+    slice = plan.slice;
+
+    // Eight fragments wait in the FIFO while the slice resolves the tile before
+    filler = short_plan("tile that fills the FIFO", 8);
+    queue_plan(filler);
+    wait_sent(filler);
+    started = short_plan("tile started on the full FIFO", 20);
+    younger = short_plan("younger tile", 20);
+    queue_plan(started);
+    queue_plan(younger);
+    while (started.slice < 0 && cycle - filler.open_cycle < 2000)
+      @(posedge clk);
+    if (started.slice != slice || filler.slice != slice)
+      fail($sformatf("bench: tiles opened on slices %0d and %0d, not on %0d", filler.slice, started.slice, slice));
+    if (credits[slice] != 0)
+      fail($sformatf("bench: slice %0d has %0d credits, its FIFO is not full", slice, credits[slice]));
+
+    // Free another slice while the first waits for its credit
+    held[0].hold = 0;
+    wait_sent(holders[0]);
+    if (started.sent != 0)
+      fail("bench: the first fragment went before another slice was free");
+    while (started.sent == 0) begin
+      @(posedge clk);
+      if (younger.sent != 0)
+        fail("rasterizer sent a younger tile ahead of the first that waits for a credit");
+    end
+    $display("[%0d] first sent on slice %0d after %0d cycles without a credit", cycle, slice, cycle - started.open_cycle);
+    held[1].hold = 0;
+    held[2].hold = 0;
+    wait_idle("first on a full FIFO");
+    check_registers("first on a full FIFO");
+    normal_traffic("after a first on a full FIFO");
+  endtask
+
+  // ------------------------------------------------------------------
+  // SRAM errors through the fault models
+  function automatic logic [63:0] data_bits(int a, int b = -1);
+    logic [63:0] bits = 64'd1 << tb_fault_pkg::data_position(a);
+    if (b >= 0)
+      bits = bits | (64'd1 << tb_fault_pkg::data_position(b));
+    return bits;
+  endfunction
+
+  // Entry at a list position as the plan's newest item finds it, faults of earlier items included
+  function automatic int list_entry(tile_plan plan, int x, int y, int position);
+    tile_model scratch = new();
+    int p = y * 16 + x;
+    int e;
+    for (int k = 0; k + 1 < plan.items.size(); k++) begin
+      foreach (plan.items[k].arms[a])
+        scratch.arm(fault_of(plan.items[k].arms[a]));
+      if (!plan.items[k].drop && !plan.items[k].lost)
+        void'(scratch.insert(plan.items[k].data));
+    end
+    if (!scratch.head_valid[p]) begin
+      fail($sformatf("bench: pixel (%0d,%0d) has no list to target", x, y));
+      return 0;
+    end
+    e = scratch.head[p];
+    repeat (position)
+      e = scratch.next[e];
+    return e;
+  endfunction
+
+  function automatic void arm_on(frag_item item, int slot, int memory, int address, logic [63:0] bits, int reads = 1);
+    arm_t arm = new();
+    arm.slot = slot;
+    arm.memory = memory;
+    arm.address = address;
+    arm.bits = bits;
+    arm.reads = reads;
+    item.arms.push_back(arm);
+  endfunction
+
+  // Compare the reads the RTL took from each slot with the model's
+  task automatic check_slots(tile_plan plan, int expected_left [4], string label);
+    for (int slot = 0; slot < 4; slot++) begin
+      if (expected_left[slot] >= 0 && tb_fault_pkg::reads_left[slot] != expected_left[slot])
+        fail($sformatf("%s: injection slot %0d has %0d damaged reads left where the model leaves %0d",
+                       label, slot, tb_fault_pkg::reads_left[slot], expected_left[slot]));
+    end
+    tb_fault_pkg::disarm_all();
+  endtask
+
+  function automatic tile_plan list_builder(string name);
+    tile_plan plan = new_plan(name);
+    all_gapped(plan);
+    return plan;
+  endfunction
+
+  // Three partial fragments of different surfaces on one pixel
+  function automatic void three_entries(tile_plan plan, int x, int y);
+    void'(add(plan, x, y, 16'h000F, 3000, 1, 24'h400000));
+    void'(add(plan, x, y, 16'h00F0, 3100, 2, 24'h004000));
+    void'(add(plan, x, y, 16'h0F00, 3200, 3, 24'h000040));
+  endfunction
+
+  task automatic test_ecc();
+    tile_plan plan;
+    frag_item item;
+    logic [31:0] value;
+    int slice;
+    int index;
+    watchdog_cycles = 150000;
+
+    // Let the twelve models identify themselves from one signature fragment per slice
+    tb_fault_pkg::learning = 1;
+    for (int k = 0; k < 4; k++) begin
+      plan = new_plan($sformatf("signature slice %0d", k));
+      void'(add(plan, tb_fault_pkg::signature_pixel[k] % 16, tb_fault_pkg::signature_pixel[k] / 16, 16'hFFFF,
+                tb_fault_pkg::signature_depth[k], 1, tb_fault_pkg::signature_color[k]));
+      queue_plan(plan);
+    end
+    wait_idle("signature tiles");
+    tb_fault_pkg::learning = 0;
+    if (tb_fault_pkg::models_identified != 12)
+      fail($sformatf("%0d of 12 SRAM models identified their slice and word", tb_fault_pkg::models_identified));
+
+    // Single errors in a head, a next pointer, a mask and a parity bit change nothing
+    plan = new_plan("single errors during insertion");
+    three_entries(plan, 1, 1);
+    three_entries(plan, 2, 1);
+    three_entries(plan, 3, 1);
+    void'(add(plan, 4, 1, 16'hFFFF, 5000, 9, 24'h808080));
+    item = add(plan, 1, 1, 16'hF000, 2500, 4, 24'hFF0000);
+    arm_on(item, 0, HEAD, 17, data_bits(2));
+    item = add(plan, 2, 1, 16'hF0F0, 2900, 4, 24'h00FF00);
+    arm_on(item, 1, POOL_WORD0, list_entry(plan, 2, 1, 1), data_bits(50));
+    item = add(plan, 3, 1, 16'h0FF0, 3050, 4, 24'h0000FF);
+    arm_on(item, 2, POOL_WORD1, list_entry(plan, 3, 1, 1), data_bits(3));
+    item = add(plan, 4, 1, 16'h00FF, 4000, 8, 24'hFFFFFF);
+    arm_on(item, 3, HEAD, 20, 64'd1);
+    for (int x = 1; x <= 4; x++)
+      void'(add(plan, x, 1, 16'h0003, 100, 7, 24'h102030));
+    all_gapped(plan);
+    run_plan(plan, "single errors");
+    check_slots(plan, '{0, 0, 0, 0}, "single errors");
+
+    // Double errors in a head, a next pointer, a mask and the first entry's word 0, with later lists checked
+    plan = new_plan("double errors during insertion");
+    three_entries(plan, 1, 2);
+    three_entries(plan, 2, 2);
+    three_entries(plan, 3, 2);
+    three_entries(plan, 4, 2);
+    item = add(plan, 1, 2, 16'hF000, 2500, 4, 24'hFF0000);
+    arm_on(item, 0, HEAD, 33, data_bits(0, 1));
+    item = add(plan, 2, 2, 16'hF0F0, 2900, 4, 24'h00FF00);
+    arm_on(item, 1, POOL_WORD0, list_entry(plan, 2, 2, 1), data_bits(49, 53));
+    item = add(plan, 3, 2, 16'h0FF0, 3050, 4, 24'h0000FF);
+    arm_on(item, 2, POOL_WORD1, list_entry(plan, 3, 2, 1), data_bits(2, 9));
+    item = add(plan, 4, 2, 16'hF00F, 2800, 4, 24'hFFFF00);
+    arm_on(item, 3, POOL_WORD0, list_entry(plan, 4, 2, 0), data_bits(10, 30));
+    for (int x = 1; x <= 4; x++)
+      void'(add(plan, x, 2, 16'h3003, 100, 7, 24'h102030));
+    for (int x = 5; x <= 9; x++)
+      three_entries(plan, x, 2);
+    all_gapped(plan);
+    run_plan(plan, "double errors");
+    check_slots(plan, '{0, 0, 0, 0}, "double errors");
+
+    // Double errors on the last entry of a list that the newcomer empties, and on a tail that it hides
+    plan = new_plan("double errors on emptied lists");
+    three_entries(plan, 6, 2);
+    item = add(plan, 6, 2, 16'h0FF0, 3050, 4, 24'h0000FF);
+    arm_on(item, 0, POOL_WORD1, list_entry(plan, 6, 2, 2), data_bits(2, 9));
+    three_entries(plan, 7, 2);
+    item = add(plan, 7, 2, 16'hF00F, 2800, 4, 24'hFFFF00);
+    arm_on(item, 1, POOL_WORD0, list_entry(plan, 7, 2, 2), data_bits(10, 30));
+    for (int x = 6; x <= 7; x++)
+      void'(add(plan, x, 2, 16'h3003, 100, 7, 24'h102030));
+    all_gapped(plan);
+    run_plan(plan, "emptied lists");
+    check_slots(plan, '{0, 0, -1, -1}, "emptied lists");
+
+    // Errors met by resolve: damaged head, next pointer and mask, and a corrected next pointer
+    plan = new_plan("errors during resolve");
+    for (int x = 1; x <= 4; x++)
+      three_entries(plan, x, 3);
+    item = add(plan, 9, 9, 16'hFFFF, 100, 5, 24'h777777);
+    arm_on(item, 0, HEAD, 49, data_bits(5, 8));
+    arm_on(item, 1, POOL_WORD0, list_entry(plan, 2, 3, 1), data_bits(48, 56));
+    arm_on(item, 2, POOL_WORD1, list_entry(plan, 3, 3, 1), data_bits(0, 15));
+    arm_on(item, 3, POOL_WORD0, list_entry(plan, 4, 3, 1), data_bits(51));
+    all_gapped(plan);
+    run_plan(plan, "resolve errors");
+    check_slots(plan, '{0, 0, 0, 0}, "resolve errors");
+
+    // Full pool, no empty list, and a head read uncorrectable on every read: the fragment is discarded
+    plan = new_plan("uncorrectable head on a full pool");
+    for (int p = 0; p < 256; p++)
+      void'(add(plan, p % 16, p / 16, 16'hFFFF, 600000 + p, 1, 24'h203040));
+    for (int p = 0; p < 256; p++)
+      void'(add(plan, p % 16, p / 16, 16'h0F0F, 300000, 2, 24'h605040));
+    item = add(plan, 5, 6, 16'hFFFF, 100, 3, 24'hFFFFFF);
+    arm_on(item, 0, HEAD, 6 * 16 + 5, data_bits(0, 9), 1000);
+    item = add(plan, 7, 6, 16'hF0F0, 100, 4, 24'hFF00FF);
+    queue_plan(plan);
+    foreach (plan.items[k])
+      if (k >= 500)
+        plan.items[k].gap = 40;
+    wait_idle("full pool");
+    if (plan.discarded != 1)
+      fail("bench: full-pool tile does not discard as intended");
+    check_slots(plan, '{998, -1, -1, -1}, "full pool");
+    check_registers("after injected errors");
+
+    // Clear every counter, then only the lower half of one register
+    clear_registers();
+    check_registers("after clearing");
+    plan = new_plan("single errors for a partial clear");
+    three_entries(plan, 2, 2);
+    item = add(plan, 2, 2, 16'hF000, 100, 9, 24'h0000FF);
+    arm_on(item, 0, POOL_WORD0, list_entry(plan, 2, 2, 0), data_bits(3));
+    arm_on(item, 1, POOL_WORD1, list_entry(plan, 2, 2, 0), data_bits(4, 5));
+    all_gapped(plan);
+    slice = free_slices[0];
+    run_plan(plan, "partial clear");
+    check_slots(plan, '{0, 0, -1, -1}, "partial clear");
+    check_registers("before a partial clear");
+    index = slice * 6;
+    axi_write(12'(4 * (index / 2)), 32'hFFFF_FFFF, 4'b0011);
+    expected_counter[index] = 0;
+    check_registers("after clearing a lower half");
+    axi_write(12'(4 * ((index + 2) / 2)), 32'hFFFF_FFFF, 4'b1100);
+    expected_counter[index + 3] = 0;
+    check_registers("after clearing an upper half");
+
+    // Clear while every head read of a resolve reports a corrected error
+    plan = new_plan("clear during an error stream");
+    three_entries(plan, 6, 6);
+    item = add(plan, 6, 7, 16'hFFFF, 100, 4, 24'h00FF00);
+    arm_on(item, 0, HEAD, -1, data_bits(4), 100000);
+    all_gapped(plan);
+    slice = free_slices[0];
+    queue_plan(plan);
+    while (plan.sent < plan.items.size())
+      @(posedge clk);
+    wait_cycles(300);
+    index = slice * 6 + 4;
+    axi_write(12'(4 * (index / 2)), 32'hFFFF_FFFF, 4'b0011);
+    wait_idle("clear during a stream");
+    check_slots(plan, '{100000 - plan.events[4], -1, -1, -1}, "clear during a stream");
+    axi_read(12'(4 * (index / 2)), value);
+    $display("[%0d] head corrected counter of slice %0d after a clear during %0d events: %0d",
+             cycle, slice, plan.events[4], value[15:0]);
+    if (value[15:0] == 0 || value[15:0] >= plan.events[4])
+      fail($sformatf("clear during an error stream left %0d of %0d events", value[15:0], plan.events[4]));
+    expected_counter[index] = value[15:0];
+    check_registers("after a clear during a stream");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register port
+  task automatic test_axi();
+    logic [31:0] value;
+    watchdog_cycles = 200000;
+
+    // Read every word address with a nonzero protocol counter
+    make_protocol_errors(5);
+    for (int address = 0; address < 4096; address += 4) begin
+      axi_read(12'(address), value);
+      if (value !== expected_register(address))
+        fail($sformatf("register 0x%03h reads %h where %h was due", address, value, expected_register(address)));
+    end
+    $display("[%0d] read all 1024 register addresses", cycle);
+
+    // Writes outside the counters, and to the upper half only, clear nothing
+    axi_write(12'h034, 32'hFFFF_FFFF, 4'b1111);
+    axi_write(12'hFFC, 32'hFFFF_FFFF, 4'b1111);
+    axi_write(12'h030, 32'hFFFF_FFFF, 4'b1100);
+    axi_write(12'h030, 32'hFFFF_FFFF, 4'b0000);
+    check_registers("writes that clear nothing");
+    axi_write(12'h030, 32'h0, 4'b0011);
+    expected_protocol = 0;
+    check_registers("protocol counter cleared");
+
+    // Address before data, data before address, and a read held by RREADY
+    make_protocol_errors(3);
+    axi_write(12'h030, 32'h0, 4'b1111, 0, 3);
+    expected_protocol = 0;
+    check_registers("write with late data");
+    make_protocol_errors(2);
+    axi_write(12'h030, 32'h0, 4'b1111, 3, 0);
+    expected_protocol = 0;
+    check_registers("write with late address");
+    make_protocol_errors(4);
+    axi_read(12'h030, value, 3);
+    if (value !== 32'd4)
+      fail($sformatf("read held by RREADY returned %h", value));
+
+    // Saturate the protocol counter
+    for (int k = 0; k < 65540; k++)
+      raw_queue.push_back(raw_item(raw_fragment(13'(6500 + k % 64), k % 4, 0, 0)));
+    while (raw_queue.size() > 0)
+      @(posedge clk);
+    expected_protocol = 16'hFFFF;
+    wait_idle("saturation");
+    check_registers("saturated protocol counter");
+    clear_registers();
+    check_registers("after clearing the saturated counter");
+    normal_traffic("after the register tests");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // Assert a reset pin a fraction of a cycle after an edge, hold it for the given time, then release
+  task automatic pulse_resets(bit core, bit axi, int core_cycles, int axi_cycles, real offset = 0.3);
+    @(posedge clk);
+    #(period_ns * offset);
+    if (core)
+      rst_n = 1'b0;
+    if (axi)
+      axi_rst_n = 1'b0;
+    fork
+      if (core) begin
+        #(period_ns * core_cycles);
+        rst_n = 1'b1;
+      end
+      if (axi) begin
+        #(period_ns * 2 * axi_cycles);
+        axi_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic after_core_reset(string label);
+    ready_mode = 0;
+
+    // Queue a tile at once, so its first fragment goes out on the cycle the first credit arrives
+    queue_plan(short_plan({"first tile ", label}, 12));
+    wait_idle(label, 3000);
+    wait_credits(label);
+    check_registers(label);
+    normal_traffic({"traffic ", label});
+  endtask
+
+  // Start a transfer, assert the chosen resets `offset` clk cycles later, and judge the outcome
+  task automatic reset_during_transfer(bit core, bit axi, bit write, int offset);
+    axi_request_t request;
+    axi_result_t result;
+    longint assert_cycle;
+    longint axi_sync_cycle;
+    logic [31:0] value;
+    int prior = expected_protocol;
+    string label;
+    string which = "core";
+    string kind = "read";
+
+    if (axi)
+      which = core ? "core and AXI" : "AXI";
+    if (write)
+      kind = "write";
+    label = $sformatf("%s reset %0d cycles into an AXI %s", which, offset, kind);
+    request = '{write: write, address: 12'h030, data: 0, strobe: 4'b1111, aw_delay: 0, w_delay: 0, r_delay: 0};
+    fork
+      axi_transfer(request, result);
+      begin
+        // Change the pins a quarter cycle after an edge, so the next edge is the first to see them
+        wait_cycles(offset);
+        assert_cycle = cycle;
+        #(period_ns / 4.0);
+        if (core)
+          rst_n = 1'b0;
+        if (axi)
+          axi_rst_n = 1'b0;
+        wait_cycles(1);
+        axi_sync_cycle = axi_clk ? cycle : cycle + 1;
+        wait_cycles(7);
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+        axi_rst_n = 1'b1;
+      end
+    join
+
+    // Outcome of the interrupted transfer
+    if (result.aborted) begin
+      if (!axi)
+        fail({label, ": transfer aborted without an AXI reset"});
+    end else if (result.resp !== 2'b00) begin
+      fail($sformatf("%s: response %b", label, result.resp));
+    end else if (!write) begin
+      // A read taken up to the edge at which the counters enter reset sees their old values; a later one
+      // can only be taken after the release and sees them cleared
+      logic [31:0] due = 32'(prior);
+      if (core && counter_reset_cycle <= assert_cycle)
+        fail($sformatf("%s: bench saw no counter reset after cycle %0d", label, assert_cycle));
+      else if (core && result.address_cycle > counter_reset_cycle)
+        due = 32'd0;
+      if (result.data !== due)
+        fail($sformatf("%s: read taken at cycle %0d (reset pin at %0d, counters in reset at %0d) returned %h where %h was due",
+                       label, result.address_cycle, assert_cycle, counter_reset_cycle, result.data, due));
+    end
+
+    // Access in the first cycle after the reset ends
+    @(posedge clk);
+    axi_read(12'h030, value);
+    if (core) begin
+      expected_protocol = 0;
+    end else if (write) begin
+      // A write answered or taken before the pin fell must have cleared; one taken in the synchronizer's
+      // cycles may have
+      if (!result.aborted)
+        expected_protocol = 0;
+      else if (result.address_taken && result.data_taken && result.address_cycle <= assert_cycle && result.data_cycle <= assert_cycle)
+        expected_protocol = 0;
+      else if (!(result.address_taken && result.data_taken && result.address_cycle <= axi_sync_cycle
+                 && result.data_cycle <= axi_sync_cycle))
+        expected_protocol = prior;
+      else if (value === 32'd0 || value === 32'(prior))
+        expected_protocol = int'(value);
+      else
+        fail($sformatf("%s: counter reads %h, neither cleared nor kept", label, value));
+    end
+    if (value !== 32'(expected_protocol))
+      fail($sformatf("%s: first read after the reset returned %h where %h was due (reset pin at cycle %0d, first axi_clk edge %0d; address %s %0d, data %s %0d)",
+                     label, value, expected_protocol, assert_cycle, axi_sync_cycle,
+                     result.address_taken ? "taken at" : "not taken", result.address_cycle,
+                     result.data_taken ? "taken at" : "not taken", result.data_cycle));
+    if (core)
+      wait_credits(label);
+  endtask
+
+  task automatic transfer_sweep(bit core, bit axi);
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset < 10; offset++) begin
+        make_protocol_errors(2);
+        reset_during_transfer(core, axi, write[0], offset);
+      end
+    normal_traffic($sformatf("after the transfer sweep, core %0d axi %0d", core, axi));
+  endtask
+
+  // Mid-traffic reset; a fragment is also driven while the core is in reset and must be ignored
+  task automatic reset_in_traffic(bit core, bit axi);
+    make_protocol_errors(3);
+    ready_mode = 3;
+    for (int k = 0; k < 6; k++)
+      queue_plan(random_plan($sformatf("tile in traffic %0d", k), 300, 60, 40, 6));
+    wait_cycles(900);
+    send_during_reset = core;
+    pulse_resets(core, axi, 8, 4, 0.55);
+    send_during_reset = 0;
+    if (core) begin
+      after_core_reset("after a reset in traffic");
+    end else begin
+      // The core went on: every tile still resolves and the counters keep their values
+      ready_mode = 0;
+      wait_idle("traffic across an AXI reset");
+      check_registers("after an AXI reset in traffic");
+    end
+  endtask
+
+  task automatic test_reset_core();
+    watchdog_cycles = 150000;
+    make_protocol_errors(3);
+    pulse_resets(1, 0, 8, 0);
+    after_core_reset("after a minimum core reset");
+    reset_in_traffic(1, 0);
+    transfer_sweep(1, 0);
+  endtask
+
+  task automatic test_reset_axi();
+    watchdog_cycles = 150000;
+    make_protocol_errors(3);
+    pulse_resets(0, 1, 0, 4);
+    wait_cycles(2);
+    check_registers("after a minimum AXI reset");
+    reset_in_traffic(0, 1);
+    transfer_sweep(0, 1);
+  endtask
+
+  // Random traffic, random register reads and protocol errors, then both resets at random moments
+  task automatic random_state_reset(int round);
+    int length = random_range(300, 3000);
+    int core_cycles = random_range(8, 24);
+    int axi_cycles = random_range(4, 12);
+    int stagger = random_range(0, 6);
+    bit axi_first = random_range(0, 1) == 1;
+    ready_mode = 3;
+    ready_percent = random_range(20, 90);
+    for (int k = 0; k < random_range(2, 6); k++)
+      queue_plan(random_plan($sformatf("random state %0d tile %0d", round, k), random_range(20, 400),
+                             random_range(10, 200), 40, random_range(2, 8)));
+    for (int k = 0; k < random_range(0, 5); k++)
+      raw_queue.push_back(raw_item(raw_fragment(13'(6100 + k), random_range(0, 3), 0, 0)));
+    fork
+      wait_cycles(length);
+      for (int k = 0; k < length / 40; k++) begin
+        axi_request_t request = '{write: 0, address: 12'(4 * random_range(0, 15)), data: 0, strobe: 0,
+                                  aw_delay: random_range(0, 2), w_delay: 0, r_delay: random_range(0, 2)};
+        axi_result_t result;
+        axi_transfer(request, result);
+      end
+    join
+    $display("[%0d] random state %0d: both resets, core %0d cycles, AXI %0d axi_clk cycles, %s first by %0d cycles",
+             cycle, round, core_cycles, axi_cycles, axi_first ? "AXI" : "core", stagger);
+    fork
+      begin
+        if (axi_first)
+          #(period_ns * stagger + 0.37);
+        pulse_resets(1, 0, core_cycles, 0, 0.61);
+      end
+      begin
+        if (!axi_first)
+          #(period_ns * stagger + 0.21);
+        pulse_resets(0, 1, 0, axi_cycles, 0.13);
+      end
+    join
+    after_core_reset($sformatf("after random state %0d", round));
+  endtask
+
+  task automatic test_reset_both();
+    watchdog_cycles = 200000;
+    make_protocol_errors(3);
+    pulse_resets(1, 1, 8, 4);
+    after_core_reset("after minimum resets together");
+    for (int round = 0; round < 4; round++)
+      random_state_reset(round);
+    reset_in_traffic(1, 1);
+    transfer_sweep(1, 1);
+  endtask
+
+  // ------------------------------------------------------------------
+  initial begin
+    int seed = 1;
+    int release_delay = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("release_delay=%d", release_delay));
+    void'($urandom(seed));
+    $display("[0] run %s, seed %0d", test_name, seed);
+
+    // Hold both resets for 16 cycles at the start of every run
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    wait_cycles(16 + release_delay);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(2);
+    wait_credits("first reset");
+    $display("[%0d] credits in, first after %0d cycles", cycle, first_credit_cycle[0] - core_release_cycle);
+
+    if (!(test_name inside {"workload", "latency", "pixel", "insert", "pool", "protocol", "ecc", "axi",
+                            "reset_core", "reset_axi", "reset_both"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    -> start_test;
+  end
+
+
+  // Run the chosen test; each sits in a block of its own to keep the simulator's functions small
+  initial begin
+    @(start_test);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "pixel") begin
+      test_pixel();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "insert") begin
+      test_insert();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "pool") begin
+      test_pool();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "protocol") begin
+      test_protocol();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "ecc") begin
+      test_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "axi") begin
+      test_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "reset_axi") begin
+      test_reset_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      finish_run();
+    end
+  end
+
+endmodule
