@@ -1,0 +1,65 @@
+// Error counters
+
+module err_counters (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+    input  wire [23:0]  error_events,
+    input  wire         protocol_error,
+    input  wire         clear_request,
+    input  wire [24:0]  clear_mask,
+    output wire [399:0] counts
+);
+
+    // Detect the rising edge of the clear request
+    reg clear_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_seen <= 1'b0;
+        end else begin
+            clear_seen <= clear_request;
+        end
+    end
+
+    wire        clear_pulse = clear_request && !clear_seen;
+    wire [24:0] clears = clear_pulse ? clear_mask : 25'd0;
+    wire [24:0] increments = {protocol_error, error_events};
+
+    // Gate each pair of counters on its own activity
+    wire [12:0] pair_clk;
+    wire [25:0] pair_active = {1'b0, clears | increments};
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 13; pair = pair + 1) begin : g_pair
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(pair_active[2*pair] || pair_active[2*pair+1]),
+                .test_mode(test_mode),
+                .gclk(pair_clk[pair])
+            );
+        end
+    endgenerate
+
+    // Count with saturation, clear winning over the old value
+    genvar counter;
+    generate
+        for (counter = 0; counter < 25; counter = counter + 1) begin : g_counter
+            reg [15:0] value;
+
+            always @(posedge pair_clk[counter/2] or negedge rst_n) begin
+                if (!rst_n) begin
+                    value <= 16'd0;
+                end else if (clears[counter]) begin
+                    value <= {15'd0, increments[counter]};
+                end else if (increments[counter] && value != 16'hFFFF) begin
+                    value <= value + 16'd1;
+                end
+            end
+
+            assign counts[counter*16 +: 16] = value;
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,924 @@
+// Fragment insertion controller
+module insert_ctrl #(
+    parameter SAMPLES_PER_CYCLE = 16
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+
+    input  wire         fifo_valid,
+    input  wire [127:0] fifo_data,
+    output wire         fifo_pop,
+
+    output wire         pool_read,
+    output wire         pool_write0,
+    output wire         pool_write1,
+    output wire [8:0]   pool_address,
+    output wire [63:0]  pool_write_data0,
+    output wire [63:0]  pool_write_data1,
+    input  wire [63:0]  pool_read_data0,
+    input  wire [63:0]  pool_read_data1,
+
+    output wire         head_read,
+    output wire         head_write,
+    output wire [7:0]   head_address,
+    output wire [15:0]  head_write_data,
+    input  wire [15:0]  head_read_data,
+
+    output reg          resolve_start,
+    output reg  [12:0]  tile_tag,
+    input  wire         resolve_done,
+    input  wire         resolve_idle,
+    input  wire         resolve_walk_valid,
+    input  wire [7:0]   resolve_walk_pixel,
+    output wire         resolve_walk_ready,
+    input  wire         resolve_clear_valid,
+    input  wire [7:0]   resolve_clear_pixel,
+    output wire         resolve_clear_ready,
+    output wire         token_valid,
+    output wire [7:0]   token_pixel,
+    output wire         token_end,
+    output wire         token_usable,
+    output wire [15:0]  token_mask,
+    output wire [23:0]  token_color,
+
+    output reg  [6:0]   own_events
+);
+
+    localparam CONTEXTS = 8;
+    localparam PENDING = 16;
+    localparam QUEUE_DEPTH = 8;
+    localparam COMMAND_BITS = 140;
+
+    localparam [2:0] MODE_INIT = 3'd0;
+    localparam [2:0] MODE_CREDIT = 3'd1;
+    localparam [2:0] MODE_RUN = 3'd2;
+    localparam [2:0] MODE_DRAIN = 3'd3;
+    localparam [2:0] MODE_RESOLVE = 3'd4;
+
+    localparam [1:0] SLOT_IDLE = 2'd0;
+    localparam [1:0] SLOT_HEAD = 2'd1;
+    localparam [1:0] SLOT_WALK = 2'd2;
+    localparam [1:0] SLOT_HELD = 2'd3;
+
+    genvar i;
+
+    // Sequencing state
+
+    reg [2:0]  mode;
+    reg [7:0]  init_pixel;
+    reg [3:0]  credits_left;
+    reg        tile_open;
+    reg        closing;
+    reg        phase;
+
+    // Fragment fields at the FIFO head
+    wire [7:0]  frag_pixel = fifo_data[7:0];
+    wire [12:0] frag_tag = fifo_data[20:8];
+    wire        frag_first = fifo_data[121];
+    wire        frag_last = fifo_data[122];
+
+    // Walk slots
+
+    reg [3:0]  slot_state;
+    reg [1:0]  slot_resolve;
+    reg [5:0]  slot_context;
+    reg [15:0] slot_pixel;
+    reg [17:0] slot_address;
+    reg [7:0]  slot_count;
+
+    wire       owner = phase;
+    wire [1:0] owner_state = slot_state[owner*2 +: 2];
+    wire       owner_resolve = slot_resolve[owner];
+    wire [2:0] owner_context = slot_context[owner*3 +: 3];
+    wire [7:0] owner_pixel = slot_pixel[owner*8 +: 8];
+    wire [8:0] owner_address = slot_address[owner*9 +: 9];
+    wire [3:0] owner_count = slot_count[owner*4 +: 4];
+
+    wire in_idle = owner_state == SLOT_IDLE;
+    wire in_head = owner_state == SLOT_HEAD;
+    wire in_walk = owner_state == SLOT_WALK;
+    wire in_held = owner_state == SLOT_HELD;
+
+    // Decode the captured head and pool words
+    wire [10:0] head_data;
+    wire        head_corrected;
+    wire        head_uncorrectable;
+    wire [56:0] word0;
+    wire        word0_corrected;
+    wire        word0_uncorrectable;
+    wire [56:0] word1;
+    wire        word1_corrected;
+    wire        word1_uncorrectable;
+
+    secded_dec #(.DATA_BITS(11)) head_decoder (
+        .code          (head_read_data),
+        .data          (head_data),
+        .corrected     (head_corrected),
+        .uncorrectable (head_uncorrectable)
+    );
+
+    secded_dec #(.DATA_BITS(57)) word0_decoder (
+        .code          (pool_read_data0),
+        .data          (word0),
+        .corrected     (word0_corrected),
+        .uncorrectable (word0_uncorrectable)
+    );
+
+    secded_dec #(.DATA_BITS(57)) word1_decoder (
+        .code          (pool_read_data1),
+        .data          (word1),
+        .corrected     (word1_corrected),
+        .uncorrectable (word1_uncorrectable)
+    );
+
+    wire       head_present = head_data[9] && !head_uncorrectable;
+    wire [8:0] head_pointer = head_data[8:0];
+    wire [8:0] next_pointer = word0[56:48];
+    wire       reached_tail = (next_pointer == owner_address) || (owner_count == 4'd8);
+
+    // Let the owner slot take new work in the cycle its walk ends
+    wire owner_free = in_idle || (in_head && !head_present) || (in_walk && (word0_uncorrectable || reached_tail));
+
+    // Read resolve heads ahead, so a slot goes from one list's tail straight to the next list
+    reg [1:0]  prefetch_valid;
+    reg [1:0]  prefetch_pending;
+    reg [1:0]  prefetch_present;
+    reg [17:0] prefetch_pointer;
+    reg [15:0] prefetch_pixel;
+    wire       in_resolve = mode == MODE_RESOLVE;
+    wire       owner_prefetch_valid = prefetch_valid[owner];
+    wire       owner_prefetch_present = prefetch_present[owner];
+    wire [8:0] owner_prefetch_pointer = prefetch_pointer[owner*9 +: 9];
+    wire [7:0] owner_prefetch_pixel = prefetch_pixel[owner*8 +: 8];
+    wire       prefetch_capture = in_resolve && prefetch_pending[owner];
+    wire       prefetch_walk = in_resolve && owner_free && owner_prefetch_valid && owner_prefetch_present;
+    wire       prefetch_empty = in_resolve && in_idle && owner_prefetch_valid && !owner_prefetch_present;
+    wire       prefetch_consume = prefetch_walk || prefetch_empty;
+
+    // Hold insertion walks while the write queue lacks room for their write-backs
+    reg  [3:0] queue_count;
+    reg  [3:0] inflight;
+    wire [4:0] queue_used = {1'b0, queue_count} + {1'b0, inflight};
+    wire       queue_tight = queue_used > (QUEUE_DEPTH - 2);
+    wire       hold = !owner_resolve && queue_tight;
+
+    // Give walk reads the pool port ahead of write-backs
+    wire walk_continue = !hold && ((in_head && head_present) || (in_walk && !word0_uncorrectable && !reached_tail) || in_held);
+    wire walk_read = walk_continue || prefetch_walk;
+    wire [8:0] walk_address = prefetch_walk ? owner_prefetch_pointer :
+                              (in_held ? owner_address : (in_head ? head_pointer : next_pointer));
+
+    // Contexts, pending pixels and the write queue
+
+    reg [CONTEXTS-1:0] context_busy;
+    reg [2:0]          context_tail;
+    reg [2:0]          finish_pointer;
+    reg [CONTEXTS-1:0] finish_done;
+
+    reg [PENDING-1:0]  pending_valid;
+    reg [PENDING*8-1:0] pending_pixel;
+    reg [3:0]          pending_tail;
+    reg [3:0]          pending_head;
+
+    wire                    queue_valid;
+    wire [COMMAND_BITS-1:0] queue_data;
+    wire                    queue_pop;
+    wire                    queue_push;
+    wire [COMMAND_BITS-1:0] queue_push_data;
+    wire                    queue_overflow;
+
+    frag_fifo #(.DEPTH(QUEUE_DEPTH), .WIDTH(COMMAND_BITS)) command_queue (
+        .clk      (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .wr_valid  (queue_push),
+        .wr_data  (queue_push_data),
+        .rd_valid (queue_valid),
+        .rd_data  (queue_data),
+        .rd_pop   (queue_pop),
+        .overflow (queue_overflow)
+    );
+
+    // Command fields
+    wire        command_release = queue_data[139];
+    wire        command_head_write = queue_data[138];
+    wire [7:0]  command_head_pixel = queue_data[137:130];
+    wire [9:0]  command_head_value = queue_data[129:120];
+    wire        command_write0 = queue_data[119];
+    wire        command_write1 = queue_data[118];
+    wire [8:0]  command_address = queue_data[117:109];
+    wire [56:0] command_word0 = queue_data[108:52];
+    wire [51:0] command_word1 = queue_data[51:0];
+
+    wire running = (mode == MODE_RUN) || (mode == MODE_DRAIN);
+    wire command_pool = command_write0 || command_write1;
+
+    // Find the fragment's pixel among pending insertions
+    reg pixel_pending;
+    integer p;
+    always @(*) begin
+        pixel_pending = 1'b0;
+        for (p = 0; p < PENDING; p = p + 1) begin
+            if (pending_valid[p] && (pending_pixel[p*8 +: 8] == frag_pixel)) begin
+                pixel_pending = 1'b1;
+            end
+        end
+    end
+
+    // Issue
+
+    wire in_run = mode == MODE_RUN;
+    wire frag_drop = in_run && fifo_valid && !frag_first && !tile_open;
+    wire frag_ends_tile = in_run && fifo_valid && frag_first && tile_open;
+    wire issue = in_run && fifo_valid && !frag_drop && !frag_ends_tile && !closing && owner_free
+                 && !context_busy[context_tail] && !pending_valid[pending_tail] && !pixel_pending;
+    assign fifo_pop = issue || frag_drop;
+
+    // Let issue reads go ahead of command head writes
+    assign queue_pop = running && queue_valid && !(command_pool && walk_read) && !(command_head_write && issue);
+    wire queue_head_use = queue_pop && command_head_write;
+
+    wire resolve_issue = in_resolve && resolve_walk_valid && (resolve_walk_pixel[0] == owner) && !prefetch_pending[owner]
+                         && (!owner_prefetch_valid || prefetch_consume);
+    assign resolve_walk_ready = resolve_issue;
+    assign resolve_clear_ready = in_resolve && resolve_clear_valid && !resolve_issue;
+
+    // SRAM ports
+
+    wire [63:0] encoded_word0;
+    wire [63:0] encoded_word1;
+    wire [15:0] encoded_head;
+
+    secded_enc #(.DATA_BITS(57)) word0_encoder (
+        .data (command_word0),
+        .code (encoded_word0)
+    );
+
+    secded_enc #(.DATA_BITS(57)) word1_encoder (
+        .data ({5'd0, command_word1}),
+        .code (encoded_word1)
+    );
+
+    secded_enc #(.DATA_BITS(11)) head_encoder (
+        .data ({1'b0, command_head_value}),
+        .code (encoded_head)
+    );
+
+    wire command_pool_pop = queue_pop && command_pool;
+    assign pool_read = walk_read;
+    assign pool_write0 = command_pool_pop && command_write0;
+    assign pool_write1 = command_pool_pop && command_write1;
+    assign pool_address = walk_read ? walk_address : command_address;
+    assign pool_write_data0 = encoded_word0;
+    assign pool_write_data1 = encoded_word1;
+
+    // Share the head port between initialization, resolve, commands and issue
+    wire in_init = mode == MODE_INIT;
+    assign head_read = issue || resolve_issue;
+    assign head_write = in_init || resolve_clear_ready || queue_head_use;
+    assign head_address = in_init ? init_pixel :
+                          (resolve_clear_ready ? resolve_clear_pixel :
+                          (queue_head_use ? command_head_pixel :
+                          (resolve_issue ? resolve_walk_pixel : frag_pixel)));
+    assign head_write_data = queue_head_use ? encoded_head : 16'd0;
+
+    // Context store
+
+    // Store the newcomer's fields at issue
+    wire [107:0] context_in = {fifo_data[7:0], fifo_data[120:109], fifo_data[108:85], fifo_data[84:73],
+                               fifo_data[72:61], fifo_data[60:37], fifo_data[36:21]};
+    wire [CONTEXTS*108-1:0] context_store;
+
+    generate
+        for (i = 0; i < CONTEXTS; i = i + 1) begin : context_entry
+            gated_register #(.WIDTH(108)) fields (
+                .clk       (clk),
+                .test_mode (test_mode),
+                .enable    (issue && (context_tail == i)),
+                .d         (context_in),
+                .q         (context_store[i*108 +: 108])
+            );
+        end
+    endgenerate
+
+    // Token stage one, from the hop cycle
+
+    reg        t1_valid;
+    reg        t1_slot;
+    reg        t1_resolve;
+    reg [2:0]  t1_context;
+    reg [7:0]  t1_pixel;
+    reg        t1_start;
+    reg        t1_end;
+    reg        t1_entry;
+    reg        t1_cut;
+    reg [8:0]  t1_address;
+    reg [56:0] t1_word0;
+    reg [51:0] t1_word1;
+    reg        t1_word1_bad;
+    reg        t1_head_present;
+    reg        t1_head_bad;
+
+    wire emit_start = in_head || prefetch_empty;
+    wire [107:0] owner_fields = context_store[owner_context*108 +: 108];
+    wire emit_entry = in_walk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            t1_valid <= 1'b0;
+        end else begin
+            t1_valid <= emit_start || emit_entry;
+        end
+    end
+
+    always @(posedge clk) begin
+        t1_slot <= owner;
+        t1_resolve <= owner_resolve || prefetch_empty;
+        t1_context <= owner_context;
+        t1_pixel <= prefetch_empty ? owner_prefetch_pixel : owner_pixel;
+        t1_start <= emit_start;
+        t1_end <= prefetch_empty || (emit_start ? !head_present : (word0_uncorrectable || reached_tail));
+        t1_entry <= emit_entry && !word0_uncorrectable;
+        t1_cut <= emit_entry && word0_uncorrectable;
+        t1_address <= emit_start ? head_pointer : owner_address;
+        t1_word0 <= emit_start ? {9'd0, owner_fields[63:16]} : word0;
+        t1_word1 <= word1[51:0];
+        t1_word1_bad <= word1_uncorrectable;
+        t1_head_present <= head_present;
+        t1_head_bad <= head_uncorrectable;
+    end
+
+    // Hand resolve walks to the resolve unit
+    assign token_valid = t1_valid && t1_resolve;
+    assign token_pixel = t1_pixel;
+    assign token_end = t1_end;
+    assign token_usable = t1_entry && !t1_word1_bad;
+    assign token_mask = t1_word1[15:0];
+    assign token_color = t1_word1[39:16];
+
+    // Token stage two, sample depths
+
+    // Walk starts carry the newcomer's depth and slopes in place of an entry's
+    wire [23:0]  evaluate_depth = t1_word0[23:0];
+    wire [11:0]  evaluate_slope_x = t1_word0[35:24];
+    wire [11:0]  evaluate_slope_y = t1_word0[47:36];
+    wire [SAMPLES_PER_CYCLE*24-1:0] evaluated_depth;
+    wire [SAMPLES_PER_CYCLE*24-1:0] newcomer_depth;
+    wire [2*SAMPLES_PER_CYCLE*24-1:0] newcomer_store;
+    wire [SAMPLES_PER_CYCLE-1:0] newcomer_nearer;
+
+    reg        t2_valid;
+    reg        t2_slot;
+    reg [2:0]  t2_context;
+    reg        t2_start;
+    reg        t2_end;
+    reg        t2_entry;
+    reg        t2_cut;
+    reg [8:0]  t2_address;
+    reg [56:0] t2_word0;
+    reg [51:0] t2_word1;
+    reg        t2_word1_bad;
+    reg        t2_head_present;
+    reg        t2_head_bad;
+    reg [SAMPLES_PER_CYCLE*24-1:0] t2_depth;
+
+    assign newcomer_depth = newcomer_store[t2_slot*SAMPLES_PER_CYCLE*24 +: SAMPLES_PER_CYCLE*24];
+
+    depth_test #(.SAMPLES_PER_CYCLE(SAMPLES_PER_CYCLE)) sample_test (
+        .group_select    (1'b0),
+        .depth           (evaluate_depth),
+        .slope_x         (evaluate_slope_x),
+        .slope_y         (evaluate_slope_y),
+        .sample_depth    (evaluated_depth),
+        .newcomer_depth  (newcomer_depth),
+        .existing_depth  (t2_depth),
+        .newcomer_nearer (newcomer_nearer)
+    );
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : newcomer_slot
+            gated_register #(.WIDTH(SAMPLES_PER_CYCLE*24)) depths (
+                .clk       (clk),
+                .test_mode (test_mode),
+                .enable    (t1_valid && !t1_resolve && t1_start && (t1_slot == i)),
+                .d         (evaluated_depth),
+                .q         (newcomer_store[i*SAMPLES_PER_CYCLE*24 +: SAMPLES_PER_CYCLE*24])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            t2_valid <= 1'b0;
+        end else begin
+            t2_valid <= t1_valid && !t1_resolve;
+        end
+    end
+
+    always @(posedge clk) begin
+        t2_slot <= t1_slot;
+        t2_context <= t1_context;
+        t2_start <= t1_start;
+        t2_end <= t1_end;
+        t2_entry <= t1_entry;
+        t2_cut <= t1_cut;
+        t2_address <= t1_address;
+        t2_word0 <= t1_word0;
+        t2_word1 <= t1_word1;
+        t2_word1_bad <= t1_word1_bad;
+        t2_head_present <= t1_head_present;
+        t2_head_bad <= t1_head_bad;
+        t2_depth <= evaluated_depth;
+    end
+
+    // Token stage three, mask update and list bookkeeping
+
+    reg        t3_valid;
+    reg        t3_slot;
+    reg [2:0]  t3_context;
+    reg        t3_start;
+    reg        t3_end;
+    reg        t3_entry;
+    reg        t3_cut;
+    reg [8:0]  t3_address;
+    reg [56:0] t3_word0;
+    reg [51:0] t3_word1;
+    reg        t3_word1_bad;
+    reg        t3_head_present;
+    reg        t3_head_bad;
+    reg [15:0] t3_nearer;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            t3_valid <= 1'b0;
+        end else begin
+            t3_valid <= t2_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        t3_slot <= t2_slot;
+        t3_context <= t2_context;
+        t3_start <= t2_start;
+        t3_end <= t2_end;
+        t3_entry <= t2_entry;
+        t3_cut <= t2_cut;
+        t3_address <= t2_address;
+        t3_word0 <= t2_word0;
+        t3_word1 <= t2_word1;
+        t3_word1_bad <= t2_word1_bad;
+        t3_head_present <= t2_head_present;
+        t3_head_bad <= t2_head_bad;
+        t3_nearer <= newcomer_nearer;
+    end
+
+    // Working state of each slot's insertion
+    reg [31:0]  work_remaining;
+    reg [1:0]   work_head_present;
+    reg [17:0]  work_head_pointer;
+    reg [1:0]   work_head_bad;
+    reg [7:0]   work_survivors;
+    reg [7:0]   work_unlinks;
+    reg [1:0]   work_cut;
+    reg [1:0]   work_first_valid;
+    reg [17:0]  work_first_address;
+    reg [1:0]   work_last_valid;
+    reg [17:0]  work_last_address;
+    reg [17:0]  work_last_next;
+    reg [95:0]  work_last_word0;
+    reg [103:0] work_last_word1;
+    reg [1:0]   work_last_changed;
+    reg [1:0]   work_merge_valid;
+    reg [17:0]  work_merge_address;
+    reg [79:0]  work_merge_word1;
+    reg [1:0]   work_far_valid;
+    reg [17:0]  work_far_address;
+    reg [47:0]  work_far_depth;
+    reg [103:0] work_far_word1;
+
+    wire        work_slot = t3_slot;
+    wire [107:0] t3_fields = context_store[t3_context*108 +: 108];
+    wire [15:0] newcomer_mask = t3_fields[15:0];
+    wire [11:0] newcomer_surface = t3_fields[99:88];
+
+    wire [15:0] old_remaining = t3_start ? newcomer_mask : work_remaining[work_slot*16 +: 16];
+    wire        old_head_present = t3_start ? t3_head_present : work_head_present[work_slot];
+    wire [8:0]  old_head_pointer = t3_start ? t3_address : work_head_pointer[work_slot*9 +: 9];
+    wire        old_head_bad = t3_start ? t3_head_bad : work_head_bad[work_slot];
+    wire [3:0]  old_survivors = t3_start ? 4'd0 : work_survivors[work_slot*4 +: 4];
+    wire [3:0]  old_unlinks = t3_start ? 4'd0 : work_unlinks[work_slot*4 +: 4];
+    wire        old_cut = t3_start ? 1'b0 : work_cut[work_slot];
+    wire        old_first_valid = t3_start ? 1'b0 : work_first_valid[work_slot];
+    wire [8:0]  old_first_address = work_first_address[work_slot*9 +: 9];
+    wire        old_last_valid = t3_start ? 1'b0 : work_last_valid[work_slot];
+    wire [8:0]  old_last_address = work_last_address[work_slot*9 +: 9];
+    wire [8:0]  old_last_next = work_last_next[work_slot*9 +: 9];
+    wire [47:0] old_last_word0 = work_last_word0[work_slot*48 +: 48];
+    wire [51:0] old_last_word1 = work_last_word1[work_slot*52 +: 52];
+    wire        old_last_changed = work_last_changed[work_slot];
+    wire        old_merge_valid = t3_start ? 1'b0 : work_merge_valid[work_slot];
+    wire [8:0]  old_merge_address = work_merge_address[work_slot*9 +: 9];
+    wire [39:0] old_merge_word1 = work_merge_word1[work_slot*40 +: 40];
+    wire        old_far_valid = t3_start ? 1'b0 : work_far_valid[work_slot];
+    wire [8:0]  old_far_address = work_far_address[work_slot*9 +: 9];
+    wire [23:0] old_far_depth = work_far_depth[work_slot*24 +: 24];
+    wire [51:0] old_far_word1 = work_far_word1[work_slot*52 +: 52];
+
+    // Test the entry against the newcomer
+    wire [15:0] entry_mask = t3_word1[15:0];
+    wire [23:0] entry_depth = t3_word0[23:0];
+    wire [8:0]  entry_next = t3_word0[56:48];
+    wire        same_surface = t3_word1[51:40] == newcomer_surface;
+    wire        entry_good = t3_entry && !t3_word1_bad;
+    wire [15:0] entry_loses = same_surface ? 16'd0 : (newcomer_mask & t3_nearer);
+    wire [15:0] entry_keeps = entry_mask & ~entry_loses;
+    wire [15:0] entry_owned = entry_mask & (same_surface ? 16'hffff : ~t3_nearer);
+    wire        entry_survives = entry_good && (entry_keeps != 16'd0);
+    wire        entry_unlinked = t3_entry && !entry_survives;
+    wire [51:0] entry_word1 = {t3_word1[51:16], entry_keeps};
+
+    // Flush the previous survivor once its successor is known
+    wire flush_previous = t3_valid && entry_survives && old_last_valid
+                          && ((old_last_next != t3_address) || old_last_changed);
+    wire [COMMAND_BITS-1:0] flush_command = {1'b0, 1'b0, 8'd0, 10'd0,
+                                             old_last_next != t3_address, old_last_changed,
+                                             old_last_address, t3_address, old_last_word0, old_last_word1};
+
+    // Next working state
+    wire [15:0] new_remaining = entry_good ? (old_remaining & ~entry_owned) : old_remaining;
+    wire [3:0]  new_survivors = old_survivors + {3'd0, entry_survives};
+    wire [3:0]  new_unlinks = old_unlinks + {3'd0, entry_unlinked};
+    wire        new_cut = old_cut || t3_cut;
+    wire        new_first_valid = old_first_valid || entry_survives;
+    wire [8:0]  new_first_address = old_first_valid ? old_first_address : t3_address;
+    wire        new_last_valid = old_last_valid || entry_survives;
+    wire [8:0]  new_last_address = entry_survives ? t3_address : old_last_address;
+    wire [8:0]  new_last_next = entry_survives ? entry_next : old_last_next;
+    wire [47:0] new_last_word0 = entry_survives ? t3_word0[47:0] : old_last_word0;
+    wire [51:0] new_last_word1 = entry_survives ? entry_word1 : old_last_word1;
+    wire        new_last_changed = entry_survives ? (entry_keeps != entry_mask) : old_last_changed;
+    wire        take_merge = entry_survives && same_surface && !old_merge_valid;
+    wire        new_merge_valid = old_merge_valid || take_merge;
+    wire [8:0]  new_merge_address = take_merge ? t3_address : old_merge_address;
+    wire [39:0] new_merge_word1 = take_merge ? entry_word1[39:0] : old_merge_word1;
+    wire        take_far = entry_survives && (!old_far_valid || (entry_depth > old_far_depth));
+    wire        new_far_valid = old_far_valid || take_far;
+    wire [8:0]  new_far_address = take_far ? t3_address : old_far_address;
+    wire [23:0] new_far_depth = take_far ? entry_depth : old_far_depth;
+    wire [51:0] new_far_word1 = take_far ? entry_word1 : old_far_word1;
+
+    always @(posedge clk) begin
+        if (t3_valid) begin
+            work_remaining[work_slot*16 +: 16] <= new_remaining;
+            work_head_present[work_slot] <= old_head_present;
+            work_head_pointer[work_slot*9 +: 9] <= old_head_pointer;
+            work_head_bad[work_slot] <= old_head_bad;
+            work_survivors[work_slot*4 +: 4] <= new_survivors;
+            work_unlinks[work_slot*4 +: 4] <= new_unlinks;
+            work_cut[work_slot] <= new_cut;
+            work_first_valid[work_slot] <= new_first_valid;
+            work_first_address[work_slot*9 +: 9] <= new_first_address;
+            work_last_valid[work_slot] <= new_last_valid;
+            work_last_address[work_slot*9 +: 9] <= new_last_address;
+            work_last_next[work_slot*9 +: 9] <= new_last_next;
+            work_last_word0[work_slot*48 +: 48] <= new_last_word0;
+            work_last_word1[work_slot*52 +: 52] <= new_last_word1;
+            work_last_changed[work_slot] <= new_last_changed;
+            work_merge_valid[work_slot] <= new_merge_valid;
+            work_merge_address[work_slot*9 +: 9] <= new_merge_address;
+            work_merge_word1[work_slot*40 +: 40] <= new_merge_word1;
+            work_far_valid[work_slot] <= new_far_valid;
+            work_far_address[work_slot*9 +: 9] <= new_far_address;
+            work_far_depth[work_slot*24 +: 24] <= new_far_depth;
+            work_far_word1[work_slot*52 +: 52] <= new_far_word1;
+        end
+    end
+
+    // Return unlinked entries to the free map at once
+    wire release_entry = t3_valid && entry_unlinked;
+
+    // Keep the finished walk for in-order completion
+    wire        target_valid = new_merge_valid || new_far_valid;
+    wire        target_merge = new_merge_valid;
+    wire [8:0]  target_address = new_merge_valid ? new_merge_address : new_far_address;
+    wire [51:0] target_word1 = new_merge_valid ? {newcomer_surface, new_merge_word1} : new_far_word1;
+    localparam FINISH_BITS = 229;
+    wire [FINISH_BITS-1:0] finish_in = {
+        target_valid, target_merge, target_address, target_word1,
+        new_last_valid, new_last_address, new_last_next, new_last_word0, new_last_word1, new_last_changed,
+        new_first_valid, new_first_address,
+        new_cut, new_unlinks, new_survivors,
+        old_head_bad, old_head_pointer, old_head_present,
+        new_remaining
+    };
+    wire [CONTEXTS*FINISH_BITS-1:0] finish_store;
+
+    generate
+        for (i = 0; i < CONTEXTS; i = i + 1) begin : finish_entry
+            gated_register #(.WIDTH(FINISH_BITS)) fields (
+                .clk       (clk),
+                .test_mode (test_mode),
+                .enable    (t3_valid && t3_end && (t3_context == i)),
+                .d         (finish_in),
+                .q         (finish_store[i*FINISH_BITS +: FINISH_BITS])
+            );
+        end
+    endgenerate
+
+    // Complete insertions in issue order
+
+    reg  [9:0] free_count;
+    reg  [8:0] empty_lists;
+    reg        finish_second;
+
+    wire [FINISH_BITS-1:0] finish = finish_store[finish_pointer*FINISH_BITS +: FINISH_BITS];
+    wire [107:0] finish_fields = context_store[finish_pointer*108 +: 108];
+
+    wire [15:0] fin_remaining = finish[15:0];
+    wire        fin_head_present = finish[16];
+    wire [8:0]  fin_head_pointer = finish[25:17];
+    wire        fin_head_bad = finish[26];
+    wire [3:0]  fin_survivors = finish[30:27];
+    wire [3:0]  fin_unlinks = finish[34:31];
+    wire        fin_cut = finish[35];
+    wire [8:0]  fin_first_address = finish[44:36];
+    wire        fin_first_valid = finish[45];
+    wire        fin_last_changed = finish[46];
+    wire [51:0] fin_last_word1 = finish[98:47];
+    wire [47:0] fin_last_word0 = finish[146:99];
+    wire [8:0]  fin_last_next = finish[155:147];
+    wire [8:0]  fin_last_address = finish[164:156];
+    wire        fin_last_valid = finish[165];
+    wire [51:0] fin_target_word1 = finish[217:166];
+    wire [8:0]  fin_target_address = finish[226:218];
+    wire        fin_target_merge = finish[227];
+    wire        fin_target_valid = finish[228];
+
+    wire [47:0] fin_word0 = finish_fields[63:16];
+    wire [35:0] fin_color_surface = finish_fields[99:64];
+    wire [7:0]  fin_pixel = finish_fields[107:100];
+
+    // Count free entries and empty lists as if this insertion's unlinks had just happened
+    wire       fin_emptied = (fin_survivors == 4'd0) && (fin_unlinks != 4'd0) && !fin_cut;
+    wire       fin_empty_clean = (fin_survivors == 4'd0) && !fin_cut && !fin_head_bad;
+    wire [9:0] free_after = free_count + {6'd0, fin_unlinks};
+    wire [9:0] empty_after = {1'b0, empty_lists} + {9'd0, fin_emptied};
+    wire       may_take = (fin_survivors != 4'd8) && (fin_empty_clean ? (free_after != 10'd0) : (free_after > empty_after));
+    wire       fin_has_remaining = fin_remaining != 16'd0;
+
+    wire       fin_merge = fin_has_remaining && fin_target_valid && fin_target_merge;
+    wire       fin_allocate = fin_has_remaining && !fin_merge && may_take;
+    wire       fin_absorb = fin_has_remaining && !fin_merge && !fin_allocate && fin_target_valid;
+    wire       fin_target = fin_merge || fin_absorb;
+
+    wire       free_valid;
+    wire [8:0] free_index;
+
+    // Write the last survivor back when its mask or successor changed
+    wire       last_next_changed = fin_last_valid && (fin_last_next != fin_last_address);
+    wire       last_flush = fin_last_valid && (last_next_changed || fin_last_changed);
+    wire       target_is_last = fin_target && fin_last_valid && (fin_target_address == fin_last_address);
+    wire       second_needed = last_flush && !target_is_last && (fin_allocate || fin_target);
+
+    // Rewrite the head when its first entry changed
+    wire       head_changed = !fin_head_bad && (fin_first_valid ? (!fin_head_present || (fin_head_pointer != fin_first_address))
+                                                                : fin_head_present);
+    wire       head_write_needed = fin_allocate || head_changed;
+    wire [9:0] head_value = fin_allocate ? {1'b1, free_index} : {fin_first_valid, fin_first_address};
+
+    // Build the new entry, target or last survivor command first
+    wire [8:0]  new_next = fin_first_valid ? fin_first_address : free_index;
+    wire [51:0] target_merged = {fin_target_word1[51:16], fin_target_word1[15:0] | fin_remaining};
+    wire        first_write0 = fin_allocate || (fin_target ? (target_is_last && last_next_changed) : last_next_changed);
+    wire        first_write1 = fin_allocate || fin_target || fin_last_changed;
+    wire        first_pool = fin_allocate || fin_target || last_flush;
+    wire [8:0]  first_address = fin_allocate ? free_index : (fin_target ? fin_target_address : fin_last_address);
+    wire [56:0] first_word0 = fin_allocate ? {new_next, fin_word0} : {fin_last_address, fin_last_word0};
+    wire [51:0] first_word1 = fin_allocate ? {fin_color_surface, fin_remaining}
+                                           : (fin_target ? target_merged : fin_last_word1);
+    wire [COMMAND_BITS-1:0] first_command = {!second_needed, head_write_needed, fin_pixel, head_value,
+                                             first_pool && first_write0, first_pool && first_write1,
+                                             first_address, first_word0, first_word1};
+    wire [COMMAND_BITS-1:0] second_command = {1'b1, 1'b0, 8'd0, 10'd0,
+                                              last_next_changed, fin_last_changed,
+                                              fin_last_address, fin_last_address, fin_last_word0, fin_last_word1};
+
+    wire fin_ready = finish_done[finish_pointer] && !flush_previous && !queue_tight;
+    wire fin_first_push = fin_ready && !finish_second && (!fin_allocate || free_valid);
+    wire fin_second_push = fin_ready && finish_second;
+    wire fin_complete = (fin_first_push && !second_needed) || fin_second_push;
+
+    assign queue_push = flush_previous || fin_first_push || fin_second_push;
+    assign queue_push_data = flush_previous ? flush_command : (finish_second ? second_command : first_command);
+
+    free_map pool_free (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .set_all       (resolve_done),
+        .release_valid (release_entry),
+        .release_index (t3_address),
+        .take          (fin_first_push && fin_allocate),
+        .free_index    (free_index),
+        .free_valid    (free_valid)
+    );
+
+    // Control registers
+
+    wire all_idle = (slot_state == 4'd0) && !t1_valid && !t2_valid && !t3_valid && (context_busy == {CONTEXTS{1'b0}})
+                    && (queue_count == 4'd0) && (pending_valid == {PENDING{1'b0}});
+
+    wire counted_read = walk_continue && !owner_resolve;
+    wire counted_token = t3_valid && (t3_entry || t3_cut);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mode <= MODE_INIT;
+            init_pixel <= 8'd0;
+            credits_left <= 4'd8;
+            tile_open <= 1'b0;
+            closing <= 1'b0;
+            tile_tag <= 13'd0;
+            resolve_start <= 1'b0;
+            phase <= 1'b0;
+            slot_state <= 4'd0;
+            slot_resolve <= 2'd0;
+            slot_context <= 6'd0;
+            slot_pixel <= 16'd0;
+            slot_address <= 18'd0;
+            slot_count <= 8'd0;
+            context_busy <= {CONTEXTS{1'b0}};
+            context_tail <= 3'd0;
+            finish_pointer <= 3'd0;
+            finish_done <= {CONTEXTS{1'b0}};
+            finish_second <= 1'b0;
+            pending_valid <= {PENDING{1'b0}};
+            pending_pixel <= {PENDING*8{1'b0}};
+            pending_tail <= 4'd0;
+            pending_head <= 4'd0;
+            queue_count <= 4'd0;
+            inflight <= 4'd0;
+            free_count <= 10'd512;
+            empty_lists <= 9'd256;
+            own_events <= 7'd0;
+            prefetch_valid <= 2'd0;
+            prefetch_pending <= 2'd0;
+            prefetch_present <= 2'd0;
+            prefetch_pointer <= 18'd0;
+            prefetch_pixel <= 16'd0;
+        end else begin
+            phase <= !phase;
+            resolve_start <= 1'b0;
+
+            // Sequence initialization, credits, insertion and resolve
+            case (mode)
+                MODE_INIT: begin
+                    init_pixel <= init_pixel + 8'd1;
+                    if (init_pixel == 8'd255) begin
+                        mode <= MODE_CREDIT;
+                    end
+                end
+                MODE_CREDIT: begin
+                    credits_left <= credits_left - 4'd1;
+                    if (credits_left == 4'd1) begin
+                        mode <= MODE_RUN;
+                    end
+                end
+                MODE_RUN: begin
+                    if (closing || frag_ends_tile) begin
+                        mode <= MODE_DRAIN;
+                    end
+                end
+                MODE_DRAIN: begin
+                    if (all_idle && resolve_idle) begin
+                        mode <= MODE_RESOLVE;
+                        resolve_start <= 1'b1;
+                    end
+                end
+                default: begin
+                    if (resolve_done) begin
+                        mode <= MODE_RUN;
+                        tile_open <= 1'b0;
+                        closing <= 1'b0;
+                        free_count <= 10'd512;
+                        empty_lists <= 9'd256;
+                    end
+                end
+            endcase
+
+            // Open and close tiles at issue
+            if (issue && frag_first) begin
+                tile_open <= 1'b1;
+                tile_tag <= frag_tag;
+            end
+            if (issue && frag_last) begin
+                closing <= 1'b1;
+            end
+
+            // Advance the owner slot
+            if (issue) begin
+                slot_state[owner*2 +: 2] <= SLOT_HEAD;
+                slot_resolve[owner] <= 1'b0;
+                slot_context[owner*3 +: 3] <= context_tail;
+                slot_pixel[owner*8 +: 8] <= frag_pixel;
+            end else if (prefetch_walk) begin
+                slot_state[owner*2 +: 2] <= SLOT_WALK;
+                slot_resolve[owner] <= 1'b1;
+                slot_pixel[owner*8 +: 8] <= owner_prefetch_pixel;
+                slot_address[owner*9 +: 9] <= owner_prefetch_pointer;
+                slot_count[owner*4 +: 4] <= 4'd1;
+            end else if (in_head) begin
+                slot_address[owner*9 +: 9] <= head_pointer;
+                if (!head_present) begin
+                    slot_state[owner*2 +: 2] <= SLOT_IDLE;
+                end else if (hold) begin
+                    slot_state[owner*2 +: 2] <= SLOT_HELD;
+                    slot_count[owner*4 +: 4] <= 4'd0;
+                end else begin
+                    slot_state[owner*2 +: 2] <= SLOT_WALK;
+                    slot_count[owner*4 +: 4] <= 4'd1;
+                end
+            end else if (in_walk) begin
+                slot_address[owner*9 +: 9] <= next_pointer;
+                if (word0_uncorrectable || reached_tail) begin
+                    slot_state[owner*2 +: 2] <= SLOT_IDLE;
+                end else if (hold) begin
+                    slot_state[owner*2 +: 2] <= SLOT_HELD;
+                end else begin
+                    slot_count[owner*4 +: 4] <= owner_count + 4'd1;
+                end
+            end else if (in_held && !hold) begin
+                slot_state[owner*2 +: 2] <= SLOT_WALK;
+                slot_count[owner*4 +: 4] <= owner_count + 4'd1;
+            end
+
+            // Fill and drain the resolve head prefetch
+            if (prefetch_consume) begin
+                prefetch_valid[owner] <= 1'b0;
+            end
+            if (resolve_issue) begin
+                prefetch_pending[owner] <= 1'b1;
+                prefetch_pixel[owner*8 +: 8] <= resolve_walk_pixel;
+            end
+            if (prefetch_capture) begin
+                prefetch_pending[owner] <= 1'b0;
+                prefetch_valid[owner] <= 1'b1;
+                prefetch_present[owner] <= head_present;
+                prefetch_pointer[owner*9 +: 9] <= head_pointer;
+            end
+
+            // Allocate a context and a pending entry at issue
+            if (issue) begin
+                context_busy[context_tail] <= 1'b1;
+                context_tail <= context_tail + 3'd1;
+                pending_valid[pending_tail] <= 1'b1;
+                pending_pixel[pending_tail*8 +: 8] <= frag_pixel;
+                pending_tail <= pending_tail + 4'd1;
+            end
+
+            // Mark finished walks
+            if (t3_valid && t3_end) begin
+                finish_done[t3_context] <= 1'b1;
+            end
+
+            // Retire the completed insertion
+            if (fin_first_push) begin
+                free_count <= free_after - {9'd0, fin_allocate};
+                if (fin_allocate && fin_empty_clean) begin
+                    empty_lists <= (empty_after == 10'd0) ? 9'd0 : (empty_after[8:0] - 9'd1);
+                end else begin
+                    empty_lists <= empty_after[8:0];
+                end
+                if (second_needed) begin
+                    finish_second <= 1'b1;
+                end
+            end
+            if (fin_complete) begin
+                finish_second <= 1'b0;
+                finish_done[finish_pointer] <= 1'b0;
+                context_busy[finish_pointer] <= 1'b0;
+                finish_pointer <= finish_pointer + 3'd1;
+            end
+
+            // Release pending pixels as their last write leaves the queue
+            if (queue_pop && command_release) begin
+                pending_valid[pending_head] <= 1'b0;
+                pending_head <= pending_head + 4'd1;
+            end
+
+            // Count queued commands and reads that may still add one
+            queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+            inflight <= inflight + {3'd0, counted_read} - {3'd0, counted_token};
+
+            // Report credits and memory events
+            own_events[0] <= (mode == MODE_CREDIT) || fifo_pop;
+            own_events[1] <= in_walk && word0_corrected;
+            own_events[2] <= in_walk && word0_uncorrectable;
+            own_events[3] <= in_walk && word1_corrected;
+            own_events[4] <= in_walk && word1_uncorrectable;
+            own_events[5] <= (in_head || prefetch_capture) && head_corrected;
+            own_events[6] <= (in_head || prefetch_capture) && head_uncorrectable;
+        end
+    end
+
+endmodule

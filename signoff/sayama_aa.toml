@@ -1,0 +1,102 @@
+include = "signoff/sayama_aa.limits.toml"
+design = "design.json"
+patience = 4
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/sayama_aa/sayama_aa.v"
+def = "build/sayama_aa/final/sayama_aa.def"
+gds = "build/sayama_aa/final/sayama_aa.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sayama_aa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sayama_aa_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.v"]
+
+# the hardened slice, four copies
+[[macro]]
+name = "aa_slice"
+lef = "build/aa_slice/views/aa_slice.lef"
+gds = "build/aa_slice/final/aa_slice.gds"
+lib = { slow = "build/aa_slice/views/aa_slice_slow.lib", typical = "build/aa_slice/views/aa_slice_typ.lib", fast = "build/aa_slice/views/aa_slice_fast.lib" }
+report = "build/signoff/aa_slice/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata"]
+reason = "a write clears the counters that its byte strobes select, whatever its data"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous pin resets, sampled for assertion and release by a two-flop reset synchronizer on their own clock in each strip and slice"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds every reset synchronizer output released, and the resets stay inactive while the chains shift"
+
+# scan ports in functional mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+load_ff = 10
+
+# asynchronous resets, bounded by set_max_delay
+[[timing.port]]
+name = "*rst_n"
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# clocks and test controls
+[[timing.port]]
+name = "*clk"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# every other port in scan shift, at a quarter of the shift period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
