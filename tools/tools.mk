@@ -46,3 +46,14 @@ comma := ,
 # by OpenROAD's viewer.
 LAYOUT_VIEWER := $(shell command -v openroad)
 LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_init -threads 1
+
+# Project checks: scan shift simulation and flat timing
+# The chain trace and flat timing run OpenROAD Tcl in the router, two threads at most.
+SCAN_TRACE = $(LAYOUT_EXE) -exit -no_init -threads 2
+SCAN_SIM = nice -n 10 $(SIM_RUN) -nospecify --timescale 1ns/10ps --threads 2
+FLAT_TIMING_RUN = nice -n 10 $(LAYOUT_EXE) -exit -no_init -threads 2
+
+# Slice layout options of the router
+# The router's tree builder spends skew on setup unless it is bounded, so the bound from the
+# slice's settings is passed as its own option.
+LAYOUT_SLICE_ARGS = CTS_SKEW_ARGS='-max_skew $$(CTS_MAX_SKEW)'
