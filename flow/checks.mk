@@ -1,0 +1,37 @@
+# Scan shift simulation and flat timing
+
+# Layouts to check, routed when they exist
+# A folder of a sign-off run (layout/final.v, parasitics/CORNER.spef) serves as well as the
+# flow's final folder.
+SCAN_SLICE_LAYOUT ?= $(firstword $(wildcard build/aa_slice/final/aa_slice.v build/aa_slice/final/aa_slice.def) \
+    build/aa_slice/placed/aa_slice.def)
+SCAN_TOP_LAYOUT ?= $(firstword $(wildcard build/sayama_aa/final/sayama_aa.v build/sayama_aa/final/sayama_aa.def) \
+    build/sayama_aa/placed/sayama_aa.def)
+SCAN_SLICE_LEF ?= $(firstword $(wildcard build/aa_slice/final/aa_slice.lef) build/aa_slice/placed/aa_slice.lef)
+FLAT_SLICE_DIR ?= build/aa_slice/final
+FLAT_TOP_DIR ?= build/sayama_aa/final
+
+CHECK_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: scan-shift scan-shift-slice scan-shift-top flat-timing flat-timing-estimate
+
+# Shift through every chain of both levels
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice:
+	$(CHECK_ENV) SCAN_TRACE="$(SCAN_TRACE)" SCAN_SIM="$(SCAN_SIM)" \
+	    scripts/scan_shift.sh aa_slice $(SCAN_SLICE_LAYOUT)
+
+scan-shift-top:
+	$(CHECK_ENV) SCAN_TRACE="$(SCAN_TRACE)" SCAN_SIM="$(SCAN_SIM)" SCAN_SLICE_LEF=$(abspath $(SCAN_SLICE_LEF)) \
+	    scripts/scan_shift.sh sayama_aa $(SCAN_TOP_LAYOUT)
+
+# Time the bus segments across the hierarchy, on extracted parasitics
+flat-timing:
+	$(CHECK_ENV) FLAT_TIMING_RUN="$(FLAT_TIMING_RUN)" \
+	    scripts/flat_timing.sh $(FLAT_SLICE_DIR) $(FLAT_TOP_DIR)
+
+# The same on the placed layouts with estimated wires, before routing
+flat-timing-estimate:
+	$(CHECK_ENV) FLAT_TIMING_RUN="$(FLAT_TIMING_RUN)" \
+	    scripts/flat_timing.sh --estimate build/aa_slice/placed build/sayama_aa/placed build/flat_timing_estimate
