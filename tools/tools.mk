@@ -57,3 +57,6 @@ FLAT_TIMING_RUN = nice -n 10 $(LAYOUT_EXE) -exit -no_init -threads 2
 # The router's tree builder spends skew on setup unless it is bounded, so the bound from the
 # slice's settings is passed as its own option.
 LAYOUT_SLICE_ARGS = CTS_SKEW_ARGS='-max_skew $$(CTS_MAX_SKEW)'
+
+# Four-state simulation of the project scripts (latency split, reset check)
+export SIM4 := $(SIM_RUN)
