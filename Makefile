@@ -36,7 +36,7 @@ early: place-slice synth-top
 model:
 	model/run.sh
 
-ci: bench synth-slice synth-top eq-slice eq-top place-slice check-floorplan scan-shift-slice early
+ci: bench latency-split reset-xcheck synth-slice synth-top eq-slice eq-top place-slice check-floorplan scan-shift-slice early
 
 clean:
 	rm -rf build/*

@@ -35,3 +35,13 @@ flat-timing:
 flat-timing-estimate:
 	$(CHECK_ENV) FLAT_TIMING_RUN="$(FLAT_TIMING_RUN)" \
 	    scripts/flat_timing.sh --estimate build/aa_slice/placed build/sayama_aa/placed build/flat_timing_estimate
+
+.PHONY: latency-split reset-xcheck
+
+# Measure the fragment and credit latencies inside the block
+latency-split:
+	scripts/latency_split.sh
+
+# Check that no control output is unknown after reset
+reset-xcheck:
+	scripts/reset_xcheck.sh
