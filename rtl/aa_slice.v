@@ -124,9 +124,8 @@ module aa_slice #(
     wire         walk_valid;
     wire [7:0]   walk_pixel;
     wire         walk_ready;
-    wire         clear_valid;
-    wire [7:0]   clear_pixel;
-    wire         clear_ready;
+    wire         walk_slot;
+    wire [255:0] listed;
     wire         token_valid;
     wire [7:0]   token_pixel;
     wire         token_end;
@@ -162,9 +161,8 @@ module aa_slice #(
         .resolve_walk_valid  (walk_valid),
         .resolve_walk_pixel  (walk_pixel),
         .resolve_walk_ready  (walk_ready),
-        .resolve_clear_valid (clear_valid),
-        .resolve_clear_pixel (clear_pixel),
-        .resolve_clear_ready (clear_ready),
+        .resolve_walk_slot   (walk_slot),
+        .listed              (listed),
         .token_valid         (token_valid),
         .token_pixel         (token_pixel),
         .token_end           (token_end),
@@ -190,9 +188,8 @@ module aa_slice #(
         .walk_valid   (walk_valid),
         .walk_pixel   (walk_pixel),
         .walk_ready   (walk_ready),
-        .clear_valid  (clear_valid),
-        .clear_pixel  (clear_pixel),
-        .clear_ready  (clear_ready),
+        .walk_slot    (walk_slot),
+        .listed       (listed),
         .token_valid  (token_valid),
         .token_pixel  (token_pixel),
         .token_end    (token_end),

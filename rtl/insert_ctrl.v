@@ -32,9 +32,8 @@ module insert_ctrl #(
     input  wire         resolve_walk_valid,
     input  wire [7:0]   resolve_walk_pixel,
     output wire         resolve_walk_ready,
-    input  wire         resolve_clear_valid,
-    input  wire [7:0]   resolve_clear_pixel,
-    output wire         resolve_clear_ready,
+    output wire         resolve_walk_slot,
+    output reg  [255:0] listed,
     output wire         token_valid,
     output wire [7:0]   token_pixel,
     output wire         token_end,
@@ -45,7 +44,8 @@ module insert_ctrl #(
     output reg  [6:0]   own_events
 );
 
-    localparam CONTEXTS = 8;
+    localparam CONTEXTS = 6;
+    localparam integer LAST_CONTEXT = CONTEXTS - 1;
     localparam PENDING = 16;
     localparam QUEUE_DEPTH = 8;
     localparam COMMAND_BITS = 140;
@@ -66,7 +66,7 @@ module insert_ctrl #(
     // Sequencing state
 
     reg [2:0]  mode;
-    reg [7:0]  init_pixel;
+    reg [7:0]  init_count;
     reg [3:0]  credits_left;
     reg        tile_open;
     reg        closing;
@@ -153,6 +153,9 @@ module insert_ctrl #(
     wire [7:0] owner_prefetch_pixel = prefetch_pixel[owner*8 +: 8];
     wire       prefetch_capture = in_resolve && prefetch_pending[owner];
     wire       prefetch_walk = in_resolve && owner_free && owner_prefetch_valid && owner_prefetch_present;
+
+    // Start a free slot on a head as it is captured, so one-entry lists need no extra slot turn
+    wire       prefetch_direct = prefetch_capture && owner_free && head_present;
     wire       prefetch_empty = in_resolve && in_idle && owner_prefetch_valid && !owner_prefetch_present;
     wire       prefetch_consume = prefetch_walk || prefetch_empty;
 
@@ -163,15 +166,12 @@ module insert_ctrl #(
     wire       queue_tight = queue_used > (QUEUE_DEPTH - 2);
     wire       hold = !owner_resolve && queue_tight;
 
-    // Give walk reads the pool port ahead of write-backs
-    wire walk_continue = !hold && ((in_head && head_present) || (in_walk && !word0_uncorrectable && !reached_tail) || in_held);
-    wire walk_read = walk_continue || prefetch_walk;
-    wire [8:0] walk_address = prefetch_walk ? owner_prefetch_pointer :
-                              (in_held ? owner_address : (in_head ? head_pointer : next_pointer));
 
     // Contexts, pending pixels and the write queue
 
     reg [CONTEXTS-1:0] context_busy;
+    reg [CONTEXTS-1:0] context_fresh;
+    reg [CONTEXTS-1:0] context_bad;
     reg [2:0]          context_tail;
     reg [2:0]          finish_pointer;
     reg [CONTEXTS-1:0] finish_done;
@@ -228,21 +228,45 @@ module insert_ctrl #(
 
     // Issue
 
+    // A pixel without a list needs no head read and no walk slot
+    wire frag_listed = listed[frag_pixel];
+
     wire in_run = mode == MODE_RUN;
     wire frag_drop = in_run && fifo_valid && !frag_first && !tile_open;
     wire frag_ends_tile = in_run && fifo_valid && frag_first && tile_open;
-    wire issue = in_run && fifo_valid && !frag_drop && !frag_ends_tile && !closing && owner_free
-                 && !context_busy[context_tail] && !pending_valid[pending_tail] && !pixel_pending;
+    wire frag_ready = in_run && fifo_valid && !frag_drop && !frag_ends_tile && !closing && !pixel_pending;
+
+    // Read the head of a waiting fragment ahead of issue, so its walk can start with a pool read
+    reg  [1:0] early_age;
+    wire       early_report = early_age == 2'd2;
+    wire       early_ready = early_age[1];
+
+    // Issue a listed fragment with its head read ahead, or with the head read in the issue cycle
+    wire issue_common = frag_ready && !context_busy[context_tail] && !pending_valid[pending_tail];
+    wire issue_early = issue_common && frag_listed && early_ready && head_present && owner_free;
+    wire issue_late = issue_common && frag_listed && (early_age == 2'd0) && owner_free;
+    wire issue_walk = issue_early || issue_late;
+    wire issue_fresh = issue_common && (!frag_listed || (early_ready && !head_present));
+    wire issue = issue_walk || issue_fresh;
+    wire early_read = frag_ready && frag_listed && (early_age == 2'd0) && !issue_late;
     assign fifo_pop = issue || frag_drop;
 
-    // Let issue reads go ahead of command head writes
-    assign queue_pop = running && queue_valid && !(command_pool && walk_read) && !(command_head_write && issue);
+    // Give walk reads the pool port ahead of write-backs
+    wire walk_continue = !hold && ((in_head && head_present) || (in_walk && !word0_uncorrectable && !reached_tail) || in_held);
+    wire walk_start = issue_early && !hold;
+    wire walk_read = walk_continue || walk_start || prefetch_walk || prefetch_direct;
+    wire [8:0] walk_address = prefetch_walk ? owner_prefetch_pointer :
+                              ((issue_early || prefetch_direct || in_head) ? head_pointer : (in_held ? owner_address : next_pointer));
+
+    // Let head reads of issue go ahead of command head writes
+    assign queue_pop = running && queue_valid && !(command_pool && walk_read) && !(command_head_write && (early_read || issue_late));
     wire queue_head_use = queue_pop && command_head_write;
 
-    wire resolve_issue = in_resolve && resolve_walk_valid && (resolve_walk_pixel[0] == owner) && !prefetch_pending[owner]
-                         && (!owner_prefetch_valid || prefetch_consume);
+    // Keep one head read in flight per slot, and a captured head when the slot is still busy
+    wire prefetch_room = prefetch_pending[owner] ? prefetch_direct : (!owner_prefetch_valid || prefetch_consume);
+    wire resolve_issue = in_resolve && resolve_walk_valid && (resolve_walk_pixel[0] == owner) && prefetch_room;
     assign resolve_walk_ready = resolve_issue;
-    assign resolve_clear_ready = in_resolve && resolve_clear_valid && !resolve_issue;
+    assign resolve_walk_slot = owner;
 
     // SRAM ports
 
@@ -273,15 +297,11 @@ module insert_ctrl #(
     assign pool_write_data0 = encoded_word0;
     assign pool_write_data1 = encoded_word1;
 
-    // Share the head port between initialization, resolve, commands and issue
-    wire in_init = mode == MODE_INIT;
-    assign head_read = issue || resolve_issue;
-    assign head_write = in_init || resolve_clear_ready || queue_head_use;
-    assign head_address = in_init ? init_pixel :
-                          (resolve_clear_ready ? resolve_clear_pixel :
-                          (queue_head_use ? command_head_pixel :
-                          (resolve_issue ? resolve_walk_pixel : frag_pixel)));
-    assign head_write_data = queue_head_use ? encoded_head : 16'd0;
+    // Share the head port between resolve, commands and issue
+    assign head_read = early_read || issue_late || resolve_issue;
+    assign head_write = queue_head_use;
+    assign head_address = queue_head_use ? command_head_pixel : (resolve_issue ? resolve_walk_pixel : frag_pixel);
+    assign head_write_data = encoded_head;
 
     // Context store
 
@@ -320,9 +340,10 @@ module insert_ctrl #(
     reg        t1_head_present;
     reg        t1_head_bad;
 
-    wire emit_start = in_head || prefetch_empty;
-    wire [107:0] owner_fields = context_store[owner_context*108 +: 108];
+    wire emit_start = prefetch_empty;
     wire emit_entry = in_walk;
+    reg  [1:0] slot_first;
+    wire owner_first = slot_first[owner];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -337,16 +358,16 @@ module insert_ctrl #(
         t1_resolve <= owner_resolve || prefetch_empty;
         t1_context <= owner_context;
         t1_pixel <= prefetch_empty ? owner_prefetch_pixel : owner_pixel;
-        t1_start <= emit_start;
-        t1_end <= prefetch_empty || (emit_start ? !head_present : (word0_uncorrectable || reached_tail));
+        t1_start <= emit_entry && owner_first;
+        t1_end <= prefetch_empty || word0_uncorrectable || reached_tail;
         t1_entry <= emit_entry && !word0_uncorrectable;
         t1_cut <= emit_entry && word0_uncorrectable;
-        t1_address <= emit_start ? head_pointer : owner_address;
-        t1_word0 <= emit_start ? {9'd0, owner_fields[63:16]} : word0;
+        t1_address <= owner_address;
+        t1_word0 <= word0;
         t1_word1 <= word1[51:0];
         t1_word1_bad <= word1_uncorrectable;
-        t1_head_present <= head_present;
-        t1_head_bad <= head_uncorrectable;
+        t1_head_present <= 1'b1;
+        t1_head_bad <= 1'b0;
     end
 
     // Hand resolve walks to the resolve unit
@@ -359,7 +380,7 @@ module insert_ctrl #(
 
     // Token stage two, sample depths
 
-    // Walk starts carry the newcomer's depth and slopes in place of an entry's
+    // Evaluate each entry's sample depths
     wire [23:0]  evaluate_depth = t1_word0[23:0];
     wire [11:0]  evaluate_slope_x = t1_word0[35:24];
     wire [11:0]  evaluate_slope_y = t1_word0[47:36];
@@ -385,6 +406,43 @@ module insert_ctrl #(
 
     assign newcomer_depth = newcomer_store[t2_slot*SAMPLES_PER_CYCLE*24 +: SAMPLES_PER_CYCLE*24];
 
+    // Evaluate the newcomer's sample depths in its slot's next turn after issue. Writing them any earlier
+    // would change the depths that the slot's previous walk still tests in this stage.
+    reg  [1:0] evaluate_delay;
+    wire [47:0] evaluate_issued;
+    wire [47:0] evaluate_fields;
+    wire [SAMPLES_PER_CYCLE*24-1:0] newcomer_evaluated;
+
+    // Carry depth and slopes from issue to the evaluation in two registers, one for each slot turn
+    gated_register #(.WIDTH(48)) evaluate_first (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .enable    (issue_walk),
+        .d         (fifo_data[84:37]),
+        .q         (evaluate_issued)
+    );
+
+    gated_register #(.WIDTH(48)) evaluate_second (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .enable    (evaluate_delay[0]),
+        .d         (evaluate_issued),
+        .q         (evaluate_fields)
+    );
+
+    wire [SAMPLES_PER_CYCLE-1:0] newcomer_unused;
+
+    depth_test #(.SAMPLES_PER_CYCLE(SAMPLES_PER_CYCLE)) newcomer_test (
+        .group_select    (1'b0),
+        .depth           (evaluate_fields[23:0]),
+        .slope_x         (evaluate_fields[35:24]),
+        .slope_y         (evaluate_fields[47:36]),
+        .sample_depth    (newcomer_evaluated),
+        .newcomer_depth  ({SAMPLES_PER_CYCLE*24{1'b0}}),
+        .existing_depth  ({SAMPLES_PER_CYCLE*24{1'b0}}),
+        .newcomer_nearer (newcomer_unused)
+    );
+
     depth_test #(.SAMPLES_PER_CYCLE(SAMPLES_PER_CYCLE)) sample_test (
         .group_select    (1'b0),
         .depth           (evaluate_depth),
@@ -401,8 +459,8 @@ module insert_ctrl #(
             gated_register #(.WIDTH(SAMPLES_PER_CYCLE*24)) depths (
                 .clk       (clk),
                 .test_mode (test_mode),
-                .enable    (t1_valid && !t1_resolve && t1_start && (t1_slot == i)),
-                .d         (evaluated_depth),
+                .enable    (evaluate_delay[1] && (owner == i)),
+                .d         (newcomer_evaluated),
                 .q         (newcomer_store[i*SAMPLES_PER_CYCLE*24 +: SAMPLES_PER_CYCLE*24])
             );
         end
@@ -635,33 +693,35 @@ module insert_ctrl #(
     wire [FINISH_BITS-1:0] finish = finish_store[finish_pointer*FINISH_BITS +: FINISH_BITS];
     wire [107:0] finish_fields = context_store[finish_pointer*108 +: 108];
 
-    wire [15:0] fin_remaining = finish[15:0];
-    wire        fin_head_present = finish[16];
+    // Read an insertion without a walk as one of an empty list, damaged if its head was uncorrectable
+    wire        walked = !context_fresh[finish_pointer];
+    wire [15:0] fin_remaining = walked ? finish[15:0] : finish_fields[15:0];
+    wire        fin_head_present = walked && finish[16];
     wire [8:0]  fin_head_pointer = finish[25:17];
-    wire        fin_head_bad = finish[26];
-    wire [3:0]  fin_survivors = finish[30:27];
-    wire [3:0]  fin_unlinks = finish[34:31];
-    wire        fin_cut = finish[35];
+    wire        fin_head_bad = walked ? finish[26] : context_bad[finish_pointer];
+    wire [3:0]  fin_survivors = walked ? finish[30:27] : 4'd0;
+    wire [3:0]  fin_unlinks = walked ? finish[34:31] : 4'd0;
     wire [8:0]  fin_first_address = finish[44:36];
-    wire        fin_first_valid = finish[45];
+    wire        fin_first_valid = walked && finish[45];
     wire        fin_last_changed = finish[46];
     wire [51:0] fin_last_word1 = finish[98:47];
     wire [47:0] fin_last_word0 = finish[146:99];
     wire [8:0]  fin_last_next = finish[155:147];
     wire [8:0]  fin_last_address = finish[164:156];
-    wire        fin_last_valid = finish[165];
+    wire        fin_last_valid = walked && finish[165];
     wire [51:0] fin_target_word1 = finish[217:166];
     wire [8:0]  fin_target_address = finish[226:218];
     wire        fin_target_merge = finish[227];
-    wire        fin_target_valid = finish[228];
+    wire        fin_target_valid = walked && finish[228];
 
     wire [47:0] fin_word0 = finish_fields[63:16];
     wire [35:0] fin_color_surface = finish_fields[99:64];
     wire [7:0]  fin_pixel = finish_fields[107:100];
 
     // Count free entries and empty lists as if this insertion's unlinks had just happened
-    wire       fin_emptied = (fin_survivors == 4'd0) && (fin_unlinks != 4'd0) && !fin_cut;
-    wire       fin_empty_clean = (fin_survivors == 4'd0) && !fin_cut && !fin_head_bad;
+    // A list cut at its first entry reads as empty afterwards, so it counts as an empty list again
+    wire       fin_emptied = fin_head_present && (fin_survivors == 4'd0);
+    wire       fin_empty_clean = (fin_survivors == 4'd0) && !fin_head_bad;
     wire [9:0] free_after = free_count + {6'd0, fin_unlinks};
     wire [9:0] empty_after = {1'b0, empty_lists} + {9'd0, fin_emptied};
     wire       may_take = (fin_survivors != 4'd8) && (fin_empty_clean ? (free_after != 10'd0) : (free_after > empty_after));
@@ -723,24 +783,38 @@ module insert_ctrl #(
         .free_valid    (free_valid)
     );
 
+    // Track which pixels of the open tile have a list
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            listed <= 256'd0;
+        end else if (resolve_done) begin
+            listed <= 256'd0;
+        end else if (queue_head_use) begin
+            listed[command_head_pixel] <= command_head_value[9];
+        end
+    end
+
     // Control registers
 
     wire all_idle = (slot_state == 4'd0) && !t1_valid && !t2_valid && !t3_valid && (context_busy == {CONTEXTS{1'b0}})
                     && (queue_count == 4'd0) && (pending_valid == {PENDING{1'b0}});
 
-    wire counted_read = walk_continue && !owner_resolve;
+    wire counted_read = (walk_continue && !owner_resolve) || walk_start;
     wire counted_token = t3_valid && (t3_entry || t3_cut);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mode <= MODE_INIT;
-            init_pixel <= 8'd0;
+            init_count <= 8'd0;
             credits_left <= 4'd8;
             tile_open <= 1'b0;
             closing <= 1'b0;
             tile_tag <= 13'd0;
             resolve_start <= 1'b0;
             phase <= 1'b0;
+            slot_first <= 2'd0;
+            evaluate_delay <= 2'd0;
+            early_age <= 2'd0;
             slot_state <= 4'd0;
             slot_resolve <= 2'd0;
             slot_context <= 6'd0;
@@ -748,6 +822,8 @@ module insert_ctrl #(
             slot_address <= 18'd0;
             slot_count <= 8'd0;
             context_busy <= {CONTEXTS{1'b0}};
+            context_fresh <= {CONTEXTS{1'b0}};
+            context_bad <= {CONTEXTS{1'b0}};
             context_tail <= 3'd0;
             finish_pointer <= 3'd0;
             finish_done <= {CONTEXTS{1'b0}};
@@ -772,9 +848,10 @@ module insert_ctrl #(
 
             // Sequence initialization, credits, insertion and resolve
             case (mode)
+                // Hold the credits for the 256 cycles that the specification reserves after reset
                 MODE_INIT: begin
-                    init_pixel <= init_pixel + 8'd1;
-                    if (init_pixel == 8'd255) begin
+                    init_count <= init_count + 8'd1;
+                    if (init_count == 8'd255) begin
                         mode <= MODE_CREDIT;
                     end
                 end
@@ -816,28 +893,29 @@ module insert_ctrl #(
             end
 
             // Advance the owner slot
-            if (issue) begin
-                slot_state[owner*2 +: 2] <= SLOT_HEAD;
+            if (issue_walk) begin
+                slot_state[owner*2 +: 2] <= issue_late ? SLOT_HEAD : (hold ? SLOT_HELD : SLOT_WALK);
                 slot_resolve[owner] <= 1'b0;
                 slot_context[owner*3 +: 3] <= context_tail;
                 slot_pixel[owner*8 +: 8] <= frag_pixel;
-            end else if (prefetch_walk) begin
-                slot_state[owner*2 +: 2] <= SLOT_WALK;
-                slot_resolve[owner] <= 1'b1;
-                slot_pixel[owner*8 +: 8] <= owner_prefetch_pixel;
-                slot_address[owner*9 +: 9] <= owner_prefetch_pointer;
-                slot_count[owner*4 +: 4] <= 4'd1;
+                slot_address[owner*9 +: 9] <= head_pointer;
+                slot_count[owner*4 +: 4] <= (issue_late || hold) ? 4'd0 : 4'd1;
             end else if (in_head) begin
                 slot_address[owner*9 +: 9] <= head_pointer;
                 if (!head_present) begin
                     slot_state[owner*2 +: 2] <= SLOT_IDLE;
                 end else if (hold) begin
                     slot_state[owner*2 +: 2] <= SLOT_HELD;
-                    slot_count[owner*4 +: 4] <= 4'd0;
                 end else begin
                     slot_state[owner*2 +: 2] <= SLOT_WALK;
                     slot_count[owner*4 +: 4] <= 4'd1;
                 end
+            end else if (prefetch_walk || prefetch_direct) begin
+                slot_state[owner*2 +: 2] <= SLOT_WALK;
+                slot_resolve[owner] <= 1'b1;
+                slot_pixel[owner*8 +: 8] <= owner_prefetch_pixel;
+                slot_address[owner*9 +: 9] <= prefetch_direct ? head_pointer : owner_prefetch_pointer;
+                slot_count[owner*4 +: 4] <= 4'd1;
             end else if (in_walk) begin
                 slot_address[owner*9 +: 9] <= next_pointer;
                 if (word0_uncorrectable || reached_tail) begin
@@ -852,33 +930,58 @@ module insert_ctrl #(
                 slot_count[owner*4 +: 4] <= owner_count + 4'd1;
             end
 
+            // Mark the first entry token of each insertion walk
+            if (issue_walk) begin
+                slot_first[owner] <= 1'b1;
+            end else if (emit_entry) begin
+                slot_first[owner] <= 1'b0;
+            end
+            evaluate_delay <= {evaluate_delay[0], issue_walk};
+
+            // Age the early head read until its fragment leaves the FIFO
+            if (fifo_pop || !in_run) begin
+                early_age <= 2'd0;
+            end else if (early_read || (early_age != 2'd0 && early_age != 2'd3)) begin
+                early_age <= early_age + 2'd1;
+            end
+
             // Fill and drain the resolve head prefetch
             if (prefetch_consume) begin
                 prefetch_valid[owner] <= 1'b0;
+            end
+            if (prefetch_capture) begin
+                prefetch_pending[owner] <= 1'b0;
+                if (!prefetch_direct) begin
+                    prefetch_valid[owner] <= 1'b1;
+                end
+                prefetch_present[owner] <= head_present;
+                prefetch_pointer[owner*9 +: 9] <= head_pointer;
             end
             if (resolve_issue) begin
                 prefetch_pending[owner] <= 1'b1;
                 prefetch_pixel[owner*8 +: 8] <= resolve_walk_pixel;
             end
-            if (prefetch_capture) begin
-                prefetch_pending[owner] <= 1'b0;
-                prefetch_valid[owner] <= 1'b1;
-                prefetch_present[owner] <= head_present;
-                prefetch_pointer[owner*9 +: 9] <= head_pointer;
-            end
 
             // Allocate a context and a pending entry at issue
             if (issue) begin
                 context_busy[context_tail] <= 1'b1;
-                context_tail <= context_tail + 3'd1;
+                context_fresh[context_tail] <= issue_fresh;
+                context_bad[context_tail] <= frag_listed && head_uncorrectable;
+                finish_done[context_tail] <= issue_fresh;
+                context_tail <= (context_tail == LAST_CONTEXT[2:0]) ? 3'd0 : (context_tail + 3'd1);
                 pending_valid[pending_tail] <= 1'b1;
                 pending_pixel[pending_tail*8 +: 8] <= frag_pixel;
                 pending_tail <= pending_tail + 4'd1;
             end
 
-            // Mark finished walks
+            // Mark finished walks, and lists found empty at the head
             if (t3_valid && t3_end) begin
                 finish_done[t3_context] <= 1'b1;
+            end
+            if (in_head && !head_present) begin
+                finish_done[owner_context] <= 1'b1;
+                context_fresh[owner_context] <= 1'b1;
+                context_bad[owner_context] <= head_uncorrectable;
             end
 
             // Retire the completed insertion
@@ -897,7 +1000,7 @@ module insert_ctrl #(
                 finish_second <= 1'b0;
                 finish_done[finish_pointer] <= 1'b0;
                 context_busy[finish_pointer] <= 1'b0;
-                finish_pointer <= finish_pointer + 3'd1;
+                finish_pointer <= (finish_pointer == LAST_CONTEXT[2:0]) ? 3'd0 : (finish_pointer + 3'd1);
             end
 
             // Release pending pixels as their last write leaves the queue
@@ -916,8 +1019,8 @@ module insert_ctrl #(
             own_events[2] <= in_walk && word0_uncorrectable;
             own_events[3] <= in_walk && word1_corrected;
             own_events[4] <= in_walk && word1_uncorrectable;
-            own_events[5] <= (in_head || prefetch_capture) && head_corrected;
-            own_events[6] <= (in_head || prefetch_capture) && head_uncorrectable;
+            own_events[5] <= (early_report || in_head || prefetch_capture) && head_corrected;
+            own_events[6] <= (early_report || in_head || prefetch_capture) && head_uncorrectable;
         end
     end
 

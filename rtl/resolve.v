@@ -9,12 +9,11 @@ module resolve (
     output reg          done,
     output wire         idle,
 
+    input  wire [255:0] listed,
     output wire         walk_valid,
     output wire [7:0]   walk_pixel,
     input  wire         walk_ready,
-    output wire         clear_valid,
-    output wire [7:0]   clear_pixel,
-    input  wire         clear_ready,
+    input  wire         walk_slot,
 
     input  wire         token_valid,
     input  wire [7:0]   token_pixel,
@@ -28,25 +27,45 @@ module resolve (
     input  wire         own_ready
 );
 
+    localparam BEATS = 8;
+
     reg        running;
-    reg [8:0]  next_pixel;
-    reg [8:0]  ends_seen;
-    reg [1:0]  clear_count;
-    reg [15:0] clear_pixels;
+    reg [6:0]  scan_beat;
+    reg [3:0]  scan_taken;
+    reg [3:0]  ahead_taken;
+    reg [3:0]  walks_open;
     reg [6:0]  send_beat;
-    reg [7:0]  pixel_done;
+    reg [BEATS*4-1:0] pixel_done;
+    reg [BEATS*4-1:0] pixel_black;
     reg [12:0] beat_tag;
 
-    // Issue pixel walks in raster order within a two-beat window
-    wire [6:0] walk_beat = {1'b0, next_pixel[7:2]};
-    assign walk_valid = running && !next_pixel[8] && (clear_count != 2'd2) && (walk_beat < send_beat + 7'd2);
-    assign walk_pixel = next_pixel[7:0];
-    wire walk_take = walk_valid && walk_ready;
+    // Scan one beat of head-valid bits a cycle, at most eight beats ahead of the send
+    wire [3:0] scan_listed = listed[scan_beat[5:0]*4 +: 4];
+    wire [3:0] scan_open = scan_listed & ~scan_taken;
+    wire       scan_window = running && !scan_beat[6] && (scan_beat < send_beat + BEATS);
 
-    // Clear each head after its read
-    assign clear_valid = clear_count != 2'd0;
-    assign clear_pixel = clear_pixels[7:0];
-    wire clear_take = clear_valid && clear_ready;
+    // Look into the next beat for a slot that has nothing left in this one
+    wire [6:0] ahead_beat = scan_beat + 7'd1;
+    wire [3:0] ahead_listed = listed[ahead_beat[5:0]*4 +: 4];
+    wire [3:0] ahead_open = ahead_listed & ~ahead_taken;
+    wire       ahead_window = !ahead_beat[6] && (ahead_beat < send_beat + BEATS);
+
+    // Offer the slot that owns this cycle the first open pixel of its own column parity
+    wire [3:0] parity = walk_slot ? 4'b1010 : 4'b0101;
+    wire [3:0] current_open = scan_open & parity;
+    wire       take_ahead = current_open == 4'd0;
+    wire [3:0] slot_open = take_ahead ? (ahead_window ? (ahead_open & parity) : 4'd0) : current_open;
+    wire [1:0] scan_first = {!slot_open[{1'b0, walk_slot}], walk_slot};
+    wire [3:0] scan_first_bit = 4'd1 << scan_first;
+
+    // Walk only the pixels with a list
+    assign walk_valid = scan_window && (slot_open != 4'd0);
+    assign walk_pixel = {take_ahead ? ahead_beat[5:0] : scan_beat[5:0], scan_first};
+    wire walk_take = walk_valid && walk_ready;
+    wire [3:0] current_take = (walk_take && !take_ahead) ? scan_first_bit : 4'd0;
+    wire [3:0] ahead_take = (walk_take && take_ahead) ? scan_first_bit : 4'd0;
+    wire scan_advance = scan_window && ((scan_open & ~current_take) == 4'd0);
+    wire [2:0] scan_buffer = scan_beat[2:0];
 
     // Weight each color by the entry's sample count
     reg [4:0] sample_count;
@@ -112,40 +131,86 @@ module resolve (
     wire [7:0]  green_out = (green_sum[15:12] != 4'd0) ? 8'hff : green_sum[11:4];
     wire [7:0]  blue_out = (blue_sum[15:12] != 4'd0) ? 8'hff : blue_sum[11:4];
     wire        pixel_write = r1_valid && r1_end;
-    wire [2:0]  pixel_slot = r1_pixel[2:0];
 
-    // Hold two beats of pixels
-    wire [191:0] beat_pixels;
+    // Register each finished pixel before it fans out to the beat registers
+    reg         r2_valid;
+    reg  [4:0]  r2_slot;
+    wire [23:0] r2_color;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            r2_valid <= 1'b0;
+        end else begin
+            r2_valid <= pixel_write;
+        end
+    end
+
+    always @(posedge clk) begin
+        r2_slot <= r1_pixel[4:0];
+    end
+
+    gated_register #(.WIDTH(24)) finished_color (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .enable    (pixel_write),
+        .d         ({red_out, green_out, blue_out}),
+        .q         (r2_color)
+    );
+
+    // Hold eight beats of pixels
+    wire [BEATS*96-1:0] beat_pixels;
     generate
-        for (i = 0; i < 8; i = i + 1) begin : beat_pixel
+        for (i = 0; i < BEATS*4; i = i + 1) begin : beat_pixel
             gated_register #(.WIDTH(24)) color (
                 .clk       (clk),
                 .test_mode (test_mode),
-                .enable    (pixel_write && (pixel_slot == i)),
-                .d         ({red_out, green_out, blue_out}),
+                .enable    (r2_valid && (r2_slot == i)),
+                .d         (r2_color),
                 .q         (beat_pixels[i*24 +: 24])
             );
         end
     endgenerate
 
     // Send complete beats in order
-    wire       send_buffer = send_beat[0];
+    wire [2:0] send_buffer = send_beat[2:0];
     wire [3:0] send_done = pixel_done[send_buffer*4 +: 4];
+    wire [3:0] send_black = pixel_black[send_buffer*4 +: 4];
+    wire [95:0] send_pixels = beat_pixels[send_buffer*96 +: 96];
+
+    // Send pixels without a list as black
+    wire [95:0] send_colors = {send_pixels[95:72] & {24{!send_black[3]}}, send_pixels[71:48] & {24{!send_black[2]}},
+                               send_pixels[47:24] & {24{!send_black[1]}}, send_pixels[23:0] & {24{!send_black[0]}}};
     assign own_valid = !send_beat[6] && (send_done == 4'hf);
-    assign own_data = {12'd0, send_beat == 7'd63, send_beat[5:0], beat_tag, beat_pixels[send_buffer*96 +: 96]};
+    assign own_data = {12'd0, send_beat == 7'd63, send_beat[5:0], beat_tag, send_colors};
     wire send_take = own_valid && own_ready;
+
+    // Mark finished pixels, pixels without a list as the scan leaves their beat
+    reg [BEATS*4-1:0] done_next;
+    always @(*) begin
+        done_next = pixel_done;
+        if (r2_valid) begin
+            done_next[r2_slot] = 1'b1;
+        end
+        if (scan_advance) begin
+            done_next[scan_buffer*4 +: 4] = done_next[scan_buffer*4 +: 4] | ~scan_listed;
+        end
+        if (send_take) begin
+            done_next[send_buffer*4 +: 4] = 4'd0;
+        end
+    end
 
     assign idle = !running && send_beat[6];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
-            next_pixel <= 9'd0;
-            ends_seen <= 9'd0;
-            clear_count <= 2'd0;
-            clear_pixels <= 16'd0;
+            scan_beat <= 7'd64;
+            scan_taken <= 4'd0;
+            ahead_taken <= 4'd0;
+            walks_open <= 4'd0;
             send_beat <= 7'd64;
-            pixel_done <= 8'd0;
+            pixel_done <= {BEATS*4{1'b0}};
+            pixel_black <= {BEATS*4{1'b0}};
             beat_tag <= 13'd0;
             done <= 1'b0;
         end else begin
@@ -153,54 +218,34 @@ module resolve (
 
             if (start) begin
                 running <= 1'b1;
-                next_pixel <= 9'd0;
-                ends_seen <= 9'd0;
+                scan_beat <= 7'd0;
+                scan_taken <= 4'd0;
+                ahead_taken <= 4'd0;
                 send_beat <= 7'd0;
                 beat_tag <= tile_tag;
             end
 
-            if (walk_take) begin
-                next_pixel <= next_pixel + 9'd1;
+            // Step through the beats
+            if (scan_advance) begin
+                scan_beat <= ahead_beat;
+                scan_taken <= ahead_taken | ahead_take;
+                ahead_taken <= 4'd0;
+                pixel_black[scan_buffer*4 +: 4] <= ~scan_listed;
+            end else begin
+                scan_taken <= scan_taken | current_take;
+                ahead_taken <= ahead_taken | ahead_take;
             end
 
-            // Queue head clears
-            case ({walk_take, clear_take})
-                2'b10: begin
-                    clear_count <= clear_count + 2'd1;
-                    if (clear_count == 2'd0) begin
-                        clear_pixels[7:0] <= walk_pixel;
-                    end else begin
-                        clear_pixels[15:8] <= walk_pixel;
-                    end
-                end
-                2'b01: begin
-                    clear_count <= clear_count - 2'd1;
-                    clear_pixels[7:0] <= clear_pixels[15:8];
-                end
-                2'b11: begin
-                    if (clear_count == 2'd1) begin
-                        clear_pixels[7:0] <= walk_pixel;
-                    end else begin
-                        clear_pixels[7:0] <= clear_pixels[15:8];
-                        clear_pixels[15:8] <= walk_pixel;
-                    end
-                end
-                default: begin
-                end
-            endcase
+            // Count walks between issue and their last token
+            walks_open <= walks_open + {3'd0, walk_take} - {3'd0, pixel_write};
 
-            // Track finished pixels
-            if (pixel_write) begin
-                ends_seen <= ends_seen + 9'd1;
-                pixel_done[pixel_slot] <= 1'b1;
-            end
+            pixel_done <= done_next;
             if (send_take) begin
-                pixel_done[send_buffer*4 +: 4] <= 4'd0;
                 send_beat <= send_beat + 7'd1;
             end
 
-            // End the resolve once every pixel is summed and every head cleared
-            if (running && ends_seen[8] && (clear_count == 2'd0) && !walk_take) begin
+            // End the resolve once every beat is scanned and every walk summed
+            if (running && scan_beat[6] && (walks_open == 4'd0)) begin
                 running <= 1'b0;
                 done <= 1'b1;
             end
