@@ -148,6 +148,8 @@ module sayama_aa (
     );
 
     // Slices, west to east
+    // A slice drives its frag_out_sel[3] as a constant 0, which its timing view gives no arc,
+    // so the next slice's bit 3 is tied low here and the constant stays out of the timed paths.
     wire [127:0] slice1_frag_data;
     wire [3:0]   slice1_frag_sel;
     wire [127:0] slice2_frag_data;
@@ -199,7 +201,7 @@ module sayama_aa (
         .scan_in(scan_in[7:4]),
         .scan_out(scan_out[7:4]),
         .frag_in_data(slice1_frag_data),
-        .frag_in_sel(slice1_frag_sel),
+        .frag_in_sel({1'b0, slice1_frag_sel[2:0]}),
         .frag_out_data(slice2_frag_data),
         .frag_out_sel(slice2_frag_sel),
         .pix_in_valid(slice0_pix_valid),
@@ -220,7 +222,7 @@ module sayama_aa (
         .scan_in(scan_in[11:8]),
         .scan_out(scan_out[11:8]),
         .frag_in_data(slice2_frag_data),
-        .frag_in_sel(slice2_frag_sel),
+        .frag_in_sel({1'b0, slice2_frag_sel[2:0]}),
         .frag_out_data(slice3_frag_data),
         .frag_out_sel(slice3_frag_sel),
         .pix_in_valid(slice1_pix_valid),
@@ -241,7 +243,7 @@ module sayama_aa (
         .scan_in(scan_in[15:12]),
         .scan_out(scan_out[15:12]),
         .frag_in_data(slice3_frag_data),
-        .frag_in_sel(slice3_frag_sel),
+        .frag_in_sel({1'b0, slice3_frag_sel[2:0]}),
         .frag_out_data(),
         .frag_out_sel(),
         .pix_in_valid(slice2_pix_valid),
