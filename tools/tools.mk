@@ -60,3 +60,10 @@ LAYOUT_SLICE_ARGS = CTS_SKEW_ARGS='-max_skew $$(CTS_MAX_SKEW)'
 
 # Four-state simulation of the project scripts (latency split, reset check)
 export SIM4 := $(SIM_RUN)
+
+# Top layout: the router's own options
+# The router's tree builder spends skew on timing unless bounded, so the top's tree gets a limit.
+export TOP_CTS_OPTIONS := -max_skew 0.15
+# The router's command that gives nets their layers, for the top's clock trunk. Its estimates,
+# repairs and both routers keep to it.
+export TOP_NET_LAYERS := set_net_routing -layers
