@@ -55,13 +55,68 @@ place-slice:
 	$(call layout_def,aa_slice,3_place.odb,$(SLICE_PLACED)/aa_slice.def)
 	$(call layout_picture,$(SLICE_PLACED)/aa_slice.def,$(SLICE_LEFS),$(SLICE_PLACED)/aa_slice.png)
 
-# Clock tree on the placed slice, without starting afresh
-cts-slice:
+# Run flow steps on the slice's saved databases: $(1) flow targets
+# A do- target reruns its step from the previous step's database, whatever the time stamps say.
+define slice_steps
 	nice -n 10 $(MAKE) -f $(FLOW_HOME)/Makefile \
 	    -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc \
 	    DESIGN_CONFIG=$(FLOW_DIR)/aa_slice/config.mk WORK_HOME=$(LAYOUT_BUILD)/aa_slice \
 	    SYNTH_NETLIST_FILES=$(abspath $(SLICE_NETLIST)) OPENROAD_EXE=$(LAYOUT_EXE) \
-	    NUM_CORES=$(LAYOUT_THREADS) cts
+	    NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_SLICE_ARGS) $(1)
+endef
+
+SLICE_FINAL := $(LAYOUT_BUILD)/aa_slice/final
+SLICE_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SLICE_VIEWS := $(LAYOUT_BUILD)/aa_slice/views
+SLICE_REPORTS := $(LAYOUT_BUILD)/aa_slice/reports/ihp-sg13g2/aa_slice/base
+
+.PHONY: cts-slice route-slice gds-slice views-slice final-slice figures-slice
+
+# Clock tree and its repair on the placed slice
+cts-slice:
+	$(call slice_steps,do-cts)
+	$(call layout_def,aa_slice,4_cts.odb,$(LAYOUT_BUILD)/aa_slice/tree/aa_slice.def)
+
+# Global route, judged before detailed routing, then fill
+route-slice:
+	rm -f $(SLICE_REPORTS)/congestion*.rpt
+	$(call slice_steps,do-route)
+
+# Final database, GDS and the hand-off folder
+gds-slice final-slice:
+	$(call slice_steps,do-finish do-gds)
+	mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_FINAL)/aa_slice.def
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_FINAL)/aa_slice.gds
+	$(call layout_picture,$(SLICE_FINAL)/aa_slice.def,$(SLICE_LEFS),$(SLICE_FINAL)/aa_slice.png)
+
+# Abstract and one timing view a corner, each corner in a session of its own
+# With several corners loaded, a view takes the slow corner's clock-to-output.
+SLICE_VIEW_SESSION = VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	VIEW_SDC=$(abspath constraints/aa_slice_func.sdc) VIEW_PLATFORM=$(LAYOUT_PLATFORM) \
+	VIEW_DIR=$(SLICE_VIEWS) VIEW_DESIGN=aa_slice
+
+views-slice:
+	mkdir -p $(SLICE_VIEWS)
+	$(SLICE_VIEW_SESSION) VIEW_CORNER=slow VIEW_LEF=1 \
+	    VIEW_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SLICE_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)" \
+	    $(LAYOUT_SCRIPT) $(FLOW_DIR)/common/write_views.tcl
+	$(SLICE_VIEW_SESSION) VIEW_CORNER=typ VIEW_LEF=0 \
+	    VIEW_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SLICE_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)" \
+	    $(LAYOUT_SCRIPT) $(FLOW_DIR)/common/write_views.tcl
+	$(SLICE_VIEW_SESSION) VIEW_CORNER=fast VIEW_LEF=0 \
+	    VIEW_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SLICE_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)" \
+	    $(LAYOUT_SCRIPT) $(FLOW_DIR)/common/write_views.tcl
+
+# Clock, timing and utilization figures of the routed slice, one corner a session
+figures-slice:
+	mkdir -p $(SLICE_FINAL)
+	for corner in slow fast; do \
+	    FIGURE_CORNER=$$corner FIGURE_ODB=$(SLICE_RESULTS)/6_final.odb FIGURE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    FIGURE_SDC=$(abspath constraints/aa_slice_func.sdc) FIGURE_PLATFORM=$(LAYOUT_PLATFORM) \
+	    FIGURE_SRAMS=$(SRAM_VIEWS) FIGURE_HALO=10 \
+	        $(LAYOUT_SCRIPT) scripts/slice_figures.tcl || exit 1; \
+	done | tee $(SLICE_FINAL)/figures.log
 
 picture-slice:
 	$(call layout_picture,$(SLICE_PLACED)/aa_slice.def,$(SLICE_LEFS),$(SLICE_PLACED)/aa_slice.png)
@@ -101,3 +156,65 @@ picture-top:
 check-floorplan-top:
 	CHECK_LEVEL=sayama_aa CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_DIR)/sayama_aa/config.mk \
 	    $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+
+# Top clock tree, routing and GDS
+# Each stage runs again from the database of the stage before it, on four pinned cores. After a
+# change of slice views, run place-top first. grt-top stops at global routing, and route-top
+# goes on from there.
+TOP_CPUS ?= 11-14
+TOP_FINAL := $(LAYOUT_BUILD)/sayama_aa/final
+TOP_VIEW_LEF := $(LAYOUT_BUILD)/aa_slice/views/aa_slice.lef
+TOP_ROUTED_LEFS = $(BASE_LEFS) $(if $(wildcard $(TOP_VIEW_LEF)),$(TOP_VIEW_LEF),$(SLICE_PLACED)/aa_slice.lef)
+
+# Without the slice's GDS the merge leaves the slices empty.
+TOP_GDS_EMPTY = $(if $(wildcard $(LAYOUT_BUILD)/aa_slice/final/aa_slice.gds),,GDS_ALLOW_EMPTY='aa_slice')
+
+define top_stage
+	nice -n 10 taskset -c $(TOP_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+	    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
+	    DESIGN_CONFIG=$(FLOW_DIR)/sayama_aa/config.mk WORK_HOME=$(LAYOUT_BUILD)/sayama_aa \
+	    SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) OPENROAD_EXE=$(LAYOUT_EXE) \
+	    NUM_CORES=$(LAYOUT_THREADS) $(TOP_GDS_EMPTY) $(1)
+endef
+
+.PHONY: cts-top grt-top route-top gds-top picture-routed-top
+cts-top:
+	$(call top_stage,do-cts)
+	$(call layout_def,sayama_aa,4_cts.odb,$(LAYOUT_BUILD)/sayama_aa/cts/sayama_aa.def)
+
+grt-top:
+	$(call top_stage,do-grt)
+
+route-top:
+	$(call top_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call layout_def,sayama_aa,5_route.odb,$(LAYOUT_BUILD)/sayama_aa/routed/sayama_aa.def)
+
+gds-top:
+	$(call top_stage,do-finish do-gds)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/sayama_aa.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/sayama_aa.gds
+	$(call layout_picture,$(TOP_FINAL)/sayama_aa.def,$(TOP_ROUTED_LEFS),$(TOP_FINAL)/sayama_aa.png)
+
+picture-routed-top:
+	$(call layout_picture,$(TOP_FINAL)/sayama_aa.def,$(TOP_ROUTED_LEFS),$(TOP_FINAL)/sayama_aa.png)
+
+# Top from its netlist to the GDS, step by step
+.PHONY: layout-top
+layout-top:
+	$(MAKE) place-top
+	$(MAKE) check-floorplan-top
+	$(MAKE) cts-top
+	$(MAKE) grt-top
+	$(MAKE) route-top
+	$(MAKE) gds-top
+
+# Slice from its netlist to the hand-off views, step by step
+.PHONY: layout-slice
+layout-slice:
+	$(MAKE) place-slice
+	$(MAKE) cts-slice
+	$(MAKE) route-slice
+	$(MAKE) gds-slice
+	$(MAKE) views-slice
+	$(MAKE) figures-slice

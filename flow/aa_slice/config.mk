@@ -45,9 +45,11 @@ export SLICE_CORRIDOR_GAP = 20
 export SLICE_CORRIDOR_HEIGHT = 290
 
 # Macros
-# The pool SRAMs' pin edges face each other across a 250 um channel. That holds the capture
-# registers within 50 um of DOUT, the decoders, the next-pointer logic and the depth test.
-export SLICE_POOL_CHANNEL = 250
+# The pool SRAMs' pin edges face each other across a channel that holds the capture registers
+# within 50 um of DOUT, the decoders, the next-pointer logic and the depth test. At 250 um the
+# second synthesis, a quarter larger, overflowed global routing there by 201 tracks, and at
+# 290 um by a few.
+export SLICE_POOL_CHANNEL = 290
 export SLICE_MACRO_HALO = 10
 export SLICE_MOUTH_BLOCKAGE = 40
 export MACRO_ROW_HALO = 10
@@ -75,16 +77,37 @@ export DONT_BUFFER_PORTS = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl
 
 # Clock tree
-# The library's fanout limit of 8 binds the tree's leaves too.
+# The library's fanout limit of 8 binds the tree's leaves too. A leaf cluster of 50 um held only
+# two or three registers here, so the tree took 3,660 buffers, half of them driving one or two
+# pins. At 100 um the leaves fill up to eight. The skew bound keeps the tree balanced: without it
+# the pool SRAMs were clocked 0.5 ns ahead of the registers.
+# No buffer distance is given: every clock net keeps the fanout limit without it, and 100 or
+# 200 um made the tree 0.5 ns longer.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 50
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_MAX_SKEW = 0.10
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CTS_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/aa_slice/post_cts.tcl
 export LAYOUT_SDC := $(SDC_FILE)
 
-# Routing layers
+# Routing
+# Signals stay on Metal1 to Metal5, because Metal5 and TopMetal1 carry the grid.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Detailed routing starts only from a global route with no edge over capacity that nearly meets
+# setup.
+export ROUTE_OVERFLOW_LIMIT = 0
+export ROUTE_SETUP_FLOOR = -0.10
+
+# Fill
+# Decap cells break rule M1.b of the kit's deck, so only plain fill cells are placed.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Repair
 # Hold into the SRAMs needs 0.1 ns of margin at the fast corner.

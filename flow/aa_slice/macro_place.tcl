@@ -97,3 +97,12 @@ foreach corner $corners side {-1 1 -1 1} {
         puts [format "macro place: soft blockage %.2f %.2f %.2f %.2f" $x1 $y1 $x2 $y2]
     }
 }
+
+# Keep the passage west of the head SRAM open
+# Every wire between the west strip and the south half runs through it, and its cells' pins
+# took the Metal2 that those wires need (global route overflowed there).
+set passage [list $core_left [expr {$head_y - $halo}] [expr {$head_x - $halo}] [expr {$pool_bottom - $halo}]]
+if {[lindex $passage 2] - [lindex $passage 0] > 1.0} {
+    create_blockage -region $passage -soft
+    puts [format "macro place: soft blockage %.2f %.2f %.2f %.2f" {*}$passage]
+}

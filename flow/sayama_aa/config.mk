@@ -12,8 +12,24 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/sayama_aa/sayama_aa.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/sayama_aa_func.sdc
 
 # Slice views
-# The first placement takes an abstract of the placed slice, without timing views.
+# The routed slice's abstract, timing views and GDS are taken once they exist. Before that the
+# abstract of the placed slice stands in, without timing, so paths into the slices are untimed.
+SLICE_VIEWS := $(PROJECT_DIR)/build/aa_slice/views
+ifneq ($(wildcard $(SLICE_VIEWS)/aa_slice.lef),)
+export SLICE_LEF ?= $(SLICE_VIEWS)/aa_slice.lef
+else
 export SLICE_LEF ?= $(PROJECT_DIR)/build/aa_slice/placed/aa_slice.lef
+endif
+ifneq ($(wildcard $(SLICE_VIEWS)/aa_slice_slow.lib),)
+export SLICE_SLOW_LIB = $(SLICE_VIEWS)/aa_slice_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(SLICE_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(SLICE_VIEWS)/aa_slice_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SLICE_VIEWS)/aa_slice_typ.lib
+endif
+SLICE_GDS := $(PROJECT_DIR)/build/aa_slice/final/aa_slice.gds
+ifneq ($(wildcard $(SLICE_GDS)),)
+export ADDITIONAL_GDS = $(SLICE_GDS)
+endif
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
@@ -58,10 +74,49 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/report_placed.tcl
 
+# Clock tree
+# clk runs from its pin at the north edge's centre along the north band, one branch to each
+# slice's clock pin and one to each strip, and the tree builder takes the strips' taps and the
+# register port's clock. Every cell drives 8 loads at most, the library's fanout limit. A trunk
+# stage of 1,000 um on Metal5 and TopMetal1 came out faster than 250 or 600 um.
+export PRE_CTS_TCL = $(FLOW_DIR)/sayama_aa/clock_trunk.tcl
+export CLOCK_TRUNK_ROOT_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_STEP = 1000
+export CLOCK_TRUNK_LAYERS = Metal5-TopMetal1
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+
+# Clock balance
+# Branches and early leaves take pads of about 0.08 ns until they end within half a pad of
+# their aim. Leaves may end up to 0.15 ns before their strip's mean.
+export CLOCK_PAD_CELL = sg13g2_buf_2
+export CLOCK_PAD_DELAY = 0.08
+export CLOCK_BALANCE_TOLERANCE = 0.03
+export CLOCK_LEAF_WINDOW = 0.15
+export CLOCK_BALANCE_ROUNDS = 60
+
+# Repair after the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/sayama_aa/post_cts.tcl
+export LAYOUT_SDC := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# Repair
-export HOLD_SLACK_MARGIN = 0.1
-export SKIP_REPORT_METRICS = 1
+# Global routing
+# The placed slice's abstract carries no antenna areas, so diodes go beside the slices' edges
+# before the routes are laid.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sayama_aa/pre_global_route.tcl
+export ANTENNA_DIODE_CELL = sg13g2_antennanp
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sayama_aa/post_global_route.tcl
+
+# Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/sayama_aa/post_detail_route.tcl
+
+# Fill
+# Decap cells break the kit's Metal1 rules, so only fill cells close the rows.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
