@@ -11,54 +11,57 @@ until its test or run exists and passes.
 Plan review
 ===========
 
-=== ============================================ ======== ============================== ================ ======
+=== ============================================ ======== ============================== ================ ===========================
 no. failing case                                 severity fix                            test or run      status
-=== ============================================ ======== ============================== ================ ======
-1   Tiles dealt in strict rotation. With every   high     A new tile goes to the slice   bench run        open
+=== ============================================ ======== ============================== ================ ===========================
+1   Tiles dealt in strict rotation. With every   high     A new tile goes to the slice   bench run        passes
     fourth tile at 1,200 fragments and the rest           free longest, from a queue     workload, model
     at 400, the heavy tiles all land on one               that the dispatcher and the    run protocol
     slice, and the block reaches 0.58 fragments           rasterizer keep alike.
     per cycle instead of 0.99.
-2   Two fragments on one empty pixel. The second high     A pending table holds each     model run        open
-    reads the empty head before the first's head          pixel until its last write,    pipeline, bench
-    write lands, and the first entry is lost.             apart from the two walk slots. run hazard
-3   Equal tiles served in strict turn make all   high     Send order and tile mix        model run        open
-    slices resolve together (0.74 at 360                  stated, cycle model to show    throughput,
-    fragments a tile), and sizes of 100 to 1,100          0.95 before insert_ctrl.       bench run
-    give 0.87.                                                                           workload
-4   A 16-entry free stack keeps 16 of 256        high     512-bit free map with find-    bench run        open
-    entries unlinked by a nearer panel, so later          first, unlinked entries return insertion
+2   Two fragments on one empty pixel. The second high     A pending table holds each     model run        passes (the model
+    reads the empty head before the first's head          pixel until its last write,    insertion, bench predates the head
+    write lands, and the first entry is lost.             apart from the two walk slots. run insert       read-ahead)
+3   Equal tiles served in strict turn make all   high     Send order and tile mix        model run        open. The model gives 0.822
+    slices resolve together (0.74 at 360                  stated, cycle model to show    throughput,      with the costs before the
+    fragments a tile), and sizes of 100 to 1,100          0.95 before insert_ctrl.       bench run        head-valid register, short
+    give 0.87.                                                                           workload         of 0.95. The workload run
+                                                                                                          passes at 901.
+4   A 16-entry free stack keeps 16 of 256        high     512-bit free map with find-    bench run insert passes
+    entries unlinked by a nearer panel, so later          first, unlinked entries return
     fragments are absorbed with 272 entries               at once.
     live.
-5   128 pixels with four fragments each fill the medium   Entries held back for empty    bench run        open
-    pool, and every later pixel's first fragment          lists, free map reset every    exhaustion
+5   128 pixels with four fragments each fill the medium   Entries held back for empty    bench run pool   passes
+    pool, and every later pixel's first fragment          lists, free map reset every
     has nowhere to go. A stale stack entry is             tile.
     handed out twice.
-6   A dropped first and its seven followers      high     Fragments name their slice,    model run        open
+6   A dropped first and its seven followers      high     Fragments name their slice,    model run        passes
     spend credits that never return and the link          drops return their credit and  protocol, bench
     stops. A tag opened twice overflows a FIFO.           are counted.                   run protocol
-7   A new entry copies a head pointer with a     medium   Uncorrectable pointers end the bench run ecc    open
-    double error under a fresh code. A later              list and are never followed or
-    walk follows it into another list and frees           copied.
-    a linked entry.
-8   With asynchronous assertion the AXI side     medium   Resets synchronized for        bench run resets open
-    accepts a read while the core is in reset,            assertion and release, clocks
-    or drops ready in the master's setup window.          run in reset, minimum lengths
-                                                          stated.
-9   pix_ready goes 1, 1, 0. With one output      high     Two-entry skid buffer in the   bench run        open
-    register and a registered ready, a beat is            east strip.                    backpressure
+7   A new entry copies a head pointer with a     medium   Uncorrectable pointers end the bench run ecc    open. The ecc run fails in
+    double error under a fresh code. A later              list and are never followed or                  its subtest "clear during
+    walk follows it into another list and frees           copied.                                         an error stream", because
+    a linked entry.                                                                                       the testbench's reference
+                                                                                                          model reads a head for
+                                                                                                          every pixel.
+8   With asynchronous assertion the AXI side     medium   Resets synchronized for        bench runs       passes
+    accepts a read while the core is in reset,            assertion and release, clocks  reset_core,
+    or drops ready in the master's setup window.          run in reset, minimum lengths  reset_axi,
+                                                          stated.                        reset_both
+9   pix_ready goes 1, 1, 0. With one output      high     Two-entry skid buffer in the   bench run pixel  passes
+    register and a registered ready, a beat is            east strip.
     sent while the previous one is held, and one
     is lost.
-10  Return lanes meet each slice's budget, yet   medium   Own lane register at the west  slice            open
-    three feedthroughs after the own lane reach           edge (7.55 ns output delay),   constraints,
-    u_slice0's west pin at 8.60 ns against 8.15           feedthroughs at 3.15 ns in and flat timing per
-    ns.                                                   3.8 ns out.                    bus segment
-11  52% of the core less macros reads about 64%  medium   Definition and expected sign-  floorplan check  open
+10  Return lanes meet each slice's budget, yet   medium   Own lane register at the west  slice            open. Flat timing has run
+    three feedthroughs after the own lane reach           edge (7.55 ns output delay),   constraints,     only with estimated wires,
+    u_slice0's west pin at 8.60 ns against 8.15           feedthroughs at 3.15 ns in and flat timing per  not with extracted
+    ns.                                                   3.8 ns out.                    bus segment      parasitics.
+11  52% of the core less macros reads about 64%  medium   Definition and expected sign-  floorplan check  passes
     in sign-off's utilisation_pct.                        off figure stated.             script
-12  The cells figures were called ceilings,      low      Wording fixed, the figure is   first synthesis  open
+12  The cells figures were called ceilings,      low      Wording fixed, the figure is   first synthesis  passes
     though the size check admits 1.5 times each.          twice each estimate.           run of each
                                                                                          level
-=== ============================================ ======== ============================== ================ ======
+=== ============================================ ======== ============================== ================ ===========================
 
 Second review
 =============
@@ -66,28 +69,28 @@ Second review
 A second review of the fixed plan gave five more cases, all fixed in the
 specification.
 
-=== ============================================ ======================================== ================ ======
+=== ============================================ ======================================== ================ =======================
 no. failing case                                 outcome                                  test or run      status
-=== ============================================ ======================================== ================ ======
-1   A frame buffer writer that waits for         Fixed. The buffer's upstream ready is    bench run        open
-    pix_valid before raising pix_ready hangs the its own free-entry flag, and pix_ready   backpressure
+=== ============================================ ======================================== ================ =======================
+1   A frame buffer writer that waits for         Fixed. The buffer's upstream ready is    bench run pixel  passes
+    pix_valid before raising pix_ready hangs the its own free-entry flag, and pix_ready
     block, because the empty skid buffer takes   advances the output register directly.
     no beat while the registered ready is low.
-2   A corrected head pointer may not be copied   Fixed. Only uncorrectable words are      bench run ecc    open
+2   A corrected head pointer may not be copied   Fixed. Only uncorrectable words are      bench run ecc    open, as plan row 7
     into a new entry, so the rest of the list    damaged, corrected pointers are encoded
     vanishes.                                    afresh, and the eight-entry walk limit
                                                  bounds a miscorrected list.
-3   With all entries in use, a pixel whose head  Fixed. A damaged list allocates only     bench run        open
-    turns uncorrectable has no free entry and    while free entries outnumber empty       exhaustion
+3   With all entries in use, a pixel whose head  Fixed. A damaged list allocates only     bench runs pool, open. The ecc run fails
+    turns uncorrectable has no free entry and    while free entries outnumber empty       ecc              (plan row 7).
     nothing to absorb its next fragment, so the  lists, and a fragment with nowhere to go
     slice waits forever or overwrites a live     is discarded.
     entry.
-4   A same-surface merge before the walk ends,   Fixed. Each sample has one owner, merge  bench run        open
-    or a depth tie, gives one sample to two      and absorb wait for the whole walk, the  insertion
+4   A same-surface merge before the walk ends,   Fixed. Each sample has one owner, merge  bench run insert passes
+    or a depth tie, gives one sample to two      and absorb wait for the whole walk, the
     fragments. Popcounts add up to 24 and a      existing fragment wins a tie, and
     color of 200 wraps to 44.                    resolve clamps at 255.
-5   A dropped last leaves its tile open in the   Fixed. A first that names a slice other  model run        open
+5   A dropped last leaves its tile open in the   Fixed. A first that names a slice other  model run        passes
     dispatcher while the rasterizer frees the    than the queue's head realigns the       protocol, bench
     slice, and then every fourth tile is         queue, and a slice holding an open tile  run protocol
     discarded.                                   resolves it first.
-=== ============================================ ======================================== ================ ======
+=== ============================================ ======================================== ================ =======================

@@ -105,9 +105,9 @@ ready. Instead the rasterizer keeps one credit count per slice:
 
 * Every count is 0 while ``rst_n`` is asserted. The rasterizer must clear its counts
   with the same reset.
-* After reset and the slices' head initialization, each slice grants 8 credits, one
-  per cycle, on its bit of ``frag_credit``. The first of them comes no earlier than
-  256 and no later than 300 ``clk`` cycles after ``rst_n`` is released.
+* After reset each slice grants 8 credits, one per cycle, on its bit of
+  ``frag_credit``. The first of them comes no earlier than 256 and no later than 300
+  ``clk`` cycles after ``rst_n`` is released.
 * Each ``frag_credit[k]`` pulse adds one credit for slice ``k``. A slice returns one
   credit for every fragment that leaves its FIFO.
 * The rasterizer spends one credit of the slice that it names in every fragment, and
@@ -292,8 +292,8 @@ the logic behind it is in reset.
      - 8 ``clk`` cycles
      - ``frag_credit`` and ``pix_valid`` are low, fragments are ignored, beats in
        flight are lost. The AXI slave holds ``awready``, ``wready`` and ``arready``
-       low, and a response that it has already accepted completes. After release the
-       heads are initialized (256 cycles) and each slice then sends its 8 credits.
+       low, and a response that it has already accepted completes. After release
+       each slice waits 256 cycles and then sends its 8 credits.
    * - ``axi_rst_n``
      - Clears only the AXI4-Lite slave. The core goes on inserting, resolving and
        counting.

@@ -142,6 +142,11 @@ merge, absorb and partial loss occurs. Not modelled: SEC-DED damage (uncorrectab
 word 1), the eight-entry limit at its real size, slopes, more than two insertions in flight (one a
 pixel), and resolve, which is reduced to clearing the tile when the pipeline is empty.
 
+The model's pipeline is the slice's before the head-valid register. It does not cover the head
+read ahead of issue, nor the bypass of a pixel without a list, which reads no head and takes no walk
+slot. It also returns unlinked entries to the free map at the decision, where the slice returns them
+during the walk. These parts are checked only by the testbench.
+
 Throughput model
 ----------------
 
@@ -221,6 +226,12 @@ cycles. A resolve of 260 cycles needs the head clear to leave the head port (a 2
 register instead of a written head) and the resolve's pool reads to overlap the head reads. To
 recompute the figure from the RTL's measured costs, run for example
 ``python3 model/throughput.py --walk-slots 3 --resolve-cycles 260 --writes-extra 0.25``.
+
+The costs above, and the figure of 0.822, predate the slice's head-valid register. The slice now
+needs no head read for a pixel without a list and reads the other heads ahead of issue, so a walk
+holds its slot for 2L cycles, or none for a pixel without a list, and resolve skips empty pixels.
+The testbench's workload run measures this slice at 901 fragments per 1,000 cycles (727 before the
+change), with resolve at about 301 cycles a tile and 3.09 cycles per fragment.
 
 Decisions
 ---------

@@ -75,16 +75,19 @@ unit (slice)                   function
                                east
 ``frag_fifo``                  8-entry input FIFO, a credit is returned as an entry
                                leaves
-``insert_ctrl``                issue with the same-pixel check, head read, two
-                               interleaved walks, unlink, merge, absorb, allocation
+``insert_ctrl``                issue with the same-pixel check, head read-ahead,
+                               head-valid register, two interleaved walks, unlink,
+                               merge, absorb, allocation
+``free_map``                   512-bit free map with find-first encoder
 ``depth_test``                 ``SAMPLES_PER_CYCLE`` sample depth evaluators and
-                               comparators
+                               comparators, one instance for the walked entries
+                               and one for the newcomer
 ``secded_enc``, ``secded_dec`` extended Hamming (64,57) and (16,11)
 ``pool_ram``, ``head_ram``     wrappers of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (two)
                                and ``RM_IHPSG13_1P_256x16_c2_bm_bist`` (one), BIST
                                inputs inactive, ``A_DLY`` tied to 1, bit mask all ones
-``resolve``                    list walk at tile end, color weighting, head clear,
-                               beat packing
+``resolve``                    list walk at tile end, color weighting, beat
+                               packing
 ``pix_station``                two-entry skid buffer on the pixel bus, merging the
                                slice's beats with the upstream beats
 ``return_lanes``               own lane register at the west edge, feedthrough of the
@@ -157,17 +160,22 @@ Allocation rule
 ---------------
 
 The free map has 512 bits, all free after reset and at the start of each tile. A
-find-first encoder gives the lowest free index. The slice keeps two counters, F (free
-entries, 512 at tile start) and L (empty lists, 256 at tile start). L counts the
-pixels of the open tile whose head word reads as empty and undamaged.
+find-first encoder gives the lowest index that is free in the map at the decision.
+It follows every take and release of the previous cycle, so allocations can come in
+consecutive cycles. The slice keeps two counters, F (free entries, 512 at tile start)
+and L (empty lists, 256 at tile start). L counts the pixels of the open tile whose
+list is empty and undamaged.
 
 * A pixel whose list is empty and whose head is undamaged may take an entry when
   ``F > 0``. Taking it decrements L.
 * Any other pixel may take an entry only when ``F > L``. This includes a pixel whose
   head was uncorrectable, which counts as empty for the walk but not for allocation.
-* Unlinking the last entry of a list increments L. A list that becomes empty because
-  word 0 of its first entry was uncorrectable (its head is rewritten to empty)
-  increments L as well.
+* A list that was present at the head and ends the walk with no entry counts as an
+  empty, undamaged list from then on, and L is incremented. This holds when every
+  entry was unlinked, and when the list was cut by an uncorrectable word 0 at its
+  first entry or after all earlier entries were unlinked (the head is then
+  rewritten to empty). The insertion's own allocation then follows the ``F > 0``
+  rule and decrements L again.
 
 Free entries are held back for the empty lists, so every undamaged pixel can keep its
 first fragment (512 entries exceed 256 pixels). Only damage can make an empty list find
@@ -199,6 +207,14 @@ pool word 1 (B) ``RM_IHPSG13_1P_512x64_c2_bm_bist``  mask 15:0, color 39:16 (red
                                                      zero
 head            ``RM_IHPSG13_1P_256x16_c2_bm_bist``  pointer 8:0, valid 9, 10 zero  (16,11)
 =============== ==================================== ============================== =======
+
+Beside the head SRAM, the slice keeps a head-valid register with one bit for each
+pixel of the open tile. It is cleared at reset and in the cycle in which a tile's
+resolve ends. Every head write sets the pixel's bit to the valid bit that it writes
+(1 when a list is linked, 0 when the list empties). The head word is read only for a
+pixel whose bit is set. A pixel whose bit is clear has an empty, undamaged list
+without any read, so its head word is never used and may hold anything (an earlier
+tile's head or the power-up state).
 
 The memory protection follows "Designing and Testing a Radiation Hardened 8051-like
 Micro-controller", section III.B. Every word is encoded when written, and decoded and
@@ -241,6 +257,8 @@ not 0          0          double error, data unusable                      uncor
 Every read of a memory gives at most one event on the slice's own lane, and every
 pool read decodes both words. Corrected words are not written back, so a word that
 is read twice counts twice. Events of different memories in one cycle are all sent.
+Neither an insertion nor resolve reads the head of a pixel whose head-valid bit is
+clear, so an error in such a head word gives no event.
 
 Damage rules
 ------------
@@ -266,8 +284,10 @@ Resolve and the tile sequence
 
 A slice handles one tile at a time:
 
-1. After reset an initialization pass writes every head empty (256 cycles). The slice
-   then sends its eight credits, one per cycle.
+1. After reset the slice waits 256 cycles and then sends its eight credits, one per
+   cycle. No head is written in that time, because reset clears the head-valid
+   register. The wait is kept so that the rasterizer's start after reset is the same
+   as with a head initialization pass (the credit window of the interface document).
 2. A tile opens when its ``first`` fragment is issued. The free map is all free,
    ``F = 512`` and ``L = 256``.
 3. The tile's fragments are inserted.
@@ -276,11 +296,14 @@ A slice handles one tile at a time:
    the tile is still open, which only a lost ``last`` can cause. The new ``first``
    then waits in the FIFO.
 5. The slice resolves the tile and sends its 64 beats.
-6. The free map is set all free, ``F = 512`` and ``L = 256``, and the next tile can
-   open.
+6. The head-valid register is cleared, the free map is set all free, ``F = 512`` and
+   ``L = 256``, and the next tile can open.
 
-Resolve takes the pixels in raster order. For each pixel it reads the head, clears it
-(valid 0) and walks the list. For each color channel it forms::
+Resolve scans the head-valid bits in raster order, one beat (four pixels) a cycle. A
+pixel whose bit is clear resolves to black without a head read. For every other pixel
+the head is read and the list walked. No head is cleared, because clearing the
+head-valid register at the end of the resolve empties every list. For each color
+channel it forms::
 
     sum = sum over the entries of channel * popcount(mask)
     out = min(255, sum >> 4)
@@ -291,6 +314,12 @@ walk and its entry adds nothing. An uncorrectable word 1 adds nothing and the wa
 on. Four pixels of one row make a beat. Every tile that opens produces exactly 64
 beats, also when it was ended by a new ``first``.
 
+Resolve uses the two walk slots. Each slot keeps one head read in flight and starts
+its walk on the captured head when it is free. A slot that has no pixel of its own
+column parity left in the beat being scanned may take one from the next beat, and up
+to eight beats may be in progress ahead of the beat being sent. Beats still leave in
+index order.
+
 Insertion pipeline
 ==================
 
@@ -299,12 +328,19 @@ of every insertion from issue until its last head or pool write. A fragment whos
 is in that table waits at issue, and the fragments behind it wait too. The read of one
 insertion therefore never sees a list that another is about to write. The pending
 table has one entry for each insertion that can be between issue and its last write.
-The throughput model run sets that depth.
+The throughput model run sets that depth. Six insertion contexts hold the insertions
+between issue and decision (eight gave the same workload figure).
 
-The free map and the counters F and L take the unlinks and the allocation of each
-insertion in issue order. An insertion's allocation decision therefore never sees the
-unlinks of a later insertion, and a later insertion that finishes its walk first waits
-for the decision of the earlier one.
+An insertion into a pixel whose head-valid bit is clear reads no head and takes no
+walk slot. It is decided in issue order like any other, under the ``F > 0`` rule.
+
+The counters F and L take the unlinks and the allocation of each insertion in issue
+order. An insertion's allocation decision therefore never counts the unlinks of a
+later insertion, and a later insertion that finishes its walk first waits for the
+decision of the earlier one. The free map itself takes an entry back in the cycle in
+which a walk unlinks it. With insertions overlapping, the lowest free index can
+therefore be an entry that a later insertion has unlinked. Only the entry addresses
+depend on this, not the pixels.
 
 The list hop is fixed at two cycles:
 
@@ -313,10 +349,15 @@ The list hop is fixed at two cycles:
    to both pool SRAMs.
 
 Two walk slots serve only the hop stages. The two walks in flight read the pool on
-alternate cycles, and they share the port with the write-backs. A walk holds its slot for
-the head read and two cycles per hop. The depth test, the mask update and the
-write-back follow the hop in later stages, and the allocation, merge or absorb
-decision is made after the last hop of the walk.
+alternate cycles, and they share the port with the write-backs. The head of the
+fragment at the FIFO head is read ahead of issue when its pixel has a list and is not
+in the pending table. The walk then starts in the issue cycle with the pool read of
+its first entry and holds its slot for two cycles per hop. When no such head is ready
+and a slot is free, the head is read in the issue cycle and the walk holds its slot
+for that read as well. The depth test, the mask update and the write-back follow the
+hop in later stages, and the allocation, merge or absorb decision is made after the
+last hop of the walk. The newcomer's sample depths are computed by the second
+``depth_test`` instance in its slot's next turn after issue.
 
 ``SAMPLES_PER_CYCLE`` sets the number of sample evaluators in ``depth_test``. The
 planned value is 16 and values from 8 to 16 are accepted. At 16 one entry is tested
@@ -338,21 +379,24 @@ One slice is limited by its pool port and its walk slots:
   1.5 reads and 1.3 writes (the new or merged entry, changed masks, unlinks). New
   entries are linked at the head, so their link update goes to the head SRAM. This
   makes about 3 pool cycles, or 0.33 fragments per cycle per slice.
-* The walk slots give one insertion every ``(2 + 2L)/2`` cycles for L entries walked,
-  which is 2.5 cycles at ``L = 1.5`` (0.4 per cycle). The pool port is the tighter
-  limit.
-* Resolve takes about 520 cycles per tile. The head SRAM does 256 reads and 256
-  clears, and the pool reads every linked entry in parallel. A tile can hold at most
-  512 entries, so the pool needs no more cycles than the head.
+* A walk whose head was read ahead holds its slot for ``2L`` cycles for L entries
+  walked, and an insertion into a pixel without a list holds none. The two slots
+  then give one insertion every ``L`` cycles or faster, 1.5 cycles at ``L = 1.5``.
+  The pool port is the tighter limit.
+* Resolve reads the head only of a pixel with a list and reads the pool once for
+  every linked entry, one read a cycle. It is bounded by those pool reads, with a
+  floor of 64 cycles (one beat a cycle). On the workload below it takes about 300
+  cycles a tile (280 to 350 in each slice).
 
 With tiles of F fragments each and four slices that open their tiles in turn, each
-slice spends ``3F + 520`` cycles per tile, and the block sustains::
+slice spends about ``3F + 300`` cycles per tile, and the block sustains::
 
-    rate = 4F / (3F + 520)
+    rate = 4F / (3F + 300)
 
-This is 0.9 at ``F = 360``. The figure assumes that no slice sits idle while another
-holds work. Tiles served in strict rotation lose this. With equal tiles all slices then
-resolve at once, and the rate falls to about 0.74 at ``F = 360``. The dispatcher
+This is 0.9 at ``F = 208`` and reaches the link's one fragment per cycle at
+``F = 300``. The figure assumes that no slice sits idle while another holds work.
+Tiles served in strict rotation lose this, because with equal tiles all slices then
+resolve at once. The dispatcher
 therefore gives a new tile to the slice that has been free longest, and the rasterizer
 sends the oldest open tile whose slice has a credit (the send order in the interface
 document).
@@ -368,17 +412,21 @@ share        fragments a tile  role
 15%          1,100             heavy
 ============ ================= ==============
 
-The mean tile has 442.5 fragments, for which the formula gives 0.958. The cycle-level
-model must show at least 0.95 on this workload before ``insert_ctrl`` is written. If
-it does not, the microarchitecture changes first (fewer pool writes per insertion,
-deeper FIFOs or a shorter resolve). The model's figure is entered here when the
-throughput model run has given it. The testbench's workload run prints
-``FIGURE fragments_per_kcycle N``, and sign-off holds ``bench_fragments_per_kcycle`` to
-at least 900.
+The mean tile has 442.5 fragments, above the 300 at which the formula reaches the
+link's limit. The cycle-level model was to show at least 0.95 on this workload before
+``insert_ctrl`` was written. It gave 0.822 with the costs of the slice before the
+head-valid register, in which a walk held its slot for ``2 + 2L`` cycles and resolve
+took about 520 cycles. The head-valid register, the head read-ahead and the resolve
+that skips empty pixels were added for that reason.
 
-With ``SAMPLES_PER_CYCLE`` at 8 a walk holds the only slot for ``2 + 2L`` cycles, and
-the same formula gives about 0.65 on this workload. The 0.45 planned for that case is
-the requirement's conservative figure.
+The testbench's workload run prints ``FIGURE fragments_per_kcycle N``, and sign-off
+holds ``bench_fragments_per_kcycle`` to at least 900. The run gives 901, against 727
+before the change, with resolve at about 301 cycles a tile and 3.09 cycles per issued
+fragment (counted over the cycles in which the slice's FIFO held a fragment). The
+margin over the limit is one fragment per 1,000 cycles.
+
+With ``SAMPLES_PER_CYCLE`` at 8 only one walk can be in flight. The block is then
+planned at the requirement's conservative figure of 0.45.
 
 Latency
 =======
@@ -469,9 +517,8 @@ leave reset within one cycle of each other. Both clocks must run during reset.
 reset       what it does alone                                     minimum length
 =========== ====================================================== ==================
 rst_n       clears the slices, the dispatcher, the credit counts,   8 clk cycles
-            the counters and the pixel path, then starts the head
-            initialization, after which every slice sends 8
-            credits
+            the counters and the pixel path. Every slice then
+            waits 256 cycles and sends 8 credits
 axi_rst_n   clears only the AXI4-Lite slave, the core goes on      4 axi_clk cycles
                                                                    (8 clk cycles)
 =========== ====================================================== ==================
@@ -644,28 +691,28 @@ entered here when ``make model`` has run them.
 
 The self-checking testbench is to be written from this specification and the
 interface document by someone other than the RTL's author. It will compare every pixel
-beat with the reference model. Its runs will be:
+beat with the reference model. Its runs are:
 
 =============== =======================================================================
 bench run       covers
 =============== =======================================================================
 workload        the tile mix above, throughput figure, activity for power
 latency         fragment-to-credit loop of every slice, measured at the pins
-hazard          back-to-back fragments on one pixel
-insertion       merge, equal depth, absorb, the eight-entry limit, full-cover overdraw
-                followed by partial fragments
-exhaustion      pool exhaustion with empty lists waiting, and an uncorrectable head
-                with the pool full
-ecc             single and double errors injected in head pointers, next pointers and
-                masks through the SRAM wrapper's fault model, output and later lists
-                checked
+pixel           ``pix_ready`` held low, toggled, and raised only after ``pix_valid``
+insert          back-to-back fragments on one pixel, merge, equal depth, absorb, the
+                eight-entry limit
+pool            pool exhaustion with empty lists waiting, full-cover overdraw followed
+                by partial fragments, two insertions on a nearly full pool
 protocol        each protocol error with its credit returned, a lost ``last``, realign,
                 then normal traffic
-backpressure    ``pix_ready`` held low, toggled, and raised only after ``pix_valid``
+ecc             single and double errors injected in head pointers, next pointers and
+                masks through the SRAM wrapper's fault model, output and later lists
+                checked, and an uncorrectable head with the pool full
 axi             every register, clears against increments, saturation
-resets          each reset alone and together at its minimum length, mid-traffic, in
-                each cycle of an AXI transfer, from a random state, with an access in
-                the first cycle after release
+reset_core      ``rst_n`` alone at its minimum length, mid-traffic, in each cycle of an
+                AXI transfer, with an access in the first cycle after release
+reset_axi       the same for ``axi_rst_n``
+reset_both      the same for both resets together, and from random states
 =============== =======================================================================
 
 Project scripts will add the scan shift simulation, a four-state simulation in which no
