@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Each row is one run of the flow at one level; the records beside this table give the cause
+and the fix of each run that decided something. Times are ns at the slow corner for setup
+and the fast corner for hold, with 5% OCV.
+
+===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
+run                   level       stage reached  WNS      TNS     hold     overflow  DRC   cell area   record
+                                                                                           (um2)
+===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
+synthesis 1           aa_slice    synthesis      -0.765   -182.5  --       --        --    536,881     first_synthesis.rst
+synthesis 1           sayama_aa   synthesis      +2.392   0       --       --        --    74,082      first_synthesis.rst
+placement 1           aa_slice    placement      +0.097   0       --       --        --    680,676     first_synthesis.rst
+placement 1           sayama_aa   placement      +2.157   0       --       --        --    95,626      first_synthesis.rst
+routing 1             aa_slice    sign-off       +0.137   0       +0.043   0         0     712,366     first_routing.rst
+routing 1             sayama_aa   detailed route +1.412   0       +0.087   0         0     111,473     first_routing.rst
+synthesis 2           aa_slice    synthesis      -0.885   -546.8  --       --        --    691,256     throughput.rst
+===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
