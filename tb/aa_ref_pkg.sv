@@ -171,8 +171,7 @@ package aa_ref_pkg;
     // Insert one fragment; return the allocation margin of its decision, or a large value
     function int insert(fragment_t f);
       int p = int'(f.y) * 16 + int'(f.x);
-      int head_read;
-      bit damaged_head;
+      bit damaged_head = 0;
       bit was_listed;
       int walk [$];
       bit word1_bad [$];
@@ -183,9 +182,11 @@ package aa_ref_pkg;
       int margin = 1 << 20;
 
       insertions++;
-      head_read = read_word(HEAD, p);
-      damaged_head = (head_read == 2);
-      was_listed = !damaged_head && head_valid[p];
+
+      // Read the head only for a pixel that has a list
+      if (head_valid[p])
+        damaged_head = (read_word(HEAD, p) == 2);
+      was_listed = head_valid[p] && !damaged_head;
 
       // Walk the list
       if (was_listed) begin
@@ -306,8 +307,12 @@ package aa_ref_pkg;
         int red = 0;
         int green = 0;
         int blue = 0;
-        int head_read = read_word(HEAD, p);
-        if (head_read != 2 && head_valid[p]) begin
+        bit listed = head_valid[p];
+
+        // Read the head only for a pixel that has a list
+        if (listed)
+          listed = (read_word(HEAD, p) != 2);
+        if (listed) begin
           int e = head[p];
           int visited = 0;
           while (1) begin

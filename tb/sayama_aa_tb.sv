@@ -1710,21 +1710,34 @@ module sayama_aa_tb;
     expected_counter[index + 3] = 0;
     check_registers("after clearing an upper half");
 
-    // Clear while every head read of a resolve reports a corrected error
+    // Clear while every head read of a covered tile reports a corrected error
     plan = new_plan("clear during an error stream");
-    three_entries(plan, 6, 6);
-    item = add(plan, 6, 7, 16'hFFFF, 100, 4, 24'h00FF00);
+    for (int p = 0; p < 256; p++)
+      if (p != 9 * 16 + 9)
+        void'(add(plan, p % 16, p / 16, 16'hFFFF, 1000 + p, 1, 24'(p * 24'h010101)));
+    item = add(plan, 6, 7, 16'h00FF, 100, 4, 24'h00FF00);
+    item.gap = 40;
     arm_on(item, 0, HEAD, -1, data_bits(4), 100000);
-    all_gapped(plan);
+
+    // Damage the head of the one uncovered pixel, which must never be read
+    arm_on(item, 1, HEAD, 9 * 16 + 9, data_bits(0, 9));
     slice = free_slices[0];
     queue_plan(plan);
     while (plan.sent < plan.items.size())
       @(posedge clk);
-    wait_cycles(300);
+
+    // Clear once about a third of the head reads have been damaged, so events fall on both sides
+    begin
+      longint start = cycle;
+      while (tb_fault_pkg::reads_left[0] > 100000 - plan.events[4] / 3 && cycle - start < 20000)
+        @(posedge clk);
+      $display("[%0d] clear after %0d of %0d damaged head reads", cycle, 100000 - tb_fault_pkg::reads_left[0],
+               plan.events[4]);
+    end
     index = slice * 6 + 4;
     axi_write(12'(4 * (index / 2)), 32'hFFFF_FFFF, 4'b0011);
     wait_idle("clear during a stream");
-    check_slots(plan, '{100000 - plan.events[4], -1, -1, -1}, "clear during a stream");
+    check_slots(plan, '{100000 - plan.events[4], 1, -1, -1}, "clear during a stream");
     axi_read(12'(4 * (index / 2)), value);
     $display("[%0d] head corrected counter of slice %0d after a clear during %0d events: %0d",
              cycle, slice, plan.events[4], value[15:0]);
