@@ -6,6 +6,19 @@ SHELL := /bin/bash
 # tool commands and versions
 include tools/tools.mk
 
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage is redone when
+# the content of what it reads changes, not when a file is merely touched or checked out anew.
+STAMP_DIR := build/stamps
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
 # synthesis and equivalence
 -include flow/synth.mk
 
@@ -18,7 +31,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 LEVELS := aa_slice sayama_aa
 
-.PHONY: ci bench early model signoff check-floorplan clean
+.PHONY: ci bench early model signoff handoff check-floorplan clean
 
 # run the function checks of both levels
 bench:
@@ -37,6 +50,30 @@ model:
 	model/run.sh
 
 ci: bench latency-split reset-xcheck synth-slice synth-top eq-slice eq-top place-slice check-floorplan scan-shift-slice early
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF := build/handoff
+SLICE_BASE := build/aa_slice/results/ihp-sg13g2/aa_slice/base
+TOP_BASE := build/sayama_aa/results/ihp-sg13g2/sayama_aa/base
+
+handoff: synth-slice synth-top
+	$(MAKE) layout-slice
+	$(MAKE) layout-top
+	mkdir -p $(HANDOFF)
+	cp build/aa_slice/final/aa_slice.gds build/aa_slice/views/aa_slice.lef build/aa_slice/views/aa_slice_*.lib $(HANDOFF)/
+	cp $(SLICE_BASE)/6_final.v $(HANDOFF)/aa_slice.v
+	cp $(SLICE_BASE)/6_final.spef $(HANDOFF)/aa_slice.spef
+	cp build/sayama_aa/final/sayama_aa.gds $(HANDOFF)/
+	cp $(TOP_BASE)/6_final.v $(HANDOFF)/sayama_aa.v
+	cp $(TOP_BASE)/6_final.spef $(HANDOFF)/sayama_aa.spef
+	cp constraints/*.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# Rebuild every level from the RTL and sign it off, with the project's own checks
+signoff: handoff
+	$(SIGNOFF) run signoff/aa_slice.toml --out build/signoff/aa_slice
+	$(SIGNOFF) run signoff/sayama_aa.toml --out build/signoff/sayama_aa
+	$(MAKE) scan-shift flat-timing latency-split reset-xcheck check-floorplan check-floorplan-top
 
 clean:
 	rm -rf build/*

@@ -8,13 +8,17 @@ TOP_SDC := constraints/sayama_aa_func.sdc
 
 .PHONY: synth synth-slice synth-top equiv eq-slice eq-top
 
+# Inputs of each synthesis run, compared by content through stamps
+STAMP_INPUTS_synth-slice := $(RTL_SOURCES) $(SLICE_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+STAMP_INPUTS_synth-top := $(RTL_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+
 synth: synth-slice synth-top
 equiv: eq-slice eq-top
 
 # Slice, a hardened partition of its own
 synth-slice: $(SYNTH_DIR)/aa_slice/aa_slice.v
 
-$(SYNTH_DIR)/aa_slice/aa_slice.v: $(RTL_SOURCES) $(SLICE_SDC) $(SYNTH_SCRIPT)
+$(SYNTH_DIR)/aa_slice/aa_slice.v: $(STAMP_DIR)/synth-slice.sha
 	@mkdir -p $(@D)
 	@echo "synthesis: aa_slice"
 	$(call SYNTH_LEVEL,aa_slice,$(@D),$(SLICE_SDC),,$(RTL_SOURCES))
@@ -23,7 +27,7 @@ $(SYNTH_DIR)/aa_slice/aa_slice.v: $(RTL_SOURCES) $(SLICE_SDC) $(SYNTH_SCRIPT)
 # Top, with the slices as black boxes
 synth-top: $(SYNTH_DIR)/sayama_aa/sayama_aa.v
 
-$(SYNTH_DIR)/sayama_aa/sayama_aa.v: $(RTL_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT)
+$(SYNTH_DIR)/sayama_aa/sayama_aa.v: $(STAMP_DIR)/synth-top.sha
 	@mkdir -p $(@D)
 	@echo "synthesis: sayama_aa, aa_slice as a black box"
 	$(call SYNTH_LEVEL,sayama_aa,$(@D),$(TOP_SDC),aa_slice,$(RTL_SOURCES))
