@@ -86,6 +86,7 @@ module sayama_aa_tb;
     forever begin
       #(period_ns / 2.0);
       cycle++;
+      count_reset_edges(!axi_clk);
       clk = 1'b1;
       axi_clk = ~axi_clk;
       #(period_ns / 2.0);
@@ -138,28 +139,59 @@ module sayama_aa_tb;
   // Reset windows seen at the pins. The slices and strips synchronize rst_n with two flops on clk, so
   // frag_credit and pix_valid must be low from the second clk edge that samples rst_n low until the
   // second edge that samples it high. The counters and the AXI readys follow their own two-flop copy
-  // of rst_n on axi_clk.
+  // of rst_n on axi_clk. The synchronizers start in a random state, so no output is judged before the
+  // first reset has acted.
   int  core_low_edges = 0;
   int  core_high_edges = 1000;
   int  axi_low_edges = 0;
   int  axi_high_edges = 1000;
   longint core_release_cycle = 0;
-  bit  core_quiet;
-  bit  axi_quiet;
+  bit  core_quiet = 1'b0;
+  bit  axi_quiet = 1'b0;
+  bit  core_reset_acted = 1'b0;
+  bit  axi_reset_acted = 1'b0;
 
-  always @(posedge clk) begin : core_reset_monitor
+  // Count the edges that sample each reset pin just before the clock rises, so every block at that edge
+  // sees the same reset state whatever order the simulator runs them in
+  function automatic void count_reset_edges(bit axi_edge);
     if (!rst_n) begin
       core_low_edges++;
-      if (core_low_edges >= 3)
+      if (core_low_edges >= 3) begin
         core_high_edges = 0;
+        core_reset_acted = 1'b1;
+        tb_fault_pkg::writes_checked = 1'b1;
+      end
     end else begin
-      if (core_low_edges > 0)
+      if (core_low_edges > 0) begin
         core_release_cycle = cycle;
+        if (core_low_edges < 8)
+          fail($sformatf("bench: rst_n released after %0d clk edges, below the minimum of 8", core_low_edges));
+      end
       core_low_edges = 0;
       if (core_high_edges < 1000)
         core_high_edges++;
     end
     core_quiet = core_low_edges >= 3 || core_high_edges <= 2;
+
+    if (axi_edge) begin
+      if (!axi_rst_n) begin
+        axi_low_edges++;
+        if (axi_low_edges >= 3) begin
+          axi_high_edges = 0;
+          axi_reset_acted = 1'b1;
+        end
+      end else begin
+        if (axi_low_edges > 0 && axi_low_edges < 4)
+          fail($sformatf("bench: axi_rst_n released after %0d axi_clk edges, below the minimum of 4", axi_low_edges));
+        axi_low_edges = 0;
+        if (axi_high_edges < 1000)
+          axi_high_edges++;
+      end
+      axi_quiet = axi_low_edges >= 3 || axi_high_edges <= 2;
+    end
+  endfunction
+
+  always @(posedge clk) begin : core_reset_monitor
     if (core_quiet) begin
       if (frag_credit !== 4'b0000)
         fail($sformatf("frag_credit %b while the core is in reset", frag_credit));
@@ -194,16 +226,6 @@ module sayama_aa_tb;
   end
 
   always @(posedge axi_clk) begin : axi_reset_monitor
-    if (!axi_rst_n) begin
-      axi_low_edges++;
-      if (axi_low_edges >= 3)
-        axi_high_edges = 0;
-    end else begin
-      axi_low_edges = 0;
-      if (axi_high_edges < 1000)
-        axi_high_edges++;
-    end
-    axi_quiet = axi_low_edges >= 3 || axi_high_edges <= 2;
     if (axi_quiet && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
       fail($sformatf("AXI outputs aw %b w %b b %b ar %b r %b while the AXI side is in reset",
                      s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
@@ -211,7 +233,7 @@ module sayama_aa_tb;
 
   // ------------------------------------------------------------------
   // Expected counters: 24 error counters, then the protocol-error counter
-  int expected_counter [25];
+  int expected_counter [25] = '{default: 0};
   int expected_protocol = 0;
 
   function automatic void add_events(int slice, int events [6]);
@@ -294,7 +316,7 @@ module sayama_aa_tb;
   int  ready_percent = 50;
   int  ready_phase = 0;
   bit  held_valid = 1'b0;
-  logic [127:0] held_data;
+  logic [127:0] held_data = '0;
 
   always @(posedge clk) begin : frame_buffer_writer
     // Check the held beat stays put under back-pressure
@@ -304,12 +326,13 @@ module sayama_aa_tb;
       else if (pix_data !== held_data)
         fail($sformatf("pix_data changed under back-pressure: %h then %h", held_data, pix_data));
     end
-    held_valid = pix_valid === 1'b1 && pix_ready !== 1'b1;
+    held_valid = core_reset_acted && pix_valid === 1'b1 && pix_ready !== 1'b1;
     held_data = pix_data;
 
-    if (pix_valid === 1'b1 && pix_ready === 1'b1)
+    // Take beats only once the first reset has cleared the pixel path
+    if (core_reset_acted && pix_valid === 1'b1 && pix_ready === 1'b1)
       check_beat(pix_data);
-    else if (pix_valid !== 1'b0 && pix_valid !== 1'b1 && rst_n && !core_quiet)
+    else if (core_reset_acted && pix_valid !== 1'b0 && pix_valid !== 1'b1 && rst_n && !core_quiet)
       fail("pix_valid unknown");
 
     ready_phase++;
@@ -417,7 +440,7 @@ module sayama_aa_tb;
 
   always @(posedge clk) begin : rasterizer
     frag_valid <= 1'b0;
-    if (!rst_n) begin
+    if (!rst_n || !core_reset_acted) begin
       credits = '{default: 0};
       credit_level = '{default: 8};
       credit_full_cycles = '{default: 0};
@@ -628,7 +651,7 @@ module sayama_aa_tb;
   bit           axi_rvalid_held = 0;
 
   always @(posedge axi_clk) begin : axi_master
-    if (!axi_rst_n) begin
+    if (!axi_rst_n || !axi_reset_acted) begin
       // Keep handshakes taken on the edge that sees the reset
       if (axi_active && s_axi_awvalid && s_axi_awready === 1'b1 && !axi_result.address_taken) begin
         axi_result.address_taken = 1;

@@ -20,7 +20,9 @@ package tb_fault_pkg;
   int          signature_pixel   [4] = '{37, 87, 137, 187};
   int          models_identified = 0;
 
-  // Written words that are not clean codewords
+  // Written words that are not clean codewords, counted once the first core reset has acted, since a
+  // slice may write a random word before its reset synchronizer clears it
+  bit          writes_checked = 0;
   int          bad_writes = 0;
 
   // Data bit k of a (64,57) or (16,11) codeword sits at the k-th position that is not a power of two

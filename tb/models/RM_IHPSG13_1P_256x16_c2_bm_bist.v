@@ -47,7 +47,7 @@ module RM_IHPSG13_1P_256x16_c2_bm_bist (
         read_data <= stored;
 
       // Check the code of every written word
-      if (!clean_word({48'd0, stored}, 16)) begin
+      if (writes_checked && !clean_word({48'd0, stored}, 16)) begin
         bad_writes++;
         $display("%t SRAM %m: address %0d written with %h, not a clean (16,11) codeword", $time, address, stored);
       end

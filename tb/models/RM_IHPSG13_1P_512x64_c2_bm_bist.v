@@ -46,7 +46,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         read_data <= stored;
 
       // Check the code of every written word
-      if (!clean_word(stored, 64)) begin
+      if (writes_checked && !clean_word(stored, 64)) begin
         bad_writes++;
         $display("%t SRAM %m: address %0d written with %h, not a clean (64,57) codeword", $time, address, stored);
       end
