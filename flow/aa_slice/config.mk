@@ -24,15 +24,16 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # Floorplan
 # The plan's estimate (370,000 um2 of cells and 328,336 um2 of SRAM) gave a core of about 740 by
-# 1,480 um. The first synthesis measured 536,881 um2 of cells with 7,428 flops, and its first
-# placement, with the scan flops swapped (14.5 um2 more each), ties and repair buffers, placed
-# 684,994 um2. At 52% these need 1,317,296 um2. The SRAMs take 328,336 um2 and their 10 um halos,
-# clipped at the north edge, about 43,100 um2, so the core holds about 1,688,700 um2. Twice as
-# tall as wide that is 918.9 by 1,837.8 um, which snaps to 1,915 sites of 0.48 um (919.20 um) and
-# 486 rows of 3.78 um (1,837.08 um). The die adds 10.08 um at each side and 11.34 um at top and
-# bottom for the pins.
-export CORE_AREA = 10.08 11.34 929.28 1848.42
-export DIE_AREA = 0 0 939.36 1859.76
+# 1,480 um. The first synthesis measured 536,881 um2 of cells and placed 684,994 um2 with the scan
+# flops swapped, ties and repair buffers, 1.276 times its synthesis area. The RTL with the
+# head-valid register and the faster resolve synthesizes to 691,256 um2, so about 882,000 um2
+# are placed. At 52% these need 1,696,000 um2. The SRAMs take 328,336 um2 and their 10 um halos,
+# clipped at the north edge, about 44,000 um2, so the core holds about 2,068,000 um2. Twice as
+# tall as wide that is 1,016.9 by 2,033.8 um, which snaps to 2,119 sites of 0.48 um
+# (1,017.12 um) and 538 rows of 3.78 um (2,033.64 um). The die adds 10.08 um at each side and
+# 11.34 um at top and bottom for the pins.
+export CORE_AREA = 10.08 11.34 1027.20 2044.98
+export DIE_AREA = 0 0 1037.28 2056.32
 export FOOTPRINT_TCL = $(FLOW_DIR)/aa_slice/pins.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl

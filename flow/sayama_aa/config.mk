@@ -35,16 +35,16 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Floorplan
-# The placed slice is 939.36 by 1,859.76 um. Bands of 30.24 um (8 rows) above and below the
-# slices carry the clock trunk, resets, scan and test, so the core is 1,920.24 um tall (508
-# rows), and the die 1,942.92 um with 11.34 um margins. At 2.3 times as wide the die is 4,469 um
-# and the core 4,448.64 um (9,268 sites). The slices take 4 x 939.36 + 3 x 19.68 = 3,816.48 um,
-# which leaves 632.16 um for the strips: two thirds, 421.44 um, in the west for the fragment
-# ingress, return lanes, counters and register port, and 210.72 um in the east for the pixel
-# egress. The first synthesis placed about 90,000 um2 there, so the strips stay sparse.
-export CORE_AREA = 10.08 11.34 4458.72 1931.58
-export DIE_AREA = 0 0 4468.80 1942.92
-export TOP_WEST_STRIP = 421.44
+# The placed slice is 1,037.28 by 2,056.32 um. Bands of 30.24 um (8 rows) above and below the
+# slices carry the clock trunk, resets, scan and test, so the core is 2,116.80 um tall (560
+# rows), and the die 2,139.48 um with 11.34 um margins. At 2.3 times as wide the die is 4,921 um
+# and the core 4,900.32 um (10,209 sites). The slices take 4 x 1,037.28 + 3 x 19.68 = 4,208.16 um,
+# which leaves 692.16 um for the strips: about two thirds, 461.28 um, in the west for the
+# fragment ingress, return lanes, counters and register port, and 230.88 um in the east for the
+# pixel egress. The top's cells take about 110,000 um2 there, so the strips stay sparse.
+export CORE_AREA = 10.08 11.34 4910.40 2128.14
+export DIE_AREA = 0 0 4920.48 2139.48
+export TOP_WEST_STRIP = 461.28
 export TOP_SLICE_CHANNEL = 19.68
 export TOP_BAND = 30.24
 export FOOTPRINT_TCL = $(FLOW_DIR)/sayama_aa/pins.tcl
