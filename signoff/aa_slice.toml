@@ -162,8 +162,7 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous pin reset, sampled for assertion and release by the slice's two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode holds the reset synchronizer's output released, and the reset stays inactive while the chains shift"
+[[allow]]
+what = "constant_output"
+names = ["frag_out_sel[3]"]
+reason = "the select shifts down one place in every slice, so its top bit leaves each slice as 0 and the east neighbour's bit 3 is never set"

@@ -49,11 +49,6 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous pin resets, sampled for assertion and release by a two-flop reset synchronizer on their own clock in each strip and slice"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds every reset synchronizer output released, and the resets stay inactive while the chains shift"
 
 # scan ports in functional mode
 [[timing.port]]
