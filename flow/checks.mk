@@ -8,8 +8,8 @@ SCAN_SLICE_LAYOUT ?= $(firstword $(wildcard build/aa_slice/final/aa_slice.v buil
 SCAN_TOP_LAYOUT ?= $(firstword $(wildcard build/sayama_aa/final/sayama_aa.v build/sayama_aa/final/sayama_aa.def) \
     build/sayama_aa/placed/sayama_aa.def)
 SCAN_SLICE_LEF ?= $(firstword $(wildcard build/aa_slice/final/aa_slice.lef) build/aa_slice/placed/aa_slice.lef)
-FLAT_SLICE_DIR ?= build/aa_slice/final
-FLAT_TOP_DIR ?= build/sayama_aa/final
+FLAT_SLICE_DIR ?= build/signoff/aa_slice
+FLAT_TOP_DIR ?= build/signoff/sayama_aa
 
 CHECK_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 

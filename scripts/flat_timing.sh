@@ -38,7 +38,9 @@ find_level() {
   fi
   for corner in slow fast; do
     spef=""
-    for found in "$dir/$corner.spef" "$dir/parasitics/$corner.spef" "$dir/$level.$corner.spef"; do
+    # Take sign-off's corner names too (slow_1p08V_125C.spef and so on)
+    for found in "$dir/$corner.spef" "$dir/parasitics/$corner.spef" "$dir/$level.$corner.spef" \
+        "$dir"/parasitics/"$corner"_*.spef; do
       if [ -f "$found" ]; then spef=$found; break; fi
     done
     if [ -z "$spef" ]; then
