@@ -44,6 +44,13 @@ names = ["s_axi_wdata"]
 reason = "a write clears the counters that its byte strobes select, whatever its data"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*"]
+modes = ["func"]
+reason = "each slice takes the pin reset into its own two-flop reset synchronizer, whose structure the slice's own sign-off checks"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
@@ -95,3 +102,18 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk to axi_clk; they are open only in shift"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access is answered OKAY: reads of unmapped addresses return 0 and writes there do nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits within a word are ignored"
