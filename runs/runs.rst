@@ -17,4 +17,7 @@ placement 1           sayama_aa   placement      +2.157   0       --       --   
 routing 1             aa_slice    sign-off       +0.137   0       +0.043   0         0     712,366     first_routing.rst
 routing 1             sayama_aa   detailed route +1.412   0       +0.087   0         0     111,473     first_routing.rst
 synthesis 2           aa_slice    synthesis      -0.885   -546.8  --       --        --    691,256     throughput.rst
+synthesis 2           sayama_aa   synthesis      +2.392   0       --       --        --    73,998      second_routing.rst
+routing 2             aa_slice    sign-off       +0.099   0       +0.013   3 edges   0     909,022     second_routing.rst
+routing 2             sayama_aa   sign-off       +1.462   0       +0.083   0         0     109,867     second_routing.rst
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
