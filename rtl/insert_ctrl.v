@@ -626,30 +626,35 @@ module insert_ctrl #(
     wire [23:0] new_far_depth = take_far ? entry_depth : old_far_depth;
     wire [51:0] new_far_word1 = take_far ? entry_word1 : old_far_word1;
 
+    // Write the slot's fields through a loop so that every part-select index is a constant. A variable
+    // index on the left reads as a negative shift in netlists written from the RTL, which some simulators misplace.
+    integer w;
     always @(posedge clk) begin
-        if (t3_valid) begin
-            work_remaining[work_slot*16 +: 16] <= new_remaining;
-            work_head_present[work_slot] <= old_head_present;
-            work_head_pointer[work_slot*9 +: 9] <= old_head_pointer;
-            work_head_bad[work_slot] <= old_head_bad;
-            work_survivors[work_slot*4 +: 4] <= new_survivors;
-            work_unlinks[work_slot*4 +: 4] <= new_unlinks;
-            work_cut[work_slot] <= new_cut;
-            work_first_valid[work_slot] <= new_first_valid;
-            work_first_address[work_slot*9 +: 9] <= new_first_address;
-            work_last_valid[work_slot] <= new_last_valid;
-            work_last_address[work_slot*9 +: 9] <= new_last_address;
-            work_last_next[work_slot*9 +: 9] <= new_last_next;
-            work_last_word0[work_slot*48 +: 48] <= new_last_word0;
-            work_last_word1[work_slot*52 +: 52] <= new_last_word1;
-            work_last_changed[work_slot] <= new_last_changed;
-            work_merge_valid[work_slot] <= new_merge_valid;
-            work_merge_address[work_slot*9 +: 9] <= new_merge_address;
-            work_merge_word1[work_slot*40 +: 40] <= new_merge_word1;
-            work_far_valid[work_slot] <= new_far_valid;
-            work_far_address[work_slot*9 +: 9] <= new_far_address;
-            work_far_depth[work_slot*24 +: 24] <= new_far_depth;
-            work_far_word1[work_slot*52 +: 52] <= new_far_word1;
+        for (w = 0; w < 2; w = w + 1) begin
+            if (t3_valid && (work_slot == w)) begin
+                work_remaining[w*16 +: 16] <= new_remaining;
+                work_head_present[w] <= old_head_present;
+                work_head_pointer[w*9 +: 9] <= old_head_pointer;
+                work_head_bad[w] <= old_head_bad;
+                work_survivors[w*4 +: 4] <= new_survivors;
+                work_unlinks[w*4 +: 4] <= new_unlinks;
+                work_cut[w] <= new_cut;
+                work_first_valid[w] <= new_first_valid;
+                work_first_address[w*9 +: 9] <= new_first_address;
+                work_last_valid[w] <= new_last_valid;
+                work_last_address[w*9 +: 9] <= new_last_address;
+                work_last_next[w*9 +: 9] <= new_last_next;
+                work_last_word0[w*48 +: 48] <= new_last_word0;
+                work_last_word1[w*52 +: 52] <= new_last_word1;
+                work_last_changed[w] <= new_last_changed;
+                work_merge_valid[w] <= new_merge_valid;
+                work_merge_address[w*9 +: 9] <= new_merge_address;
+                work_merge_word1[w*40 +: 40] <= new_merge_word1;
+                work_far_valid[w] <= new_far_valid;
+                work_far_address[w*9 +: 9] <= new_far_address;
+                work_far_depth[w*24 +: 24] <= new_far_depth;
+                work_far_word1[w*52 +: 52] <= new_far_word1;
+            end
         end
     end
 
@@ -842,7 +847,11 @@ module insert_ctrl #(
             prefetch_present <= 2'd0;
             prefetch_pointer <= 18'd0;
             prefetch_pixel <= 16'd0;
-        end else begin
+        end else begin : advance
+            // Loop over the slots and pending entries for constant part-select indices, as in the working state
+            integer s;
+            integer e;
+
             phase <= !phase;
             resolve_start <= 1'b0;
 
@@ -893,48 +902,52 @@ module insert_ctrl #(
             end
 
             // Advance the owner slot
-            if (issue_walk) begin
-                slot_state[owner*2 +: 2] <= issue_late ? SLOT_HEAD : (hold ? SLOT_HELD : SLOT_WALK);
-                slot_resolve[owner] <= 1'b0;
-                slot_context[owner*3 +: 3] <= context_tail;
-                slot_pixel[owner*8 +: 8] <= frag_pixel;
-                slot_address[owner*9 +: 9] <= head_pointer;
-                slot_count[owner*4 +: 4] <= (issue_late || hold) ? 4'd0 : 4'd1;
-            end else if (in_head) begin
-                slot_address[owner*9 +: 9] <= head_pointer;
-                if (!head_present) begin
-                    slot_state[owner*2 +: 2] <= SLOT_IDLE;
-                end else if (hold) begin
-                    slot_state[owner*2 +: 2] <= SLOT_HELD;
-                end else begin
-                    slot_state[owner*2 +: 2] <= SLOT_WALK;
-                    slot_count[owner*4 +: 4] <= 4'd1;
-                end
-            end else if (prefetch_walk || prefetch_direct) begin
-                slot_state[owner*2 +: 2] <= SLOT_WALK;
-                slot_resolve[owner] <= 1'b1;
-                slot_pixel[owner*8 +: 8] <= owner_prefetch_pixel;
-                slot_address[owner*9 +: 9] <= prefetch_direct ? head_pointer : owner_prefetch_pointer;
-                slot_count[owner*4 +: 4] <= 4'd1;
-            end else if (in_walk) begin
-                slot_address[owner*9 +: 9] <= next_pointer;
-                if (word0_uncorrectable || reached_tail) begin
-                    slot_state[owner*2 +: 2] <= SLOT_IDLE;
-                end else if (hold) begin
-                    slot_state[owner*2 +: 2] <= SLOT_HELD;
-                end else begin
-                    slot_count[owner*4 +: 4] <= owner_count + 4'd1;
-                end
-            end else if (in_held && !hold) begin
-                slot_state[owner*2 +: 2] <= SLOT_WALK;
-                slot_count[owner*4 +: 4] <= owner_count + 4'd1;
-            end
+            for (s = 0; s < 2; s = s + 1) begin
+                if (owner == s) begin
+                    if (issue_walk) begin
+                        slot_state[s*2 +: 2] <= issue_late ? SLOT_HEAD : (hold ? SLOT_HELD : SLOT_WALK);
+                        slot_resolve[s] <= 1'b0;
+                        slot_context[s*3 +: 3] <= context_tail;
+                        slot_pixel[s*8 +: 8] <= frag_pixel;
+                        slot_address[s*9 +: 9] <= head_pointer;
+                        slot_count[s*4 +: 4] <= (issue_late || hold) ? 4'd0 : 4'd1;
+                    end else if (in_head) begin
+                        slot_address[s*9 +: 9] <= head_pointer;
+                        if (!head_present) begin
+                            slot_state[s*2 +: 2] <= SLOT_IDLE;
+                        end else if (hold) begin
+                            slot_state[s*2 +: 2] <= SLOT_HELD;
+                        end else begin
+                            slot_state[s*2 +: 2] <= SLOT_WALK;
+                            slot_count[s*4 +: 4] <= 4'd1;
+                        end
+                    end else if (prefetch_walk || prefetch_direct) begin
+                        slot_state[s*2 +: 2] <= SLOT_WALK;
+                        slot_resolve[s] <= 1'b1;
+                        slot_pixel[s*8 +: 8] <= owner_prefetch_pixel;
+                        slot_address[s*9 +: 9] <= prefetch_direct ? head_pointer : owner_prefetch_pointer;
+                        slot_count[s*4 +: 4] <= 4'd1;
+                    end else if (in_walk) begin
+                        slot_address[s*9 +: 9] <= next_pointer;
+                        if (word0_uncorrectable || reached_tail) begin
+                            slot_state[s*2 +: 2] <= SLOT_IDLE;
+                        end else if (hold) begin
+                            slot_state[s*2 +: 2] <= SLOT_HELD;
+                        end else begin
+                            slot_count[s*4 +: 4] <= owner_count + 4'd1;
+                        end
+                    end else if (in_held && !hold) begin
+                        slot_state[s*2 +: 2] <= SLOT_WALK;
+                        slot_count[s*4 +: 4] <= owner_count + 4'd1;
+                    end
 
-            // Mark the first entry token of each insertion walk
-            if (issue_walk) begin
-                slot_first[owner] <= 1'b1;
-            end else if (emit_entry) begin
-                slot_first[owner] <= 1'b0;
+                    // Mark the first entry token of each insertion walk
+                    if (issue_walk) begin
+                        slot_first[s] <= 1'b1;
+                    end else if (emit_entry) begin
+                        slot_first[s] <= 1'b0;
+                    end
+                end
             end
             evaluate_delay <= {evaluate_delay[0], issue_walk};
 
@@ -946,20 +959,24 @@ module insert_ctrl #(
             end
 
             // Fill and drain the resolve head prefetch
-            if (prefetch_consume) begin
-                prefetch_valid[owner] <= 1'b0;
-            end
-            if (prefetch_capture) begin
-                prefetch_pending[owner] <= 1'b0;
-                if (!prefetch_direct) begin
-                    prefetch_valid[owner] <= 1'b1;
+            for (s = 0; s < 2; s = s + 1) begin
+                if (owner == s) begin
+                    if (prefetch_consume) begin
+                        prefetch_valid[s] <= 1'b0;
+                    end
+                    if (prefetch_capture) begin
+                        prefetch_pending[s] <= 1'b0;
+                        if (!prefetch_direct) begin
+                            prefetch_valid[s] <= 1'b1;
+                        end
+                        prefetch_present[s] <= head_present;
+                        prefetch_pointer[s*9 +: 9] <= head_pointer;
+                    end
+                    if (resolve_issue) begin
+                        prefetch_pending[s] <= 1'b1;
+                        prefetch_pixel[s*8 +: 8] <= resolve_walk_pixel;
+                    end
                 end
-                prefetch_present[owner] <= head_present;
-                prefetch_pointer[owner*9 +: 9] <= head_pointer;
-            end
-            if (resolve_issue) begin
-                prefetch_pending[owner] <= 1'b1;
-                prefetch_pixel[owner*8 +: 8] <= resolve_walk_pixel;
             end
 
             // Allocate a context and a pending entry at issue
@@ -970,7 +987,11 @@ module insert_ctrl #(
                 finish_done[context_tail] <= issue_fresh;
                 context_tail <= (context_tail == LAST_CONTEXT[2:0]) ? 3'd0 : (context_tail + 3'd1);
                 pending_valid[pending_tail] <= 1'b1;
-                pending_pixel[pending_tail*8 +: 8] <= frag_pixel;
+                for (e = 0; e < PENDING; e = e + 1) begin
+                    if (pending_tail == e) begin
+                        pending_pixel[e*8 +: 8] <= frag_pixel;
+                    end
+                end
                 pending_tail <= pending_tail + 4'd1;
             end
 

@@ -185,17 +185,22 @@ module resolve (
     wire send_take = own_valid && own_ready;
 
     // Mark finished pixels, pixels without a list as the scan leaves their beat
+    // Loop over the buffers so that every part-select index on the left is a constant. A variable index there
+    // reads as a negative shift in netlists written from the RTL, which some simulators misplace.
     reg [BEATS*4-1:0] done_next;
+    integer k;
     always @(*) begin
         done_next = pixel_done;
         if (r2_valid) begin
             done_next[r2_slot] = 1'b1;
         end
-        if (scan_advance) begin
-            done_next[scan_buffer*4 +: 4] = done_next[scan_buffer*4 +: 4] | ~scan_listed;
-        end
-        if (send_take) begin
-            done_next[send_buffer*4 +: 4] = 4'd0;
+        for (k = 0; k < BEATS; k = k + 1) begin
+            if (scan_advance && (scan_buffer == k)) begin
+                done_next[k*4 +: 4] = done_next[k*4 +: 4] | ~scan_listed;
+            end
+            if (send_take && (send_buffer == k)) begin
+                done_next[k*4 +: 4] = 4'd0;
+            end
         end
     end
 
@@ -213,7 +218,9 @@ module resolve (
             pixel_black <= {BEATS*4{1'b0}};
             beat_tag <= 13'd0;
             done <= 1'b0;
-        end else begin
+        end else begin : advance
+            integer j;
+
             done <= 1'b0;
 
             if (start) begin
@@ -230,7 +237,11 @@ module resolve (
                 scan_beat <= ahead_beat;
                 scan_taken <= ahead_taken | ahead_take;
                 ahead_taken <= 4'd0;
-                pixel_black[scan_buffer*4 +: 4] <= ~scan_listed;
+                for (j = 0; j < BEATS; j = j + 1) begin
+                    if (scan_buffer == j) begin
+                        pixel_black[j*4 +: 4] <= ~scan_listed;
+                    end
+                end
             end else begin
                 scan_taken <= scan_taken | current_take;
                 ahead_taken <= ahead_taken | ahead_take;
