@@ -26,7 +26,9 @@ module err_counters (
     wire [24:0] clears = clear_pulse ? clear_mask : 25'd0;
     wire [24:0] increments = {protocol_error, error_events};
 
-    // Gate each pair of counters on its own activity
+    // Gate each pair of counters on its own activity, and open the gates during reset
+    // The reset of these registers is asynchronous, but a simulator applies it only at an edge;
+    // with the gates closed and the reset held from power-up, no edge would ever come.
     wire [12:0] pair_clk;
     wire [25:0] pair_active = {1'b0, clears | increments};
 
@@ -35,7 +37,7 @@ module err_counters (
         for (pair = 0; pair < 13; pair = pair + 1) begin : g_pair
             clock_gate u_gate (
                 .clk(clk),
-                .enable(pair_active[2*pair] || pair_active[2*pair+1]),
+                .enable(pair_active[2*pair] || pair_active[2*pair+1] || !rst_n),
                 .test_mode(test_mode),
                 .gclk(pair_clk[pair])
             );
