@@ -38,12 +38,10 @@ no. failing case                                 severity fix                   
 6   A dropped first and its seven followers      high     Fragments name their slice,    model run        passes
     spend credits that never return and the link          drops return their credit and  protocol, bench
     stops. A tag opened twice overflows a FIFO.           are counted.                   run protocol
-7   A new entry copies a head pointer with a     medium   Uncorrectable pointers end the bench run ecc    open. The ecc run fails in
-    double error under a fresh code. A later              list and are never followed or                  its subtest "clear during
-    walk follows it into another list and frees           copied.                                         an error stream", because
-    a linked entry.                                                                                       the testbench's reference
-                                                                                                          model reads a head for
-                                                                                                          every pixel.
+7   A new entry copies a head pointer with a     medium   Uncorrectable pointers end the bench run ecc    passes
+    double error under a fresh code. A later              list and are never followed or
+    walk follows it into another list and frees           copied.
+    a linked entry.
 8   With asynchronous assertion the AXI side     medium   Resets synchronized for        bench runs       passes
     accepts a read while the core is in reset,            assertion and release, clocks  reset_core,
     or drops ready in the master's setup window.          run in reset, minimum lengths  reset_axi,
@@ -52,10 +50,10 @@ no. failing case                                 severity fix                   
     register and a registered ready, a beat is            east strip.
     sent while the previous one is held, and one
     is lost.
-10  Return lanes meet each slice's budget, yet   medium   Own lane register at the west  slice            open. Flat timing has run
-    three feedthroughs after the own lane reach           edge (7.55 ns output delay),   constraints,     only with estimated wires,
-    u_slice0's west pin at 8.60 ns against 8.15           feedthroughs at 3.15 ns in and flat timing per  not with extracted
-    ns.                                                   3.8 ns out.                    bus segment      parasitics.
+10  Return lanes meet each slice's budget, yet   medium   Own lane register at the west  slice            passes (flat timing of the
+    three feedthroughs after the own lane reach           edge (7.55 ns output delay),   constraints,     second routing: the lane
+    u_slice0's west pin at 8.60 ns against 8.15           feedthroughs at 3.15 ns in and flat timing per  from u_slice3 has 4.23 ns
+    ns.                                                   3.8 ns out.                    bus segment      of setup slack)
 11  52% of the core less macros reads about 64%  medium   Definition and expected sign-  floorplan check  passes
     in sign-off's utilisation_pct.                        off figure stated.             script
 12  The cells figures were called ceilings,      low      Wording fixed, the figure is   first synthesis  passes
@@ -76,12 +74,12 @@ no. failing case                                 outcome                        
     pix_valid before raising pix_ready hangs the its own free-entry flag, and pix_ready
     block, because the empty skid buffer takes   advances the output register directly.
     no beat while the registered ready is low.
-2   A corrected head pointer may not be copied   Fixed. Only uncorrectable words are      bench run ecc    open, as plan row 7
+2   A corrected head pointer may not be copied   Fixed. Only uncorrectable words are      bench run ecc    passes            
     into a new entry, so the rest of the list    damaged, corrected pointers are encoded
     vanishes.                                    afresh, and the eight-entry walk limit
                                                  bounds a miscorrected list.
-3   With all entries in use, a pixel whose head  Fixed. A damaged list allocates only     bench runs pool, open. The ecc run fails
-    turns uncorrectable has no free entry and    while free entries outnumber empty       ecc              (plan row 7).
+3   With all entries in use, a pixel whose head  Fixed. A damaged list allocates only     bench runs pool, passes
+    turns uncorrectable has no free entry and    while free entries outnumber empty       ecc
     nothing to absorb its next fragment, so the  lists, and a fragment with nowhere to go
     slice waits forever or overwrites a live     is discarded.
     entry.
