@@ -45,6 +45,28 @@ The slice's tree has 2,396 buffers; register skew reads 0.212 ns at the slow cor
 0.083 ns at the fast one, insertion delay 1.68 to 1.90 ns (slow), and no SRAM is clocked after
 its capture registers.
 
+Sign-off of the routed slice (``signoff run signoff/aa_slice.toml --record``), as far as it
+had come when this record was written (rtl, lvs and drc still running)::
+
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed      (worst static drop 0.03%, limit 2.0%)
+    FAIL  gatesim      4 of 22 items passed
+    OPEN  mutants      0 of 1 items passed
+
+The gate runs failed from seed3 because the top's RTL counters, simulated around the slice
+netlist, kept their random start value while their gated clock was stopped in reset; the
+counters' clock gates now open during reset, and the gate runs have not been repeated on that
+change. The mutants stopped before their draw on the Yosys-read RTL, which the part-select
+rewrite has since cured; the new draw had not finished.
+
 Sign-off of the routed top (timing, layout and logic groups, and then structure, crossings,
 lvs and the function checks in a second run)::
 
