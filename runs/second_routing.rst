@@ -62,10 +62,19 @@ had come when this record was written (rtl, lvs and drc still running)::
     OPEN  mutants      0 of 1 items passed
 
 The gate runs failed from seed3 because the top's RTL counters, simulated around the slice
-netlist, kept their random start value while their gated clock was stopped in reset; the
-counters' clock gates now open during reset, and the gate runs have not been repeated on that
-change. The mutants stopped before their draw on the Yosys-read RTL, which the part-select
-rewrite has since cured; the new draw had not finished.
+netlist, kept their random start value while their gated clock was stopped in reset. With the
+counters' clock gates open during reset, ``signoff run signoff/aa_slice.toml --only gatesim``
+passes every run from every start. The mutants stopped before their draw on the Yosys-read
+RTL; after the part-select rewrite ``signoff run signoff/sayama_aa.toml --only mutants`` meets
+both bars, with five survivors that still need better tests::
+
+    survivor 1 (all): rtl/pix_station.v:40: u_slice2.pixel_station.skid_valid is never reset
+    survivor 8 (all): rtl/axi_regs.v:157: u_axi_regs.write_word[4] stuck at 0
+    survivor 100 (control): rtl/insert_ctrl.v:235: u_slice3.insertion.in_run stuck at 1
+    survivor 105 (control): rtl/secded_dec.v:70: 'syndrome == POSITION' stuck at 0
+    survivor 110 (control): rtl/return_egress.v:52: bit 2 of 'owed - 4'd1' stuck at 0
+
+The slice's own mutant draw has not been run on the rewritten RTL.
 
 Sign-off of the routed top (timing, layout and logic groups, and then structure, crossings,
 lvs and the function checks in a second run)::
