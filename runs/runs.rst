@@ -21,3 +21,7 @@ synthesis 2           sayama_aa   synthesis      +2.392   0       --       --   
 routing 2             aa_slice    sign-off       +0.099   0       +0.013   3 edges   0     909,022     second_routing.rst
 routing 2             sayama_aa   sign-off       +1.462   0       +0.083   0         0     109,867     second_routing.rst
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
+
+The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each
+routed level (``make gds-slice`` and ``make picture-routed-top``), and ImageMagick's
+``convert -resize`` scales the drawings down to the committed size.
