@@ -70,8 +70,10 @@ export SCAN_CHAIN_PORTS = 0 1 2 3
 # The specification's utilization counts cells over the core less macros and halos.
 export UTILIZATION_TARGET = 0.52
 export UTILIZATION_TOLERANCE = 0.03
-# The density follows the 52% target over the rows, with a margin for repair buffers.
-export PLACE_DENSITY = 0.60
+# The density follows the 52% target over the rows, with a margin for repair buffers. At 0.60
+# timing-driven placement packed the pool channel to 75% in places, and global routing overflowed
+# there by a track. At 0.56, with the rails' via stacks narrowed, global routing has no overflow.
+export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0

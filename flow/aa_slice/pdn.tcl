@@ -31,7 +31,11 @@ add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch 
     -offset [expr {4.5 * $row_height - $strap_width / 2}] -number_of_straps 2
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch -offset $first_strap \
     -number_of_straps [expr {2 * int(($core_height - $first_strap - 10.0) / $strap_pitch)}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep the rails' via stacks two cuts wide
+# A stack as wide as the TopMetal1 strap took six Metal2 and six Metal4 tracks at every rail,
+# so each strap's column lost more than half of its vertical routing, and global routing
+# overflowed there.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Pool SRAMs, turned upright
