@@ -117,3 +117,8 @@ reason = "every access is answered OKAY: reads of unmapped addresses return 0 an
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte address bits within a word are ignored"
+
+# Supply feed
+# The top's supply pins are the chip's TopMetal2 straps, so sign-off feeds each net over those
+# pins and no [power] sources are given. Each slice's own drop is judged in its run, fed where
+# these straps cross its TopMetal1 straps, and adds to the top's.
