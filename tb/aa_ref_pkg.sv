@@ -361,6 +361,7 @@ package aa_ref_pkg;
     bit        drop;
     bit        lost;
     bit        no_credit;
+    bit        ignore_credit;
     bit        clear_last;
     bit        hold;
     arm_t      arms [$];

@@ -375,6 +375,8 @@ module sayama_aa_tb;
   function automatic bit item_ready(frag_item item, int named, int own);
     if (item.hold)
       return 0;
+    if (item.ignore_credit)
+      return 1;
     if (item.no_credit) begin
       if (credits[named] != 0)
         return 0;
@@ -1204,6 +1206,25 @@ module sayama_aa_tb;
     void'(add(plan, 9, 5, 16'hFFFF, 24'h800000, 4, 24'h204060, -2048, 2047));
     run_plan(plan, "equal depth");
 
+    // Ties and one-unit differences at a single sample, over random slopes of full range
+    plan = new_plan("sample depth ties");
+    for (int p = 0; p < 256; p++) begin
+      int sample = p % 16;
+      int delta = (p / 16) % 3 - 1;
+      int existing_x = random_range(-2048, 2047);
+      int existing_y = random_range(-2048, 2047);
+      int newcomer_x = random_range(-2048, 2047);
+      int newcomer_y = random_range(-2048, 2047);
+      int existing_depth = random_range(24'h100000, 24'hE00000);
+      int target = sample_depth(24'(existing_depth), 12'(existing_x), 12'(existing_y), sample) + delta;
+      int offset = sample_depth(24'h800000, 12'(newcomer_x), 12'(newcomer_y), sample) - 24'h800000;
+      void'(add(plan, p % 16, p / 16, 16'hFFFF, existing_depth, 1, 24'h808080, existing_x, existing_y));
+      void'(add(plan, p % 16, p / 16, 16'd1 << sample, target - offset, 2, 24'hFFFFFF, newcomer_x, newcomer_y));
+      if (sample_depth(24'(target - offset), 12'(newcomer_x), 12'(newcomer_y), sample) != target)
+        fail($sformatf("bench: newcomer depth of pixel %0d misses its sample depth", p));
+    end
+    run_plan(plan, "sample depth ties");
+
     // Eight entries at most; the farthest absorbs, the first in walk order on a tie
     plan = new_plan("eight-entry limit");
     for (int k = 0; k < 8; k++)
@@ -1409,6 +1430,9 @@ module sayama_aa_tb;
     cleared_last_elsewhere();
     first_with_next_tag();
     first_on_full_fifo();
+    for (int k = 0; k < 4; k++)
+      owed_credit_burst(k);
+    normal_traffic("after the owed credits");
   endtask
 
   task automatic wait_sent(tile_plan plan);
@@ -1538,6 +1562,26 @@ module sayama_aa_tb;
     wait_idle("first on a full FIFO");
     check_registers("first on a full FIFO");
     normal_traffic("after a first on a full FIFO");
+  endtask
+
+  // Own credits that meet refunded drops of one slice pile up as owed credits in the west strip. The
+  // dispatcher's count of the slice stays above 0 during the drops, so every one returns its credit.
+  task automatic owed_credit_burst(int slice);
+    tile_plan plan = short_plan($sformatf("tile whose credits meet a stream of drops on slice %0d", slice), 8);
+    string label = $sformatf("owed credits of slice %0d", slice);
+    $display("[%0d] %s: seven fragments, then sixty drops one a cycle", cycle, label);
+    plan.force_slice = slice;
+    if (free_slices[0] != slice)
+      expected_protocol++;
+    for (int k = 0; k < 60; k++) begin
+      frag_item drop = raw_item(raw_fragment(13'(6300 + k), slice, 0, 0));
+      drop.ignore_credit = 1;
+      plan.items[7].extra.push_back(drop);
+    end
+    expected_protocol += 60;
+    queue_plan(plan);
+    wait_idle(label, 4000);
+    check_registers(label);
   endtask
 
   // ------------------------------------------------------------------
@@ -1768,6 +1812,149 @@ module sayama_aa_tb;
       fail($sformatf("clear during an error stream left %0d of %0d events", value[15:0], plan.events[4]));
     expected_counter[index] = value[15:0];
     check_registers("after a clear during a stream");
+    test_damaged_heads();
+    test_code_sweep();
+  endtask
+
+  // Uncorrectable heads met by insertions. Each damaged pointer leads to the entry of another list that
+  // the newcomer would empty, so a walk taken through it shows in that list. Six walks go before each
+  // damaged read, so the damaged reads fall in every insertion context with a walk before them.
+  function automatic tile_plan damaged_issue_plan(string name);
+    tile_plan plan = new_plan(name);
+    frag_item item;
+    for (int k = 0; k < 6; k++) begin
+      void'(add(plan, k, 12, 16'hFFFF, 400000, 1, 24'h204080 + 24'(k)));
+      void'(add(plan, k, 13, 16'hFFFF, 400000, 2, 24'h806040 + 24'(k)));
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int walk = 0; walk < 6; walk++)
+        void'(add(plan, (round + walk) % 6, 12, 16'h0F0F, 900000, 7, 24'h0000FF));
+      item = add(plan, round, 13, 16'hFFFF, 100, 3, 24'hF0F000 + 24'(round));
+      if (list_entry(plan, round, 13, 0) != 2 * round + 1 || list_entry(plan, round, 12, 0) != 2 * round)
+        fail($sformatf("bench: lists of column %0d are not at entries %0d and %0d", round, 2 * round, 2 * round + 1));
+      arm_on(item, round % 4, HEAD, 13 * 16 + round, data_bits(0, 10));
+    end
+
+    // Send each damaged read to an idle slice
+    all_gapped(plan, 2);
+    foreach (plan.items[k])
+      if (plan.items[k].arms.size() > 0)
+        plan.items[k].gap = 40;
+    return plan;
+  endfunction
+
+  // Uncorrectable heads met by resolve in a tile where almost every pixel has two entries
+  function automatic tile_plan damaged_resolve_plan(string name, int pixels [4]);
+    tile_plan plan = new_plan(name);
+    frag_item item;
+    for (int p = 0; p < 256; p++)
+      void'(add(plan, p % 16, p / 16, 16'h00FF, 300000 + p, 1, 24'(p * 24'h010203)));
+    for (int p = 0; p < 200; p++)
+      void'(add(plan, p % 16, p / 16, 16'hFF00, 200000, 2, 24'h3060C0));
+    item = add(plan, 15, 15, 16'h0001, 100, 9, 24'hFFFFFF);
+    item.gap = 8;
+    foreach (pixels[k])
+      arm_on(item, k, HEAD, pixels[k], data_bits(0, 9));
+    return plan;
+  endfunction
+
+  task automatic test_damaged_heads();
+    int resolve_pixels [2][4] = '{'{20, 21, 22, 23}, '{101, 118, 119, 160}};
+    for (int k = 0; k < 4; k++) begin
+      tile_plan plan = damaged_issue_plan($sformatf("heads damaged at issue, tile %0d", k));
+      string label = $sformatf("heads damaged at issue on slice %0d", free_slices[0]);
+      run_plan(plan, label);
+      check_slots(plan, '{0, 0, 0, 0}, label);
+      for (int set = 0; set < 2; set++) begin
+        plan = damaged_resolve_plan($sformatf("heads damaged at resolve, tile %0d, set %0d", k, set), resolve_pixels[set]);
+        label = $sformatf("heads damaged at resolve on slice %0d", free_slices[0]);
+        run_plan(plan, label);
+        check_slots(plan, '{0, 0, 0, 0}, label);
+      end
+    end
+    check_registers("after damaged heads");
+  endtask
+
+  // Single errors at every position of a head and of both pool words, on one-entry lists whose newcomer
+  // changes nothing, then one double error in each memory
+  function automatic tile_plan code_sweep_plan(string name);
+    tile_plan plan = new_plan(name);
+    frag_item item;
+    for (int k = 0; k < 64; k++)
+      void'(add(plan, k % 16, 4 + k / 16, 16'hFFFF, 5000 + k, 1, 24'h102030 + 24'(k)));
+    for (int k = 0; k < 64; k++) begin
+      int x = k % 16;
+      int y = 4 + k / 16;
+      item = add(plan, x, y, 16'h0FF0, 9000, 1, 24'hFFFFFF);
+      arm_on(item, 0, HEAD, y * 16 + x, 64'd1 << (k % 16));
+      arm_on(item, 1, POOL_WORD0, list_entry(plan, x, y, 0), 64'd1 << k);
+      arm_on(item, 2, POOL_WORD1, list_entry(plan, x, y, 0), 64'd1 << k);
+      item.gap = 8;
+    end
+
+    // Double errors, each in its own list
+    for (int x = 1; x <= 3; x++)
+      three_entries(plan, x, 9);
+    item = add(plan, 1, 9, 16'hF000, 2500, 4, 24'hFF0000);
+    arm_on(item, 0, HEAD, 9 * 16 + 1, data_bits(0, 1));
+    item = add(plan, 2, 9, 16'hF0F0, 2900, 4, 24'h00FF00);
+    arm_on(item, 1, POOL_WORD0, list_entry(plan, 2, 9, 1), data_bits(49, 53));
+    item = add(plan, 3, 9, 16'h0FF0, 3050, 4, 24'h0000FF);
+    arm_on(item, 2, POOL_WORD1, list_entry(plan, 3, 9, 1), data_bits(2, 9));
+    foreach (plan.items[k])
+      if (k >= 128)
+        plan.items[k].gap = 40;
+    return plan;
+  endfunction
+
+  // Writes to every address outside the counters, then a clear of each half on its own. Every counter
+  // holds a nonzero value first, so a write that lands on the wrong register shows.
+  task automatic register_map_writes();
+    foreach (expected_counter[c])
+      if (c < 24 && expected_counter[c] == 0)
+        fail($sformatf("bench: counter %0d is 0 before the register map writes", c));
+    if (expected_protocol == 0)
+      fail("bench: protocol counter is 0 before the register map writes");
+
+    // Write each word address outside the counters, address first and with the data
+    for (int word = 13; word < 1024; word++) begin
+      axi_write(12'(4 * word), 32'hFFFF_FFFF, 4'b1111, 0, 2);
+      axi_write(12'(4 * word + word % 4), 32'h0, 4'b1111);
+      if (word % 128 == 127)
+        check_registers($sformatf("after writes up to 0x%03h", 4 * word));
+    end
+    check_registers("after writes outside the counters");
+    $display("[%0d] wrote all %0d word addresses outside the counters", cycle, 1024 - 13);
+
+    // Clear one half at a time with a single strobe bit, in each arrival order
+    for (int n = 0; n <= 12; n++) begin
+      for (int half = 0; half < 2; half++) begin
+        logic [3:0] strobe = 4'b0001 << (2 * half + n % 2);
+        int order = (2 * n + half) % 3;
+        axi_write(12'(4 * n), n % 2 == 1 ? 32'hFFFF_FFFF : 32'h0, strobe, order == 2 ? 2 : 0, order == 1 ? 2 : 0);
+        if (n < 12)
+          expected_counter[2 * n + half] = 0;
+        else if (half == 0)
+          expected_protocol = 0;
+        check_registers($sformatf("after clearing strobe %b of 0x%03h", strobe, 4 * n));
+      end
+    end
+    $display("[%0d] cleared every register half on its own", cycle);
+  endtask
+
+  task automatic test_code_sweep();
+    for (int k = 0; k < 4; k++) begin
+      tile_plan plan = code_sweep_plan($sformatf("single errors at every position, tile %0d", k));
+      int slice = free_slices[0];
+      string label = $sformatf("position sweep on slice %0d", slice);
+      run_plan(plan, label, 0);
+      check_slots(plan, '{0, 0, 0, -1}, label);
+      $display("[%0d] %s: %0d head, %0d word 0 and %0d word 1 errors corrected", cycle, label, plan.events[4],
+               plan.events[0], plan.events[2]);
+    end
+    make_protocol_errors(3);
+    check_registers("after the position sweep");
+    register_map_writes();
   endtask
 
   // ------------------------------------------------------------------
@@ -1970,11 +2157,32 @@ module sayama_aa_tb;
     end
   endtask
 
+  // Core reset with the egress and every pixel station full; no beat of the lost tiles may follow
+  task automatic reset_with_stalled_pixels();
+    longint beats_before;
+    ready_mode = 1;
+    for (int k = 0; k < 4; k++)
+      queue_plan(short_plan($sformatf("tile stalled at the pixel link %0d", k), 40));
+    while (!rasterizer_idle())
+      @(posedge clk);
+    wait_cycles(1500);
+    beats_before = beats_received;
+    $display("[%0d] core reset with the pixel link stalled, %0d tiles unresolved", cycle, outstanding_tiles());
+    pulse_resets(1, 0, 8, 0);
+    ready_mode = 0;
+    wait_cycles(200);
+    if (beats_received != beats_before)
+      fail($sformatf("%0d beats left the pixel link after a core reset with the link stalled",
+                     beats_received - beats_before));
+    after_core_reset("after a reset with the pixel link stalled");
+  endtask
+
   task automatic test_reset_core();
     watchdog_cycles = 150000;
     make_protocol_errors(3);
     pulse_resets(1, 0, 8, 0);
     after_core_reset("after a minimum core reset");
+    reset_with_stalled_pixels();
     reset_in_traffic(1, 0);
     transfer_sweep(1, 0);
   endtask
