@@ -33,13 +33,15 @@ LEVELS := aa_slice sayama_aa
 
 .PHONY: ci bench early model signoff handoff check-floorplan clean
 
-# run the function checks of both levels, and the mutants at the top
-# The slices are tested where they stand, so the top's mutant draw covers the slice RTL too.
+# run the function checks of both levels, and the mutants and coverage at the top
+# The slices are tested where they stand, so the top's mutant draw and coverage reach the slice
+# RTL too. Coverage joined at the RTL freeze.
 bench:
 	@for level in $(LEVELS); do \
 	  echo "== bench $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
+	$(SIGNOFF) run signoff/sayama_aa.toml --only coverage --out build/signoff/sayama_aa.coverage
 	$(SIGNOFF) run signoff/sayama_aa.toml --only mutants --out build/signoff/sayama_aa.mutants
 
 # hold each level's constraints and taps to the limits before routing

@@ -680,18 +680,17 @@ extracted parasitics will give the measured slack of both hop cycles.
 Verification
 ============
 
-The reference model and this specification come before the RTL. The tile and credit
-protocol and the insertion pipeline are to be model-checked in Murphi before
-``insert_ctrl`` is written. The message model will check ownership, order, credit
-conservation and deadlock at the smallest size at which requests collide. The
-pipeline model will follow one slice cycle by cycle, with its walk slots, pending table,
-free map and counters, and only the two stalls stated above (at issue, and before an
-allocation decision). What the model runs find, and what their sizes leave out, is
-entered here when ``make model`` has run them.
+The reference model and this specification came before the RTL. The tile and credit
+protocol and the insertion pipeline are model-checked in Murphi (``make model``). The
+message model checks ownership, order, credit conservation and deadlock at the smallest
+size at which requests collide. The pipeline model follows one slice cycle by cycle, with
+its walk slots, pending table, free map and counters, and only the two stalls stated above
+(at issue, and before an allocation decision). The models document gives their findings
+and what their sizes leave out.
 
-The self-checking testbench is to be written from this specification and the
-interface document by someone other than the RTL's author. It will compare every pixel
-beat with the reference model. Its runs are:
+The self-checking testbench is written from this specification and the interface
+document, apart from the RTL. It compares every pixel beat with the reference model.
+Its runs are:
 
 =============== =======================================================================
 bench run       covers
@@ -700,21 +699,35 @@ workload        the tile mix above, throughput figure, activity for power
 latency         fragment-to-credit loop of every slice, measured at the pins
 pixel           ``pix_ready`` held low, toggled, and raised only after ``pix_valid``
 insert          back-to-back fragments on one pixel, merge, equal depth, absorb, the
-                eight-entry limit
+                eight-entry limit, ties and one-unit depth differences at single
+                samples over full-range slopes
 pool            pool exhaustion with empty lists waiting, full-cover overdraw followed
                 by partial fragments, two insertions on a nearly full pool
 protocol        each protocol error with its credit returned, a lost ``last``, realign,
-                then normal traffic
+                60 refunded drops against the own credits of each slice, then normal
+                traffic
 ecc             single and double errors injected in head pointers, next pointers and
-                masks through the SRAM wrapper's fault model, output and later lists
-                checked, and an uncorrectable head with the pool full
+                masks through the SRAM wrapper's fault model, single errors at every
+                code position of the head and both pool words, damaged heads read in
+                every insertion context and by resolve, an uncorrectable head with the
+                pool full, and writes and clears across the whole register map
 axi             every register, clears against increments, saturation
-reset_core      ``rst_n`` alone at its minimum length, mid-traffic, in each cycle of an
-                AXI transfer, with an access in the first cycle after release
+reset_core      ``rst_n`` alone at its minimum length, mid-traffic, with every pixel
+                station full, in each cycle of an AXI transfer, with an access in the
+                first cycle after release
 reset_axi       the same for ``axi_rst_n``
 reset_both      the same for both resets together, and from random states
 =============== =======================================================================
 
-Project scripts will add the scan shift simulation, a four-state simulation in which no
+Project scripts add the scan shift simulation, a four-state simulation in which no
 control output is unknown after reset, flat timing across both levels, the latency
 split, and the floorplan, utilization, skew and insertion-delay figures.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that opened the error counters' clock gates during reset
+(``712b121``), from which both levels were last synthesized and routed.
+A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given
+in its commit message and in the run record that follows it. From the freeze on,
+continuous integration also runs the coverage check.
