@@ -53,7 +53,7 @@ early: place-slice synth-top
 model:
 	model/run.sh
 
-ci: bench latency-split reset-xcheck synth-slice synth-top eq-slice eq-top place-slice check-floorplan scan-shift-slice early
+ci: bench latency-split reset-xcheck synth-slice synth-top eq-slice eq-top place-slice eq-placed-slice check-floorplan scan-shift-slice early
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 HANDOFF := build/handoff
