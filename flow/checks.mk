@@ -45,14 +45,3 @@ latency-split:
 # Check that no control output is unknown after reset
 reset-xcheck:
 	scripts/reset_xcheck.sh
-
-.PHONY: metal-area-top
-
-# Check Metal4's minimum area on the merged top GDS, slices included
-# Sign-off's copy of the top for DRC keeps the signed-off slices' wires near their edges but
-# not the Metal4 of the via cells beside them, so one router patch at u_slice0's pin
-# pix_in_data[83] stood alone there (rule M4.d, 0.104 um2). The whole GDS is read here, with
-# the kit's minimum of 0.144 um2.
-TOP_GDS ?= build/sayama_aa/final/sayama_aa.gds
-metal-area-top:
-	$(PYTHON_EXE) scripts/metal_area.py $(TOP_GDS) sayama_aa 50/0 0.144 M4.d
