@@ -78,47 +78,47 @@ Slack per segment
 
 Flat timing reads both levels' routed netlists and each slice instance's extracted parasitics
 (``make flat-timing``). The table gives the worst slack in ns of each segment in mode func,
-from the second routing run (both levels routed, sign-off's extracted parasitics, 182,571
+from the third routing run (both levels routed, sign-off's extracted parasitics, 179,433
 cells linked). Every segment also meets in mode shift. The SRAM read and the list hop are
 timed inside each slice position.
 
 ====================================== ========== ========== ========== ==========
-segment                                slow setup slow hold  fast setup fast hold 
+segment                                slow setup slow hold  fast setup fast hold
 ====================================== ========== ========== ========== ==========
-fragment west strip to u_slice0        1.753      0.939      5.694      0.298     
-fragment u_slice0 to u_slice1          4.096      1.389      6.585      0.450     
-fragment u_slice1 to u_slice2          4.076      1.405      6.589      0.446     
-fragment u_slice2 to u_slice3          4.048      1.434      6.582      0.450     
-pixel u_slice0 to u_slice1             3.322      1.439      6.295      0.478     
-pixel ready u_slice1 to u_slice0       3.854      1.405      6.450      0.456     
-pixel u_slice1 to u_slice2             3.302      1.455      6.299      0.473     
-pixel ready u_slice2 to u_slice1       3.862      1.386      6.443      0.461     
-pixel u_slice2 to u_slice3             3.274      1.483      6.293      0.478     
-pixel ready u_slice3 to u_slice2       3.892      1.358      6.448      0.454     
-pixel u_slice3 to east strip           5.443      0.853      7.087      0.269     
-pixel ready east strip to u_slice3     4.515      0.821      6.698      0.238     
-return lane u_slice3 to frag_credit    4.232      2.194      6.670      0.781     
-return lane u_slice2 to frag_credit    4.835      1.621      6.894      0.566     
-return lane u_slice1 to frag_credit    5.613      1.069      7.193      0.363     
-return lane u_slice0 to frag_credit    6.665      0.703      7.545      0.225     
-SRAM read u_slice0                     1.101      4.572      5.578      1.643     
-list hop u_slice0                      0.962      1.401      5.254      0.458     
-SRAM read u_slice1                     1.101      4.572      5.578      1.643     
-list hop u_slice1                      0.962      1.401      5.254      0.458     
-SRAM read u_slice2                     1.101      4.572      5.578      1.643     
-list hop u_slice2                      0.962      1.401      5.254      0.458     
-SRAM read u_slice3                     1.101      4.572      5.578      1.643     
-list hop u_slice3                      0.962      1.401      5.254      0.458     
-scan in to u_slice0                    4.606      0.527      5.533      0.167     
-scan out u_slice0 to                   5.099      0.471      5.723      0.147     
-scan in to u_slice1                    4.632      0.413      5.535      0.130     
-scan out u_slice1 to                   4.991      0.369      5.680      0.084     
-scan in to u_slice2                    4.640      0.403      5.542      0.123     
-scan out u_slice2 to                   4.981      0.378      5.672      0.090     
-scan in to u_slice3                    4.622      0.534      5.534      0.163     
-scan out u_slice3 to                   5.001      0.360      5.670      0.091     
+fragment west strip to u_slice0        1.857      0.511      5.680      0.183
+fragment u_slice0 to u_slice1          4.514      1.223      6.719      0.400
+fragment u_slice1 to u_slice2          4.494      1.239      6.723      0.396
+fragment u_slice2 to u_slice3          4.469      1.265      6.720      0.398
+pixel u_slice0 to u_slice1             2.868      1.536      6.174      0.514
+pixel ready u_slice1 to u_slice0       3.635      1.678      6.383      0.581
+pixel u_slice1 to u_slice2             2.848      1.552      6.178      0.510
+pixel ready u_slice2 to u_slice1       3.651      1.658      6.379      0.585
+pixel u_slice2 to u_slice3             2.823      1.578      6.175      0.512
+pixel ready u_slice3 to u_slice2       3.678      1.633      6.381      0.581
+pixel u_slice3 to east strip           5.814      0.642      7.237      0.192
+pixel ready east strip to u_slice3     4.367      0.963      6.665      0.312
+return lane u_slice3 to frag_credit    3.442      2.820      6.398      0.986
+return lane u_slice2 to frag_credit    4.501      1.936      6.784      0.707
+return lane u_slice1 to frag_credit    5.324      1.272      7.098      0.437
+return lane u_slice0 to frag_credit    6.096      0.724      7.360      0.222
+SRAM read u_slice0                     1.087      4.585      5.565      1.635
+list hop u_slice0                      0.729      1.086      5.227      0.361
+SRAM read u_slice1                     1.087      4.585      5.565      1.635
+list hop u_slice1                      0.729      1.086      5.227      0.361
+SRAM read u_slice2                     1.087      4.585      5.565      1.635
+list hop u_slice2                      0.729      1.086      5.227      0.361
+SRAM read u_slice3                     1.087      4.585      5.565      1.635
+list hop u_slice3                      0.729      1.086      5.227      0.361
+scan in from the top to u_slice0       4.656      0.526      5.525      0.179
+scan out u_slice0 to the top           4.906      0.482      5.637      0.144
+scan in from the top to u_slice1       4.875      0.380      5.596      0.119
+scan out u_slice1 to the top           4.889      0.503      5.638      0.145
+scan in from the top to u_slice2       4.814      0.396      5.584      0.135
+scan out u_slice2 to the top           4.879      0.514      5.634      0.148
+scan in from the top to u_slice3       4.649      0.542      5.512      0.184
+scan out u_slice3 to the top           5.010      0.591      5.685      0.194
 ====================================== ========== ========== ========== ==========
 
-The tightest segments are the list hop (0.96 ns) and the SRAM read (1.10 ns), both inside the
+The tightest segments are the list hop (0.73 ns) and the SRAM read (1.09 ns), both inside the
 slice and equal in all four positions. Of the buses, the dispatch from the west strip into
-``u_slice0`` has the least setup slack (1.75 ns), and the pixel hops between slices 3.27 ns.
+``u_slice0`` has the least setup slack (1.86 ns), and the pixel hops between slices 2.82 ns.

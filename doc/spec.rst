@@ -27,18 +27,19 @@ The block has two levels. The slice is a hardened partition that is built once a
 placed four times, so that one layout, one set of constraints and one sign-off serve
 all four positions.
 
-======= ============== ============================ ================= ===============
-level   module         instances                    size estimate     ``cells`` limit
-======= ============== ============================ ================= ===============
-top     ``sayama_aa``  1                            10,000 cells      20,000
-slice   ``aa_slice``   4, ``u_slice0`` (west) to    15,000 cells and  30,000
-                       ``u_slice3`` (east)          3 SRAMs
-======= ============== ============================ ================= ===============
+======= ============== ============================ ================= ================= ===============
+level   module         instances                    planned size      synthesized       ``cells`` limit
+======= ============== ============================ ================= ================= ===============
+top     ``sayama_aa``  1                            10,000 cells      3,662 cells       20,000
+slice   ``aa_slice``   4, ``u_slice0`` (west) to    15,000 cells and  33,704 cells and  30,000
+                       ``u_slice3`` (east)          3 SRAMs           3 SRAMs
+======= ============== ============================ ================= ================= ===============
 
-The ``cells`` figure in each level's limits is twice the estimate, because synthesis
-settings alone move the count by half, and the size check admits up to 1.5 times that
-figure. The floorplan is sized from the estimates. The first synthesis run of each
-level gives the measured counts, which replace the estimates here.
+The ``cells`` figure in each level's limits is twice the planned size, and the size check
+admits up to 1.5 times that figure (45,000 for the slice). The synthesized counts are those
+of the frozen RTL (third routing run). The slice is more than twice its planned size,
+because the two walk slots, the pending ring and the 16 sample evaluators at 8.40 ns take
+9,127 registers, and its floorplan is sized from the measured area below.
 
 A slice has no position strap. Each slice takes a fragment when bit 0 of its one-hot
 select is set and passes the select on shifted down one place, so identical slices
@@ -560,37 +561,41 @@ top's own logic sits in two strips, at the west end and at the east end. Bands o
 30 um above and below the slices carry the clock trunk, the resets and the scan and
 test signals.
 
-=========================== ================ =========================================
-item                        estimate         from
-=========================== ================ =========================================
-slice core                  740 x 1,480 um   cell and SRAM area at 52% (below)
-slices and channels         3,020 um wide    4 x 740 um + 3 x 20 um
-outline core                3,540 x 1,540 um 2.3 : 1 with the bands
-west strip                  about 340 um     ingress, dispatcher, return egress,
-                                             counters and AXI slave
-east strip                  about 140 um     pixel egress
-=========================== ================ =========================================
+=========================== ==================== =========================================
+item                        size                 from
+=========================== ==================== =========================================
+slice die                   1,037.28 x 2,056.32  cell and SRAM area at 52% (below)
+                            um
+slices and channels         4,208.16 um wide     4 x 1,037.28 um + 3 x 19.68 um
+top die                     4,920.48 x           2.30 : 1, with the bands
+                            2,139.48 um
+west strip                  461.28 um            ingress, dispatcher, return egress,
+                                                 counters and AXI slave
+east strip                  230.88 um            pixel egress
+=========================== ==================== =========================================
 
-The strips and a 20 um channel at each end take the rest of the width. These sizes are
-the plan's estimates. The first placement of the slice and the top's
-floorplan run will fix them, and the floorplan check script will report the measured
-values.
+The strips and the die's 10.08 um edges take the rest of the width. The plan's estimates
+were a 740 x 1,480 um slice core and a 3,540 x 1,540 um outline; the measured slice
+area set the sizes above, and the floorplan check scripts report them for each run.
 
 Slice size
 ----------
 
 The project counts utilization as standard-cell area over the core less the macros and
-their halos. The slice's 15,000 cells, a quarter of them scan flops, take about
-370,000 um2. The three SRAMs take 328,300 um2 (two of 784.48 x 191.34 um and one of
-236.8 x 118.78 um). A halo of 10 um around each SRAM takes about 47,000 um2.
+their halos. The plan's 15,000 cells (370,000 um2) gave a core of about 740 x 1,480 um. The
+slice's RTL synthesizes to 682,081 um2 of cells, and scan flops, ties, the clock tree and
+repair make the placed area about 1.28 times that, so about 882,000 um2 are placed. The
+three SRAMs take 328,300 um2 (two of 784.48 x 191.34 um and one of 236.8 x 118.78 um), and
+their 10 um halos, clipped at the north edge, about 44,000 um2.
 
-* Cells at 52% need about 711,500 um2.
-* With the SRAMs and halos the core needs about 1,087,000 um2.
-* A core twice as tall as wide then measures 740 x 1,480 um (1,095,200 um2), where the
-  cells sit at 51.4%.
+* Cells at 52% need about 1,696,000 um2.
+* With the SRAMs and halos the core needs about 2,068,000 um2.
+* A core twice as tall as wide then measures 1,017.12 x 2,033.64 um (2,119 sites of
+  0.48 um and 538 rows of 3.78 um), and the die adds 10.08 um at each side and 11.34 um at
+  top and bottom.
 
-Sign-off's ``utilisation_pct`` counts the macros as well and reads about 64% for the
-same layout.
+The routed slice reads 53.3% by this count. Sign-off's ``utilisation_pct`` counts the
+macros as well and reads 59.5% for the same layout (third routing run).
 
 Slice placement
 ---------------
@@ -600,7 +605,7 @@ The slice is drawn with north up.
 * The two pool SRAMs stand in the north part, turned on their sides, 191 um wide and
   784 um tall. SRAM A (word 0) is at the west in R90, and SRAM B (word 1) is at the
   east in R270, or each in its mirrored form. Their pin edges then face each other
-  across one channel of about 250 um that opens to the south.
+  across one channel of 290 um that opens to the south.
 * The channel holds the capture registers, the SEC-DED decoders, the address and
   next-pointer logic and ``depth_test``.
 * The head SRAM sits in R0 at the south end of that channel, to one side, with its pins
@@ -611,13 +616,13 @@ The slice is drawn with north up.
   sit on it.
 
 The SRAMs are turned for three reasons. In R0 an SRAM is 784 um wide and does not fit
-a 740 um slice. A slice widened for them would either enclose the channel between two
+the plan's 740 um slice. A slice widened for them would either enclose the channel between two
 facing SRAMs or split the list pipeline across 1.2 mm. Turned, the SRAMs keep the hop
 loop, both read ports and the depth test in one place. Finally, the SRAM supply pins
 are Metal4 stripes that run parallel to the SRAM's short side, so in R90 and R270 they
 run west to east and the slice's north-south TopMetal1 straps cross them.
 
-Turned SRAMs still block Metal1 to Metal4 over 383 um of the slice's 740 um width and
+Turned SRAMs still block Metal1 to Metal4 over 383 um of the slice's 1,017 um width and
 over the north 784 um of its height. The corridor crosses the slice south of them, so
 the feedthrough buses never compete with the hop loop for the space beside the SRAM
 pins.

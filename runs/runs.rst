@@ -20,8 +20,16 @@ synthesis 2           aa_slice    synthesis      -0.885   -546.8  --       --   
 synthesis 2           sayama_aa   synthesis      +2.392   0       --       --        --    73,998      second_routing.rst
 routing 2             aa_slice    sign-off       +0.099   0       +0.013   3 edges   0     909,022     second_routing.rst
 routing 2             sayama_aa   sign-off       +1.462   0       +0.083   0         0     109,867     second_routing.rst
+synthesis 3           aa_slice    synthesis      -0.904   -341.0  --       --        --    682,081     third_routing.rst
+synthesis 3           sayama_aa   synthesis      +2.392   0       --       --        --    74,142      third_routing.rst
+routing 3             aa_slice    global route   +0.042   0       +0.034   0         --    --          third_routing.rst
+routing 3             aa_slice    sign-off       +0.132   0       +0.083   0         0     903,294     third_routing.rst
+routing 3             sayama_aa   sign-off       +1.324   0       +0.062   0         0     112,253     third_routing.rst
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
 
 The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each
 routed level (``make gds-slice`` and ``make picture-routed-top``), and ImageMagick's
 ``convert -resize`` scales the drawings down to the committed size.
+
+``runs/signoff.csv`` is generated: ``signoff run --record`` writes the figures of each level's
+last recorded sign-off run into it (third routing run for both levels).
