@@ -106,10 +106,9 @@ worst static drop is 0.094% (1.1 mV), against the slice's share of 2.0%. Clock s
 
 The bench of this run was the one that was being extended for the mutant survivors, as it
 stood when the run began; its mutant draw caught 27 of 30 and 18 of 20. With the finished
-bench (committed after this run) the slice's draw catches 29 of 30 and 19 of 20 and bench and
-coverage pass (``signoff run signoff/aa_slice.toml --only bench,coverage`` and
-``--only mutants``). The
-whole slice run was not repeated with the finished bench.
+bench, as committed, ``signoff run signoff/aa_slice.toml --only
+bench,coverage,gatesim,mutants`` passes all four checks (10 minutes on 12 cores), and the
+slice's draw catches 29 of 30 and 19 of 20. The whole slice run was not repeated.
 
 Mutant survivors
 ================
