@@ -574,6 +574,10 @@ west strip                  461.28 um            ingress, dispatcher, return egr
 east strip                  230.88 um            pixel egress
 =========================== ==================== =========================================
 
+The die areas at the RTL freeze are also the outline goals of sign-off. The slice die must
+stay within 2,133,000 um2 (1,037.28 x 2,056.32 um) and the top die within 10,528,000 um2
+(4,920.48 x 2,139.48 um), so a later change must fit the same outline.
+
 The strips and the die's 10.08 um edges take the rest of the width. The plan's estimates
 were a 740 x 1,480 um slice core and a 3,540 x 1,540 um outline; the measured slice
 area set the sizes above, and the floorplan check scripts report them for each run.

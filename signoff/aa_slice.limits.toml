@@ -21,3 +21,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline at the RTL freeze: 1,037.28 x 2,056.32 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2133000

@@ -62,3 +62,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_fragments_per_kcycle"
 min = 900
+
+# outline at the RTL freeze: 4,920.48 x 2,139.48 um, 2.30 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 10528000
