@@ -77,7 +77,7 @@ handoff: synth-slice synth-top
 signoff: handoff
 	$(SIGNOFF) run signoff/aa_slice.toml --out build/signoff/aa_slice
 	$(SIGNOFF) run signoff/sayama_aa.toml --out build/signoff/sayama_aa
-	$(MAKE) scan-shift flat-timing latency-split reset-xcheck check-floorplan check-floorplan-top
+	$(MAKE) scan-shift flat-timing latency-split latency-split-routed reset-xcheck check-floorplan check-floorplan-top
 
 clean:
 	rm -rf build/*

@@ -36,11 +36,18 @@ flat-timing-estimate:
 	$(CHECK_ENV) FLAT_TIMING_RUN="$(FLAT_TIMING_RUN)" \
 	    scripts/flat_timing.sh --estimate build/aa_slice/placed build/sayama_aa/placed build/flat_timing_estimate
 
-.PHONY: latency-split reset-xcheck
+.PHONY: latency-split latency-split-routed reset-xcheck
 
-# Measure the fragment and credit latencies inside the block
+# Measure the fragment and credit latencies inside the block, on the RTL and on the routed netlists
+LATENCY_SLICE_NETLIST ?= build/aa_slice/results/ihp-sg13g2/aa_slice/base/6_final.v
+LATENCY_TOP_NETLIST ?= build/sayama_aa/results/ihp-sg13g2/sayama_aa/base/6_final.v
+
 latency-split:
 	scripts/latency_split.sh
+
+latency-split-routed:
+	LATENCY_WORK=$(abspath build/latency_split_routed) LATENCY_SIM="$(SCAN_SIM)" \
+	    scripts/latency_split.sh --netlist $(LATENCY_TOP_NETLIST) $(LATENCY_SLICE_NETLIST)
 
 # Check that no control output is unknown after reset
 reset-xcheck:
