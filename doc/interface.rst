@@ -340,6 +340,10 @@ pin register one cycle later (cycle 0 at the block), reaches slice ``k`` in cycl
 cycles. The credit is at the ``frag_credit`` pin within 3 cycles and is seen by the
 rasterizer one cycle later. The whole loop is therefore at most 9 + S cycles, with S
 at least 2 (the FIFO write and the departure from the FIFO). The testbench's latency
-run will measure S. With 8 credits a slice can take ``8 / (9 + S)`` fragments per
-cycle, 0.73 at S = 2, well above the slice's insertion rate of about one fragment in
-three cycles.
+run (``test=latency``) measures 7, 8, 9 and 10 cycles for slices 0 to 3 from the pin
+register to the edge at which the rasterizer samples the credit. With the fragment at
+slice ``k`` in cycle ``k + 1`` and the credit at its pin 2 cycles after it leaves the
+slice (``make latency-split``), this gives S = 3, and the loop of ``u_slice3`` takes
+11 cycles from launch to sampling, against the bound of 12. With 8 credits a slice can
+take ``8 / (9 + S)`` fragments per cycle, 0.67 at S = 3, well above the slice's
+insertion rate of about one fragment in three cycles.
