@@ -31,7 +31,7 @@ FORCE:
 SIGNOFF ?= signoff
 LEVELS := aa_slice sayama_aa
 
-.PHONY: ci bench early model signoff handoff check-floorplan clean
+.PHONY: ci bench early model signoff handoff readme-picture check-floorplan clean
 
 # run the function checks of both levels, and the mutants and coverage at the top
 # The slices are tested where they stand, so the top's mutant draw and coverage reach the slice
@@ -72,6 +72,12 @@ handoff: synth-slice synth-top
 	cp $(TOP_BASE)/6_final.spef $(HANDOFF)/sayama_aa.spef
 	cp constraints/*.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+# Draw the README's picture from the top's merged GDS, with the slices' own layout in it
+PYTHON_EXE ?= python3
+
+readme-picture:
+	$(PYTHON_EXE) scripts/gds_picture.py build/sayama_aa/final/sayama_aa.gds doc/layout.png 960
 
 # Rebuild every level from the RTL and sign it off, with the project's own checks
 signoff: handoff
