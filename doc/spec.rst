@@ -640,9 +640,9 @@ pin that it meets on the eastern neighbour (``frag_out_data[i]`` and
 ``frag_in_data[i]``, ``pix_out_ready`` and ``pix_in_ready``, ``ret_in[i]`` and
 ``ret_out[i]``), so the top joins neighbours with straight wires across the channels. The west edge carries 290 signal pins and the east
 edge 283. At a pitch of 2 um per layer they span about 290 um of each edge, and the
-corridor is about 300 um tall. The bus plan is to give the exact pin ranges and repeater
-layers. The clock pin is on the north edge, and the reset, scan and test pins are on
-the south edge.
+corridor is about 300 um tall. The bus plan gives the exact pin ranges and repeater
+layers. The clock and reset pins are on the north edge, where the top's clock trunk and
+reset wires arrive from the north band, and the scan and test pins are on the south edge.
 
 At the top, the fragment link's pins are on the west edge at the height of the slices'
 fragment rows, and the pixel link's pins are on the east edge at the height of the
