@@ -420,11 +420,62 @@ head-valid register, in which a walk held its slot for ``2 + 2L`` cycles and res
 took about 520 cycles. The head-valid register, the head read-ahead and the resolve
 that skips empty pixels were added for that reason.
 
-The testbench's workload run prints ``FIGURE fragments_per_kcycle N``, and sign-off
-holds ``bench_fragments_per_kcycle`` to at least 900. The run gives 901, against 727
-before the change, with resolve at about 301 cycles a tile and 3.09 cycles per issued
-fragment (counted over the cycles in which the slice's FIFO held a fragment). The
-margin over the limit is one fragment per 1,000 cycles.
+The testbench's workload run sends six draws of this mix, one after another, each drawn
+afresh from the run's seed (``+seed=N``, 1 by default). The block is drained between
+draws, so every tile is resolved and every credit is back before the next draw starts.
+Each draw is measured from its first to its last fragment sent. The run prints these
+figures, with N the draw from 1 to 6:
+
+================================ ==========================================================
+figure                           value
+================================ ==========================================================
+``fragments_per_kcycle_drawN``   fragments per 1,000 cycles in draw N
+``walk_length_milli_drawN``      mean walk length of draw N in the reference model, in
+                                 thousandths of an entry
+``idle_no_tile_drawN``           cycles of draw N in which the link idled with no tile open
+``idle_no_credit_drawN``         cycles of draw N in which the link idled with tiles open
+                                 but no credit for their slices
+``workload_start_ns_drawN``      time of the first fragment of draw N
+``workload_end_ns_drawN``        time of the last fragment of draw N
+``fragments_per_kcycle_mean``    mean of the six draws' rates
+``walk_length_milli_mean``       mean walk length over all insertions of the run
+``fragments_per_kcycle``         rate of the slowest draw
+================================ ==========================================================
+
+Sign-off holds ``bench_fragments_per_kcycle`` to at least 900. Because that figure is the
+slowest draw, the limit is judged on every draw and never on a chosen one.
+
+Each draw's mean walk length must lie between 1.45 and 1.65 entries, and the mean over all
+insertions of the run must be at least 1.50. The testbench fails a run that breaks either
+bound, so a lighter workload cannot raise the figure. The 72 draws of seeds 1 to 12 gave
+1.498 to 1.528, so the band trips only when the workload itself changes.
+
+Power is taken from the first draw alone, between ``workload_start_ns_draw1`` and
+``workload_end_ns_draw1``. That window holds the sustained rate and leaves out reset, the
+head initialization and the drains between draws.
+
+The workload run with seed 1 gives:
+
+===== ========================== ================= ======================
+draw  fragments per 1,000 cycles mean walk length  link idle, no credit
+                                 (entries)         (cycles)
+===== ========================== ================= ======================
+1     901                        1.523             2,304
+2     917                        1.515             1,907
+3     875                        1.524             3,013
+4     900                        1.506             2,328
+5     882                        1.525             2,809
+6     868                        1.498             3,188
+===== ========================== ================= ======================
+
+The run's figure is therefore 868, and the mean of its draws is 891, so the block misses
+the limit on this workload. Over seeds 1 to 12 the slowest draw of a run lies between 859
+and 899, the mean of a run between 887 and 910, and single draws between 859 and 929. The
+link never idled for want of an open tile, only because the open tiles' slices were out of
+credits, so the slices set the rate and not the dispatcher. The first draw of seed 1 equals
+the single-draw run used before, which gave 901 against 727 before the head-valid
+register, with resolve at about 301 cycles a tile and 3.09 cycles per issued fragment
+(counted over the cycles in which the slice's FIFO held a fragment).
 
 With ``SAMPLES_PER_CYCLE`` at 8 only one walk can be in flight. The block is then
 planned at the requirement's conservative figure of 0.45.

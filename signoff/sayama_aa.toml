@@ -122,3 +122,12 @@ reason = "registers are 32-bit words, so the byte address bits within a word are
 # The top's supply pins are the chip's TopMetal2 straps, so sign-off feeds each net over those
 # pins and no [power] sources are given. Each slice's own drop is judged in its run, fed where
 # these straps cross its TopMetal1 straps, and adds to the top's.
+
+# Power window
+# The workload run sends six draws of the tile mix and drains the block after each. Power is taken
+# over the first draw alone, from its first to its last fragment sent, so reset, the head
+# initialization and the drains stay out of the activity.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns_draw1"
+to_ns = "workload_end_ns_draw1"

@@ -951,6 +951,19 @@ module sayama_aa_tb;
   // so insertions walk about 1.5 entries. Heavy tiles carry 45% full masks to stay within the pool.
   // A heavy tile is drawn again while any of its allocation decisions lies within 24 entries of the
   // pool limit, because the outcome there would depend on insertion timing.
+  // The run sends several independent draws of the mix, draining the block after each, and reports
+  // the slowest draw as its figure, so one favourable draw cannot carry the limit.
+  localparam int WORKLOAD_DRAWS = 6;
+
+  // Walk-length band of each draw and the least mean of the run, in thousandths of an entry
+  localparam int WALK_DRAW_MIN_MILLI = 1450;
+  localparam int WALK_DRAW_MAX_MILLI = 1650;
+  localparam int WALK_MEAN_MIN_MILLI = 1500;
+
+  function automatic string decimal_text(longint milli);
+    return $sformatf("%0d.%03d", milli / 1000, milli % 1000);
+  endfunction
+
   task automatic workload_protocol_watch();
     logic [31:0] value;
     longint previous = cycle;
@@ -967,16 +980,14 @@ module sayama_aa_tb;
     end
   endtask
 
-  task automatic test_workload();
+  task automatic workload_draw(int draw, output int rate, output longint walked, output longint insertions);
     int sizes [$];
     int counts [3] = '{0, 0, 0};
-    longint total = 0;
-    longint walked = 0;
-    longint insertions = 0;
     int redrawn = 0;
+    int resolved_before = tiles_completed;
     longint window;
-    int rate;
-    watchdog_cycles = 200000;
+    walked = 0;
+    insertions = 0;
     for (int k = 0; k < 29; k++)
       sizes.push_back(400);
     for (int k = 0; k < 12; k++)
@@ -1003,24 +1014,29 @@ module sayama_aa_tb;
       end while (plan.min_margin < 24 && tries < 50);
       if (plan.min_margin < 24)
         fail($sformatf("bench: no heavy tile of %0d fragments stays clear of the pool limit", sizes[k]));
-      plan.name = $sformatf("workload tile %0d, %0d fragments", k, sizes[k]);
+      plan.name = $sformatf("workload draw %0d tile %0d, %0d fragments", draw, k, sizes[k]);
       counts[sizes[k] == 400 ? 0 : sizes[k] == 150 ? 1 : 2]++;
-      total += plan.insertions;
       walked += plan.walked;
       insertions += plan.insertions;
       pending_tiles.push_back(plan);
     end
-    $display("[%0d] workload mix: %0d tiles, %0d of 400 fragments, %0d of 150, %0d heavy of 1100, %0d fragments, %0d heavy tiles redrawn",
-             cycle, sizes.size(), counts[0], counts[1], counts[2], total, redrawn);
-    $display("[%0d] workload model: mean walk length %0d.%03d entries over %0d insertions",
-             cycle, walked / insertions, (walked * 1000 / insertions) % 1000, insertions);
+    $display("[%0d] workload draw %0d mix: %0d tiles, %0d of 400 fragments, %0d of 150, %0d heavy of 1100, %0d fragments, %0d heavy tiles redrawn",
+             cycle, draw, sizes.size(), counts[0], counts[1], counts[2], insertions, redrawn);
+    $display("[%0d] workload draw %0d model: mean walk length %s entries over %0d insertions",
+             cycle, draw, decimal_text(walked * 1000 / insertions), insertions);
+
+    // Check the walk length, so that a light draw cannot raise the rate
+    if (walked * 1000 < WALK_DRAW_MIN_MILLI * insertions || walked * 1000 > WALK_DRAW_MAX_MILLI * insertions)
+      fail($sformatf("workload draw %0d: mean walk length %s entries, outside %s to %s", draw,
+                     decimal_text(walked * 1000 / insertions), decimal_text(WALK_DRAW_MIN_MILLI),
+                     decimal_text(WALK_DRAW_MAX_MILLI)));
 
     // Watch the protocol counter while the link is busy, since a valid workload must never raise it
     fork
       workload_protocol_watch();
     join_none
 
-    // Send everything and measure the sustained rate
+    // Send the draw and measure its rate
     fragments_sent = 0;
     first_send_cycle = -1;
     idle_no_tile = 0;
@@ -1030,16 +1046,58 @@ module sayama_aa_tb;
       @(posedge clk);
     window = last_send_cycle - first_send_cycle + 1;
     rate = int'(fragments_sent * 1000 / window);
-    $display("[%0d] workload sent %0d fragments in %0d cycles; link idle %0d cycles with no open tile, %0d with no credit",
-             cycle, fragments_sent, window, idle_no_tile, idle_no_credit);
-    $display("FIGURE workload_start_ns %0d", longint'(real'(first_send_cycle) * period_ns));
-    $display("FIGURE workload_end_ns %0d", longint'(real'(last_send_cycle) * period_ns));
-    $display("FIGURE fragments_per_kcycle %0d", rate);
-    wait_idle("workload");
-    $display("[%0d] workload resolved %0d tiles", cycle, tiles_completed);
-    if (tiles_completed != sizes.size())
-      fail($sformatf("workload: %0d tiles resolved of %0d", tiles_completed, sizes.size()));
-    check_registers("workload");
+    $display("[%0d] workload draw %0d sent %0d fragments in %0d cycles; link idle %0d cycles with no open tile, %0d with no credit",
+             cycle, draw, fragments_sent, window, idle_no_tile, idle_no_credit);
+    $display("FIGURE workload_start_ns_draw%0d %0d", draw, longint'(real'(first_send_cycle) * period_ns));
+    $display("FIGURE workload_end_ns_draw%0d %0d", draw, longint'(real'(last_send_cycle) * period_ns));
+    $display("FIGURE fragments_per_kcycle_draw%0d %0d", draw, rate);
+    $display("FIGURE walk_length_milli_draw%0d %0d", draw, walked * 1000 / insertions);
+    $display("FIGURE idle_no_tile_draw%0d %0d", draw, idle_no_tile);
+    $display("FIGURE idle_no_credit_draw%0d %0d", draw, idle_no_credit);
+
+    // Drain the block before the next draw
+    wait_idle($sformatf("workload draw %0d", draw));
+    $display("[%0d] workload draw %0d resolved %0d tiles", cycle, draw, tiles_completed - resolved_before);
+    if (tiles_completed - resolved_before != sizes.size())
+      fail($sformatf("workload draw %0d: %0d tiles resolved of %0d", draw, tiles_completed - resolved_before,
+                     sizes.size()));
+    check_registers($sformatf("workload draw %0d", draw));
+  endtask
+
+  task automatic test_workload();
+    int rates [WORKLOAD_DRAWS];
+    int lowest = 0;
+    int rate_sum = 0;
+    longint walked_total = 0;
+    longint insertions_total = 0;
+    watchdog_cycles = 10000 + 35000 * WORKLOAD_DRAWS;
+
+    // Run the draws one after another
+    for (int draw = 1; draw <= WORKLOAD_DRAWS; draw++) begin
+      int rate;
+      longint walked;
+      longint insertions;
+      workload_draw(draw, rate, walked, insertions);
+      rates[draw - 1] = rate;
+      walked_total += walked;
+      insertions_total += insertions;
+    end
+
+    // Judge the run by its slowest draw
+    foreach (rates[k]) begin
+      rate_sum += rates[k];
+      if (rates[k] < rates[lowest])
+        lowest = k;
+    end
+    $display("[%0d] workload over %0d draws: lowest %0d fragments per 1,000 cycles in draw %0d, mean %s; mean walk length %s entries over %0d insertions",
+             cycle, WORKLOAD_DRAWS, rates[lowest], lowest + 1, decimal_text(rate_sum * 1000 / WORKLOAD_DRAWS),
+             decimal_text(walked_total * 1000 / insertions_total), insertions_total);
+    if (walked_total * 1000 < WALK_MEAN_MIN_MILLI * insertions_total)
+      fail($sformatf("workload: mean walk length %s entries over all draws, below %s",
+                     decimal_text(walked_total * 1000 / insertions_total), decimal_text(WALK_MEAN_MIN_MILLI)));
+    $display("FIGURE walk_length_milli_mean %0d", walked_total * 1000 / insertions_total);
+    $display("FIGURE fragments_per_kcycle_mean %0d", (rate_sum + WORKLOAD_DRAWS / 2) / WORKLOAD_DRAWS);
+    $display("FIGURE fragments_per_kcycle %0d", rates[lowest]);
   endtask
 
   // ------------------------------------------------------------------
