@@ -92,19 +92,31 @@ gds-slice final-slice:
 
 # Abstract and one timing view a corner, each corner in a session of its own
 # With several corners loaded, a view takes the slow corner's clock-to-output.
-SLICE_VIEW_SESSION = VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef \
+SLICE_VIEW_SESSION = VIEW_ODB=$(SLICE_RESULTS)/6_final.odb \
 	VIEW_SDC=$(abspath constraints/aa_slice_func.sdc) VIEW_PLATFORM=$(LAYOUT_PLATFORM) \
 	VIEW_DIR=$(SLICE_VIEWS) VIEW_DESIGN=aa_slice
 
+# Scale the extraction's capacitance to a corner: $(1) factor, $(2) SPEF
+# The kit's extraction rules are nominal only, and sign-off takes the slow and fast corners'
+# wires as 1.12 and 0.88 times their nominal capacitance. Written from the nominal extraction
+# at every corner, the slow view read the slice's port paths about 0.1 ns better than its netlist.
+define spef_corner
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(1) PF/' $(SLICE_RESULTS)/6_final.spef > $(2)
+	grep -q '^\*C_UNIT $(1) PF$$' $(2)
+endef
+
 views-slice:
 	mkdir -p $(SLICE_VIEWS)
-	$(SLICE_VIEW_SESSION) VIEW_CORNER=slow VIEW_LEF=1 \
+	$(call spef_corner,1.12,$(SLICE_VIEWS)/aa_slice_slow.spef)
+	$(call spef_corner,1,$(SLICE_VIEWS)/aa_slice_typ.spef)
+	$(call spef_corner,0.88,$(SLICE_VIEWS)/aa_slice_fast.spef)
+	$(SLICE_VIEW_SESSION) VIEW_CORNER=slow VIEW_LEF=1 VIEW_SPEF=$(SLICE_VIEWS)/aa_slice_slow.spef \
 	    VIEW_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SLICE_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)" \
 	    $(LAYOUT_SCRIPT) $(FLOW_DIR)/common/write_views.tcl
-	$(SLICE_VIEW_SESSION) VIEW_CORNER=typ VIEW_LEF=0 \
+	$(SLICE_VIEW_SESSION) VIEW_CORNER=typ VIEW_LEF=0 VIEW_SPEF=$(SLICE_VIEWS)/aa_slice_typ.spef \
 	    VIEW_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SLICE_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_typ_1p20V_25C.lib)" \
 	    $(LAYOUT_SCRIPT) $(FLOW_DIR)/common/write_views.tcl
-	$(SLICE_VIEW_SESSION) VIEW_CORNER=fast VIEW_LEF=0 \
+	$(SLICE_VIEW_SESSION) VIEW_CORNER=fast VIEW_LEF=0 VIEW_SPEF=$(SLICE_VIEWS)/aa_slice_fast.spef \
 	    VIEW_LIBS="$(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SLICE_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)" \
 	    $(LAYOUT_SCRIPT) $(FLOW_DIR)/common/write_views.tcl
 
