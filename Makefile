@@ -31,7 +31,7 @@ FORCE:
 SIGNOFF ?= signoff
 LEVELS := aa_slice sayama_aa
 
-.PHONY: ci bench early model signoff handoff readme-picture check-floorplan clean
+.PHONY: ci ci-function ci-implementation bench early model signoff handoff readme-picture check-floorplan clean
 
 # run the function checks of both levels, and the mutants and coverage at the top
 # The slices are tested where they stand, so the top's mutant draw and coverage reach the slice
@@ -53,7 +53,23 @@ early: place-slice synth-top
 model:
 	model/run.sh
 
-ci: bench latency-split reset-xcheck synth-slice synth-top eq-slice eq-top place-slice eq-placed-slice check-floorplan scan-shift-slice early
+# CI runs its two independent halves side by side, each in order: the function checks, and the
+# implementation from synthesis to the early sign-off. The layout steps take two threads, so that
+# both halves stay within four cores.
+CI_LAYOUT_THREADS ?= 2
+
+ci:
+	@$(MAKE) ci-function > >(sed -u 's/^/[function] /') 2>&1 & function=$$!; \
+	$(MAKE) ci-implementation > >(sed -u 's/^/[implementation] /') 2>&1; implementation=$$?; \
+	wait $$function; function=$$?; \
+	echo "ci: function checks exit $$function, implementation exit $$implementation"; \
+	test $$function -eq 0 -a $$implementation -eq 0
+
+ci-function: bench latency-split reset-xcheck
+
+ci-implementation:
+	$(MAKE) LAYOUT_THREADS=$(CI_LAYOUT_THREADS) synth-slice synth-top eq-slice eq-top place-slice \
+	    eq-placed-slice check-floorplan scan-shift-slice early
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
 HANDOFF := build/handoff
