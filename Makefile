@@ -28,6 +28,9 @@ FORCE:
 # scan shift simulation and flat timing
 -include flow/checks.mk
 
+# bus tables from the routed layouts of both levels
+-include flow/bus.mk
+
 SIGNOFF ?= signoff
 LEVELS := aa_slice sayama_aa
 

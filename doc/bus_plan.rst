@@ -54,24 +54,277 @@ Pins and layers
 ===============
 
 The slice's bus pins sit in a corridor in the south part of the slice, away from the pool
-SRAMs' pins, in bands that alternate Metal3 and Metal5 at a pitch of 0.84 um. A pin's height
-and layer follow from its place in the band, so each east pin lies at the height of its west
-partner. Heights are from the die's south edge (``flow/aa_slice/pins.tcl``):
+SRAMs' pins. A pin's height and layer follow only from its place in the corridor
+(``flow/aa_slice/pins.tcl``), so each east pin lies at the height of its west partner, and the
+top puts its fragment and pixel ports at the heights of the end slices' pins
+(``flow/sayama_aa/pins.tcl``). The exact ranges per edge and layer are in the pin table below.
 
-=================== ====================== =========================================
-band                pins                   heights
-=================== ====================== =========================================
-return lanes        ``ret_out[27:0]`` west about 51.3 to 74.0 um
-                    ``ret_in[20:0]`` east  (row k on both edges)
-fragment            select then data,      about 94.9 to 205.0 um
-                    west and east
-pixel               valid, ready, data,    about 225.7 to 334.2 um
-                    west and east
-=================== ====================== =========================================
+Layout rule
+===========
 
-Repeaters on the buses are inserted by the layout's repair steps inside each slice and strip;
-the channels hold no cells, and the top's wires across them stay on the pins' layers. The
-repeater count per bus has not been extracted from the layout.
+The layout keeps the following rule for the buses. A derivative with another outline keeps the
+same rule with its own corridor start and slice width.
+
+* The corridor starts 40 um above the slice core's south edge and holds, from south to north,
+  the return lanes, a 20 um gap, the fragment bus (select, then data), a 20 um gap and the
+  pixel bus (valid, ready, data). Pin places are 0.84 um apart, two tracks of Metal3, and
+  alternate Metal3 and Metal5, so each layer has a pin every 1.68 um. For N pins the corridor
+  is N x 0.84 um tall plus the two gaps, 283.6 um for the 290 pins here
+  (``SLICE_CORRIDOR_HEIGHT`` keeps 290 um).
+* Every east pin stands at the height and on the layer of the west pin that it meets on the
+  next slice. The top's ports stand at the heights of ``u_slice0``'s fragment pins and
+  ``u_slice3``'s pixel pins, and ``frag_credit[k]`` at the height of ``ret_out[7k]``.
+* Bus wires run west to east on Metal3 and Metal5, the horizontal signal layers, and use Metal2
+  and Metal4 only to reach cells. The slice's Metal5 power straps must stay out of the
+  corridor's pin rows, or only use its gaps, because every bus pin on Metal5 needs its track
+  across the slice.
+* A channel must be narrower than twice the top's macro row halo (``MACRO_ROW_HALO``, 10 um),
+  so the top has no rows in it and no cell can stand there. Every bus bit crosses a channel as
+  one straight wire on its pin's layer.
+* Repeaters are not placed by a spacing rule. The flow puts one buffer behind every slice pin
+  and port, and adds buffers for slew, capacitance, fanout and hold, always inside a slice or a
+  strip, between the pins and the logic that the bus serves. An unbuffered bus wire may span
+  one slice width. The longest in the tables below crosses the whole slice on Metal5, every
+  bus slew stays under half of the library's limit of 2.51 ns, and the flat timing of the
+  third routing run meets on every segment (slack table below). A derivative whose bus wires
+  are longer than the longest one measured here must add a repeater or a station in the
+  corridor.
+* Each slice holds one register stage per bus, the fragment station near its west edge, the
+  pixel station near its east edge and the own lane register at its west edge, so every bus
+  crosses one slice width and one channel between two registers.
+
+The tables show where the present layout departs from this rule or from the plan:
+
+* Three of the slice's Metal5 straps run through the corridor, one in the return-lane rows,
+  one in the gap above them and one in the fragment rows (supply strap table). The two lowest
+  strap pairs of ``flow/aa_slice/pdn.tcl`` land there, and the router takes the bus wires
+  around them.
+* The input buffers of ``pix_in_data`` stand in the middle of the slice, next to the pixel
+  station's input logic, so up to 0.9 mm of wire hangs on the neighbour's output buffer. The
+  top's timing with the slices' views gives these inputs the largest slew in the channels.
+* The fragment station stands in the west part of the slice, so the station's outputs cross the
+  slice to ``frag_out_*``, through repair buffers, with the longest unbuffered fragment wire of
+  the slice.
+* At the top, the return-lane registers stand east of the ``frag_credit`` registers, near
+  ``u_slice0``, and the registers of the error lanes stand north of the corridor rows, towards
+  the error counters.
+
+Layout figures
+==============
+
+.. Generated by make bus-plan, begin
+
+The tables in this section are generated by ``make bus-plan`` (``scripts/bus_report.tcl``) from
+the routed layouts of the slice's third routing run and the top's routing at commit 4251359,
+which reads the slice's timing views made from each corner's own parasitics. Heights are pin
+centres in um from the south edge of the slice or of the top, and x is in um from the west edge
+of the same level, so the figures inside a slice hold for all four slices.
+
+Pin ranges
+----------
+
+============  ================  ======  ====  ==============  ===============  ============  =============
+bus           edge              layer   pins  lowest (slice)  highest (slice)  lowest (top)  highest (top)
+============  ================  ======  ====  ==============  ===============  ============  =============
+fragment      top, west edge    Metal3  65    --              --               136.50        245.70
+fragment      top, west edge    Metal5  64    --              --               140.70        246.54
+fragment      slice, west edge  Metal3  66    94.92           204.12           136.50        245.70
+fragment      slice, west edge  Metal5  66    95.76           204.96           137.34        246.54
+fragment      slice, east edge  Metal3  66    94.92           204.12           136.50        245.70
+fragment      slice, east edge  Metal5  66    95.76           204.96           137.34        246.54
+pixel         slice, west edge  Metal3  65    225.54          333.06           267.12        374.64
+pixel         slice, west edge  Metal5  64    228.06          333.90           269.64        375.48
+pixel         slice, east edge  Metal3  65    225.54          333.06           267.12        374.64
+pixel         slice, east edge  Metal5  64    228.06          333.90           269.64        375.48
+pixel         top, east edge    Metal3  65    --              --               267.12        374.64
+pixel         top, east edge    Metal5  64    --              --               269.64        375.48
+pixel ready   slice, west edge  Metal5  1     226.38          226.38           267.96        267.96
+pixel ready   slice, east edge  Metal5  1     226.38          226.38           267.96        267.96
+pixel ready   top, east edge    Metal5  1     --              --               267.96        267.96
+return lanes  top, west edge    Metal3  2     --              --               92.82         104.58
+return lanes  top, west edge    Metal5  2     --              --               98.70         110.46
+return lanes  slice, west edge  Metal3  14    51.24           73.08            92.82         114.66
+return lanes  slice, west edge  Metal5  14    52.08           73.92            93.66         115.50
+return lanes  slice, east edge  Metal3  11    51.24           68.04            92.82         109.62
+return lanes  slice, east edge  Metal5  10    52.08           67.20            93.66         108.78
+============  ================  ======  ====  ==============  ===============  ============  =============
+
+Each join pairs a pin with the pin that it meets: a slice's east pin with the next slice's west
+pin, a port with the end slice's pin, and a channel wire's two ends.
+
+============  ==================================  =====  =========================
+bus           join                                pairs  at equal height and layer
+============  ==================================  =====  =========================
+fragment      port to its slice pin               129    129
+fragment      slice east pin to its west partner  132    132
+fragment      straight wire across a channel      393    393
+pixel         port to its slice pin               129    129
+pixel         slice east pin to its west partner  129    129
+pixel         straight wire across a channel      387    387
+pixel ready   port to its slice pin               1      1
+pixel ready   slice east pin to its west partner  1      1
+pixel ready   straight wire across a channel      3      3
+return lanes  port to its slice pin               4      4
+return lanes  slice east pin to its west partner  21     21
+return lanes  straight wire across a channel      63     63
+============  ==================================  =====  =========================
+
+Wire length by layer
+--------------------
+
+Routed wire in um on each layer, on the paths from each bus net's driver to its bus sinks,
+summed over the segment. Scan branches and the stubs to antenna diodes are left out.
+
+============  ============================  ====  ======  ======  ======  ======  =========
+bus           segment                       nets  Metal2  Metal3  Metal4  Metal5  TopMetal1
+============  ============================  ====  ======  ======  ======  ======  =========
+fragment      west strip                    670   1,981   18,935  1,682   40,907  169
+fragment      inside each slice             666   7,947   45,817  12,175  89,385  0
+fragment      channel u_slice0 to u_slice1  131   0       1,362   0       1,317   0
+fragment      channel u_slice1 to u_slice2  131   0       1,362   0       1,342   0
+fragment      channel u_slice2 to u_slice3  131   0       1,362   0       1,334   0
+pixel         inside each slice             531   4,481   33,428  14,330  66,814  0
+pixel         channel u_slice0 to u_slice1  129   0       1,342   0       1,297   0
+pixel         channel u_slice1 to u_slice2  129   0       1,342   0       1,321   0
+pixel         channel u_slice2 to u_slice3  129   0       1,342   0       1,313   0
+pixel         east strip                    686   3,429   12,830  3,606   7,565   0
+pixel ready   inside each slice             4     14      164     357     572     0
+pixel ready   channel u_slice0 to u_slice1  1     0       0       0       20      0
+pixel ready   channel u_slice1 to u_slice2  1     0       0       0       21      0
+pixel ready   channel u_slice2 to u_slice3  1     0       0       0       21      0
+pixel ready   east strip                    3     101     28      7       176     2
+return lanes  west strip                    45    701     1,168   8,664   1,886   0
+return lanes  inside each slice             81    169     2,540   493     19,576  0
+return lanes  channel u_slice0 to u_slice1  21    0       227     0       203     0
+return lanes  channel u_slice1 to u_slice2  21    0       227     0       206     0
+return lanes  channel u_slice2 to u_slice3  21    0       227     0       205     0
+============  ============================  ====  ======  ======  ======  ======  =========
+
+Repeaters, wires and slew
+-------------------------
+
+Repeaters are the buffers and inverters on the bus nets, and delay cells are counted apart. The
+longest unbuffered wire is the routed path from a net's driver to its farthest bus sink, named
+by the bus pin whose trace found the net. The slew is the worst at any pin of the segment's
+nets at the slow corner, from the timer on the flow's extracted parasitics (``6_final.spef``)
+of each level. Inside the slice the bus inputs are driven as the slice's constraints state, so
+the slew at a slice input from its real neighbour is the one in the channel rows, which the top
+times with the slices' timing views.
+
+============  ============================  =========  ===========  =================  =============================  =========  =========================================
+bus           segment                       repeaters  delay cells  longest wire (um)  on                             slew (ns)  at
+============  ============================  =========  ===========  =================  =============================  =========  =========================================
+fragment      west strip                    188        221          451                ``frag_data[96]``              0.646      ``u_slice0/frag_in_sel[1]``
+fragment      inside each slice             403        0            1,055              ``frag_out_data[78]``          1.045      ``output9268/A``
+fragment      channel u_slice0 to u_slice1  0          0            21                 ``u_slice0/frag_out_data[0]``  0.676      ``u_slice1/frag_in_sel[2]``
+fragment      channel u_slice1 to u_slice2  0          0            21                 ``u_slice1/frag_out_data[0]``  0.676      ``u_slice2/frag_in_sel[2]``
+fragment      channel u_slice2 to u_slice3  0          0            21                 ``u_slice2/frag_out_data[0]``  0.676      ``u_slice3/frag_in_sel[2]``
+pixel         inside each slice             273        0            906                ``pix_in_data[47]``            0.381      ``_35144_/B_N``
+pixel         channel u_slice0 to u_slice1  0          0            21                 ``u_slice0/pix_out_data[0]``   1.182      ``u_slice1/pix_in_data[32]``
+pixel         channel u_slice1 to u_slice2  0          0            21                 ``u_slice1/pix_out_data[0]``   1.182      ``u_slice2/pix_in_data[32]``
+pixel         channel u_slice2 to u_slice3  0          0            21                 ``u_slice2/pix_out_data[0]``   1.182      ``u_slice3/pix_in_data[32]``
+pixel         east strip                    302        126          189                ``pix_data[12]``               0.477      ``u_pix_egress.pix_data[12]$_DFF_P_/Q``
+pixel ready   inside each slice             2          0            493                ``pix_in_ready``               0.441      ``pix_in_ready``
+pixel ready   channel u_slice0 to u_slice1  0          0            21                 ``u_slice0/pix_out_ready``     0.653      ``u_slice1/pix_in_ready``
+pixel ready   channel u_slice1 to u_slice2  0          0            21                 ``u_slice1/pix_out_ready``     0.653      ``u_slice2/pix_in_ready``
+pixel ready   channel u_slice2 to u_slice3  0          0            21                 ``u_slice2/pix_out_ready``     0.653      ``u_slice3/pix_in_ready``
+pixel ready   east strip                    1          0            184                ``pix_ready``                  0.364      ``u_slice3/pix_out_ready``
+return lanes  west strip                    10         3            543                ``u_slice0/ret_out[26]``       0.484      ``u_return_egress.lanes[18]$_DFF_PP0_/D``
+return lanes  inside each slice             43         10           1,072              ``ret_in[9]``                  0.296      ``hold20057/A``
+return lanes  channel u_slice0 to u_slice1  0          0            21                 ``u_slice0/ret_in[0]``         1.174      ``u_slice0/ret_in[18]``
+return lanes  channel u_slice1 to u_slice2  0          0            21                 ``u_slice1/ret_in[0]``         1.174      ``u_slice1/ret_in[18]``
+return lanes  channel u_slice2 to u_slice3  0          0            21                 ``u_slice2/ret_in[0]``         1.093      ``u_slice2/ret_in[2]``
+============  ============================  =========  ===========  =================  =============================  =========  =========================================
+
+============  =================  ========================  =====  ======  ====  ======  ====
+bus           segment            kind                      cells  x from  x to  y from  y to
+============  =================  ========================  =====  ======  ====  ======  ====
+fragment      west strip         hold buffer               41     366     445   183     244
+fragment      west strip         hold delay cell           221    14      442   130     255
+fragment      west strip         port buffer               129    11      443   134     251
+fragment      west strip         repair buffer             18     267     394   138     240
+fragment      inside each slice  hold buffer               5      13      500   104     153
+fragment      inside each slice  port buffer               263    11      1026  66      229
+fragment      inside each slice  repair buffer             135    72      695   21      391
+pixel         inside each slice  hold buffer               15     1018    1021  225     316
+pixel         inside each slice  port buffer               258    476     1026  62      403
+pixel         east strip         hold buffer               173    4691    4904  232     429
+pixel         east strip         hold delay cell           126    4872    4908  248     414
+pixel         east strip         port buffer               129    4770    4909  240     410
+pixel ready   inside each slice  port buffer               2      486     974   232     395
+pixel ready   east strip         port buffer               1      4746    4746  259     259
+return lanes  west strip         hold buffer               2      406     408   112     112
+return lanes  west strip         hold delay cell           3      12      16    93      112
+return lanes  west strip         port buffer               4      11      28    93      108
+return lanes  west strip         repair buffer             4      415     429   289     372
+return lanes  inside each slice  hold buffer               18     11      30    40      81
+return lanes  inside each slice  hold delay cell           10     12      31    51      81
+return lanes  inside each slice  port buffer               7      11      40    40      74
+return lanes  inside each slice  repair buffer (inverter)  18     583     1025  51      74
+============  =================  ========================  =====  ======  ====  ======  ====
+
+Logic at the bus ends
+---------------------
+
+The cells, other than repeaters, that drive or receive the bus nets behind each edge's pins.
+Inside the slice these are the stations, and the feedthrough return lanes have none.
+
+============  =====  ==================  =====  ======  ====  ======  ====
+bus           level  behind              cells  x from  x to  y from  y to
+============  =====  ==================  =====  ======  ====  ======  ====
+fragment      slice  east pins           131    28      528   28      244
+fragment      slice  west pins           133    17      528   55      240
+pixel         slice  east pins           129    911     1019  36      452
+pixel         slice  west pins           129    588     941   43      410
+pixel ready   slice  east pins           2      958     959   403     406
+pixel ready   slice  west pins           1      643     643   418     418
+return lanes  slice  west pins           7      19      30    40      77
+fragment      top    u_slice0 west pins  132    46      453   123     251
+fragment      top    west pins           130    20      453   134     251
+pixel         top    east pins           129    4732    4899  244     414
+pixel         top    u_slice3 east pins  257    4692    4807  236     425
+pixel ready   top    east pins           1      4743    4743  251     251
+pixel ready   top    u_slice3 east pins  1      4698    4698  176     176
+return lanes  top    u_slice0 west pins  28     329     427   100     516
+return lanes  top    west pins           4      20      88    100     108
+============  =====  ==================  =====  ======  ====  ======  ====
+
+Supply straps across the bus rows
+---------------------------------
+
+Straps of the power grid on a bus pin layer between the lowest and the highest bus pin, widened
+by 1 um (50.24 to 334.90 um in the slice and 91.82 to 376.48 um at the top).
+
+=====  ===  ======  ======  ======  ======  ====
+level  net  layer   y from  y to    x from  x to
+=====  ===  ======  ======  ======  ======  ====
+slice  VDD  Metal5  53.81   54.81   54      1014
+slice  VSS  Metal5  80.27   81.27   28      989
+slice  VDD  Metal5  106.73  107.73  54      1014
+=====  ===  ======  ======  ======  ======  ====
+
+Slice pins without a neighbour
+------------------------------
+
+============  ========  ===============================================  ==========
+bus           slice     pins                                             at the top
+============  ========  ===============================================  ==========
+fragment      u_slice0  ``frag_out_sel[3]``                              open
+fragment      u_slice1  ``frag_out_sel[3]``                              open
+fragment      u_slice1  ``frag_in_sel[3]``                               tied low
+fragment      u_slice2  ``frag_out_sel[3]``                              open
+fragment      u_slice2  ``frag_in_sel[3]``                               tied low
+fragment      u_slice3  ``frag_out_data[127:0]``, ``frag_out_sel[3:0]``  open
+fragment      u_slice3  ``frag_in_sel[3]``                               tied low
+pixel         u_slice0  ``pix_in_data[127:0]``, ``pix_in_valid``         tied low
+pixel ready   u_slice0  ``pix_in_ready``                                 open
+return lanes  u_slice1  ``ret_out[27:21]``                               open
+return lanes  u_slice2  ``ret_out[27:21]``                               open
+return lanes  u_slice3  ``ret_out[27:21]``                               open
+return lanes  u_slice3  ``ret_in[20:0]``                                 tied low
+============  ========  ===============================================  ==========
+
+.. Generated by make bus-plan, end
 
 Slack per segment
 =================
