@@ -74,23 +74,12 @@ ci-implementation:
 	$(MAKE) LAYOUT_THREADS=$(CI_LAYOUT_THREADS) synth-slice synth-top eq-slice eq-top place-slice \
 	    eq-placed-slice check-floorplan scan-shift-slice early
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF := build/handoff
-SLICE_BASE := build/aa_slice/results/ihp-sg13g2/aa_slice/base
-TOP_BASE := build/sayama_aa/results/ihp-sg13g2/sayama_aa/base
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF at each corner and stand-alone SDC
+# They are taken from the routed layouts and their sign-off runs, so make signoff comes first.
+-include flow/handoff.mk
 
-handoff: synth-slice synth-top
-	$(MAKE) layout-slice
-	$(MAKE) layout-top
-	mkdir -p $(HANDOFF)
-	cp build/aa_slice/final/aa_slice.gds build/aa_slice/views/aa_slice.lef build/aa_slice/views/aa_slice_*.lib $(HANDOFF)/
-	cp $(SLICE_BASE)/6_final.v $(HANDOFF)/aa_slice.v
-	cp $(SLICE_BASE)/6_final.spef $(HANDOFF)/aa_slice.spef
-	cp build/sayama_aa/final/sayama_aa.gds $(HANDOFF)/
-	cp $(TOP_BASE)/6_final.v $(HANDOFF)/sayama_aa.v
-	cp $(TOP_BASE)/6_final.spef $(HANDOFF)/sayama_aa.spef
-	cp constraints/*.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+handoff:
+	$(MAKE) handoff-views
 
 # Draw the README's picture from the top's merged GDS, with the slices' own layout in it
 PYTHON_EXE ?= python3
@@ -98,11 +87,15 @@ PYTHON_EXE ?= python3
 readme-picture:
 	$(PYTHON_EXE) scripts/gds_picture.py build/sayama_aa/final/sayama_aa.gds doc/layout.png 960
 
-# Rebuild every level from the RTL and sign it off, with the project's own checks
-signoff: handoff
+# Rebuild every level from the RTL and sign it off, with the project's own checks, then collect
+# the hand-off views
+signoff: synth-slice synth-top
+	$(MAKE) layout-slice
+	$(MAKE) layout-top
 	$(SIGNOFF) run signoff/aa_slice.toml --out build/signoff/aa_slice
 	$(SIGNOFF) run signoff/sayama_aa.toml --out build/signoff/sayama_aa
 	$(MAKE) scan-shift flat-timing latency-split latency-split-routed reset-xcheck check-floorplan check-floorplan-top
+	$(MAKE) handoff-views
 
 clean:
 	rm -rf build/*

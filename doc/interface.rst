@@ -316,10 +316,11 @@ with its valid held until the slave's ready rises, which is at most 4 ``axi_clk`
 cycles after the later reset's release. The fragment link is idle after ``rst_n``
 until the credits arrive, because the rasterizer's counts start at 0.
 
-Integration notes
-=================
+Connection rules
+================
 
-The chip team must connect the block as follows.
+The chip team must connect the block as follows. The Sayama-AA integration document gives
+the outline, pins, power straps, clock figures, scan chains and hand-off views.
 
 * ``axi_clk`` must come from the same source as ``clk``, at half its rate, with each
   rising edge on a rising edge of ``clk``. The constraints assume that the two edges
