@@ -14,7 +14,8 @@ undefined, so that states differing only in dead data are counted once.
 Results
 -------
 
-Command: ``make model`` (``model/run.sh``, two verifier threads, build files in ``build/model``).
+Command: ``MODEL_THREADS=1 make model`` (``model/run.sh``, one verifier thread, build files in
+``build/model`` unless ``BUILD_DIR`` names another folder).
 
 .. list-table::
    :header-rows: 1
@@ -30,41 +31,59 @@ Command: ``make model`` (``model/run.sh``, two verifier threads, build files in 
      - no error
      - no error
      - 2,980,922
-     - 80 s
+     - 135 s
    * - ``protocol_strict``
      - no tile other than the faulty one may be lost
      - fails "recovery within one tile"
      - fails, trace C2
-     - 1,559,927
-     - 40 s
+     - 2,003,911
+     - 97 s
    * - ``protocol_early_start``
      - rasterizer starts a tile before the previous first is sent
      - fails "no protocol error without a fault"
      - fails, trace C3
-     - 300
+     - 703
      - below 1 s
    * - ``insertion``
-     - as specified, decide in issue order
+     - as the slice does it, decide in issue order
      - no error
      - no error
-     - 2,888,334
-     - 107 s
-   * - ``insertion_out_of_order``
-     - decide in walk completion order
+     - 2,530,741
+     - 124 s
+   * - ``insertion_lost_merge``
+     - a merge or absorb writes the target without the newcomer's samples
      - fails "each pixel equals sequential insertion in arrival order"
-     - fails, trace C4
-     - 916,999
-     - 27 s
+     - fails
+     - 842,781
+     - 30 s
+   * - ``insertion_unguarded_read``
+     - the head is read ahead of issue while the pixel is in the pending table
+     - fails "read-ahead head is current"
+     - fails, trace C5
+     - 2,173,388
+     - 70 s
+   * - ``insertion_bypass_all``
+     - every insertion bypasses the head, whatever its head-valid bit
+     - fails "every entry on one list or free"
+     - fails
+     - 2,105
+     - below 1 s
    * - ``throughput.py``
-     - 100 tiles, seed 1, costs below
+     - plan costs, 100 tiles, seed 1
      - at least 0.95
      - 0.822 fragments per cycle
      -
      - 2 s
+   * - ``throughput.py``
+     - RTL costs, the testbench's 48-tile draw, seed 1
+     - at least 0.95
+     - 0.916 fragments per cycle while sending
+     -
+     - 2 s
 
 The failing variants are part of the run, so that every check is seen to fail on a bad design.
-With two threads the search order varies, so the state count at which a failing variant stops
-varies from run to run. The counts of the passing models do not.
+With one thread the search order is fixed, so the state counts repeat from run to run. The whole
+run took 9 minutes 9 seconds on one core.
 
 Message model
 -------------
@@ -106,132 +125,231 @@ Insertion pipeline model
 ------------------------
 
 ``model/insertion.m`` is cycle-accurate: one rule is one clock edge, with or without a new fragment
-at the FIFO input. It holds the head table, the pool (mask, depth, surface, next pointer), the free
-map, the counters F and L, the input FIFO, and the pending table with each insertion's stage, walk
-record and write list. A sequential reference list per pixel is updated at arrival with the rules
-of the insertion section of the specification.
+at the FIFO input. It holds the head SRAM with its head-valid bits (``listed``), the pool (mask,
+depth, surface, next pointer), the free map, the counters F and L, the input FIFO, the head read
+pipeline (SRAM output and capture register) with the age of the read ahead of issue, the two walk
+slots, the three mask-update stages, the pending table and the write queue. A sequential reference
+list per pixel is updated at arrival with the rules of the insertion section of the specification.
 
-The pipeline it checks is the following.
+The pipeline it checks is that of ``insert_ctrl``:
 
-* Issue takes the FIFO head in order. It waits while its pixel is in the pending table, while both
-  walk slots are busy, and in a cycle in which the head port is written.
-* The head read takes two cycles (access, correction), each hop two cycles (access, correction and
-  next address). The two walk slots share the pool port, the older walk first.
-* After its walk an insertion is decided, one a cycle and in issue order. The decide stage applies
-  the depth test, unlink, merge, allocation or absorb, updates the free map, F and L at once, and
-  builds the write list: the new entry first, then the surviving entries whose mask or next pointer
-  changed, then the head.
-* Write-back serves one write a cycle in decide order and has priority over walk reads on the pool
-  port and over issue on the head port. The last write removes the pixel from the pending table.
+* Issue takes the FIFO head in order and waits while its pixel is in the pending table, while the
+  pending table or the contexts are full, or while it needs a walk slot and the slot whose turn it
+  is (the slots take alternate cycles) is still walking.
+* A pixel whose head-valid bit is clear is issued without a head read and without a slot, and is
+  decided as an empty list.
+* For a pixel with a list, the head is read ahead of issue (``early_read``) once the fragment is at
+  the FIFO head and its pixel is not pending. Two cycles later (``early_age`` 2) the captured head
+  lets the walk start with its first pool read in the issue cycle (``issue_early``). With no read
+  ahead under way and the slot free, the head is read in the issue cycle instead (``issue_late``)
+  and the walk starts in the slot's next turn.
+* A hop reads the pool in the slot's turn and uses the captured word in its next turn, where the
+  next read is issued as well. Walk reads go ahead of write-backs on the pool port. Head reads of
+  issue go ahead of head writes.
+* Each walked entry is depth-tested when it is captured. Three stages later an unlinked entry goes
+  back to the free map, and a surviving entry writes back the previous survivor when that one's
+  mask or successor changed. The walk is ready for its decision a cycle after its last entry
+  leaves those stages.
+* Decisions are taken one a cycle and in issue order. A decision updates F and L, takes the lowest
+  free entry of the map, and queues its first command (the new entry, the merge or absorb target,
+  or the last survivor, together with the head write) and, when needed, a second one that makes the
+  last survivor the tail.
+* The write queue writes one command a cycle. The command that carries an insertion's release
+  removes its pixel from the pending table, and a head write sets the pixel's head-valid bit to the
+  valid bit that it writes.
+* Walk reads and decisions are held while queued commands and reads whose entries are still in the
+  pipeline exceed the hold level.
+
+At the start of a tile every head word holds a valid pointer to entry 0, as an earlier tile leaves
+it, while the pool holds no defined data. A walk that followed such a head would read undefined
+data, which the verifier reports as an error. Entries are dropped when they return to the free map
+for the same reason.
 
 The size is 2 pixels, 3 pool entries, a list limit of 2, masks of 2 samples, 2 surfaces, 2 depth
-values and an input FIFO of 1 entry. Pixels and surfaces are symmetric. Per-sample depth equals
-the centre depth (slopes zero).
+values, an input FIFO of 1 entry, a pending table and 2 contexts of 2 entries, a write queue of 4
+commands with a hold level of 2, and at most 5 fragments a tile. Pixels and surfaces are symmetric.
+Per-sample depth equals the centre depth (slopes zero). Only masks 01 and 11 arrive. Mask 10 is
+still reached in the pool by depth losses, and every merge, absorb and partial loss occurs.
 
-The invariants are: no entry is reached twice from the heads and no list loops; no list exceeds the
-limit; every entry is free or on exactly one list whenever no decided insertion has writes left;
-every sample of an idle pixel belongs to at most one fragment; every idle pixel's list equals the
-sequential reference in arrival order (masks, depths, surfaces and order); F and L equal the
-reference and the free map and heads whenever the pipeline is empty; and no deadlock (a state in
-which every enabled rule leaves the state unchanged is an error).
+The invariants are: the head-valid bit of every pixel outside the pipeline agrees with its head;
+no entry is reached twice from those pixels' lists, no list loops or exceeds the limit, and none of
+their entries is free; every entry is free or on exactly one list whenever the pending table is
+empty; every sample of an idle pixel belongs to at most one fragment; every idle pixel's list
+equals the sequential reference in arrival order (masks, depths, surfaces and order); F and L equal
+the reference and the free map and heads whenever the pipeline is empty. Two assertions hold at
+every cycle: a walk that starts from a head read ahead of issue uses the pixel's current head,
+and the write queue never overflows. A pipeline that holds work and does nothing for three cycles
+running is reported as a deadlock.
 
-The full run with arrival masks 01, 10 and 11 did not finish in ten minutes (over 21 million states
-before the idle fields were undefined, over 6 million after). The model therefore offers only
-masks 01 and 11 at the input. Mask 10 is still reached in the pool by depth losses, and every
-merge, absorb and partial loss occurs. Not modelled: SEC-DED damage (uncorrectable head, word 0 or
-word 1), the eight-entry limit at its real size, slopes, more than two insertions in flight (one a
-pixel), and resolve, which is reduced to clearing the tile when the pipeline is empty.
+Where it differs from the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model's pipeline is the slice's before the head-valid register. It does not cover the head
-read ahead of issue, nor the bypass of a pixel without a list, which reads no head and takes no walk
-slot. It also returns unlinked entries to the free map at the decision, where the slice returns them
-during the walk. These parts are checked only by the testbench.
+The lists of a pixel in the pending table are not checked, because the slice changes them in
+several writes and nothing reads them until the pixel leaves the table. Because unlinked entries go
+back to the free map during the walk, an older insertion can take an entry that a younger one has
+just unlinked. That entry is then reached from the older insertion's list and from the younger
+one's list until the younger one's writes land. The model found no case in which this is seen from
+outside the pending table.
+
+The model leaves out SEC-DED damage (uncorrectable head, word 0 or word 1), the eight-entry limit at
+its real size, slopes, resolve (reduced to clearing the tile when the pipeline is empty), issue of
+two fragments in consecutive cycles (the FIFO has one entry, so a new fragment reaches its head a
+cycle after the previous one leaves), and the pool words written one at a time (every command writes
+both words with their final values). A decision queues its first and second commands in one cycle,
+where the slice queues the second a cycle later. Tiles longer than 5 fragments are not explored. A
+run without that bound stopped unfinished after ten minutes at 10.2 million states, and with one
+mask-update stage instead of three it stopped after five minutes at 4.5 million states.
+
+At this size the write queue never holds more than two commands, and the hold is reached but never
+changes the explored states: a run with a hold level of 4 and a queue of 2 commands gives the same
+2,530,741 states and no overflow. The hold and the queue bound are therefore not checked by the
+model. The workload run exercises them (4,269 hold cycles in one slice).
+
+The variant that decides in walk completion order (C4, found before the head-valid register) no
+longer fails within five minutes, with or without the tile bound, so it is not part of the run. C4
+stays a testbench case. The variant ``insertion_lost_merge`` shows instead that the check of every
+pixel against the reference can fail.
 
 Throughput model
 ----------------
 
 ``model/throughput.py`` (Python 3, standard library only) simulates the rasterizer, the link of one
-fragment a cycle, four slices with 8-entry FIFOs and credits, and each slice's insertion pipeline
-as in the Murphi model, cycle by cycle. The rasterizer keeps the free-slice queue, starts a tile on
-its head once every open tile has sent its first fragment, and each cycle sends from the oldest
-open tile whose slice has a credit.
+fragment a cycle, four slices with 8-entry FIFOs and credits, and each slice's insertion pipeline,
+cycle by cycle. The rasterizer keeps the free-slice queue, starts a tile on its head once every
+open tile has sent its first fragment, and each cycle sends from the oldest open tile whose slice
+has a credit.
 
-The workload has 60% tiles of 400 fragments, 25% of 150 and 15% of 1,100 (100 tiles by default),
-each spread uniformly over a quarter as many pixels as fragments. An insertion lengthens its
-pixel's list with probability 0.73, which gives walks of 1.50 entries on average.
+The workload has 60% tiles of 400 fragments, 25% of 150 and 15% of 1,100, each spread uniformly
+over a fixed share of the 256 pixels. With ``--exact-mix`` the tile sizes are dealt in exact shares
+and shuffled, as the testbench deals its 48 tiles (29, 12 and 7). List lengths are drawn, not
+computed: an insertion lengthens its pixel's list with a fixed probability, and lists never
+shorten.
 
-.. list-table:: Cost parameters
+``--costs`` selects the slice pipeline. ``plan`` is the pipeline of the architecture plan, in which
+every walk holds its slot for the head read, write-backs go ahead of walk reads, and resolve takes
+520 cycles. ``rtl`` is the pipeline of ``insert_ctrl`` as the insertion model above describes it:
+the head-valid register and the bypass, the head read ahead of issue, slots that take turns, walk
+reads ahead of write-backs, the write queue with its hold, 6 contexts and 16 pending entries.
+
+.. list-table:: Costs of the two pipelines
    :header-rows: 1
 
    * - option
-     - default
-     - meaning
-   * - ``--walk-slots``
-     - 2
-     - walks in flight
-   * - ``--head-cycles``
-     - 2
-     - slot cycles of the head read
+     - ``plan``
+     - ``rtl``
+     - source of the ``rtl`` value
+   * - ``--walk-slots``, ``--head-cycles``, ``--decide-latency``
+     - 2, 2, 2
+     - not used
+     - the RTL's slot turns and stages are modelled
+   * - ``--token-latency``
+     - not used
+     - 5
+     - RTL: pool read to mask-update stage t3
+   * - ``--queue-depth``, ``--contexts``, ``--pending``
+     - not used
+     - 8, 6, 16
+     - RTL parameters, hold above 6 queued commands and reads in flight
    * - ``--writes-base``, ``--writes-extra``
      - 1, 0.3
-     - pool writes an insertion (1.3 on average)
-   * - ``--decide-latency``
-     - 2
-     - cycles from the end of a walk to its decision
-   * - ``--resolve-cycles``
-     - 520
-     - resolve of a tile, no insertion meanwhile
-   * - ``--fifo-depth``
-     - 8
-     - slice FIFO and credits
-   * - ``--link-latency``, ``--credit-latency``
-     - 2, 3
-     - pin to FIFO of slice 0 (one more a slice), FIFO read to the rasterizer's count
+     - 1, 0.114
+     - measured: 5,905 pool writes for 5,300 insertions
+   * - ``--flush-rate``
+     - not used
+     - 0
+     - modelled: every extra write is a second command
+   * - ``--grow``, ``--grow-empty``
+     - 0.73, 0.73
+     - 0.50, 1.0
+     - modelled, chosen for a mean walk of 1.52 entries (the testbench's 1.523)
+   * - ``--fragments-per-pixel``
+     - 4
+     - 4.5
+     - the testbench's workload tile
+   * - ``--resolve-cycles``, ``--resolve-per-entry``
+     - 520, 0
+     - 301, 0
+     - measured: the workload run's mean
+   * - ``--fifo-depth``, ``--link-latency``, ``--credit-latency``
+     - 8, 2, 3
+     - 8, 2, 3
+     - RTL and interface
 
-The model gives 0.822 fragments per cycle (0.788 and 0.819 with seeds 2 and 3), short of the 0.95
-that the specification requires of this model before ``insert_ctrl`` is written. The walk slots
-bind: every insertion holds a slot for 2 + 2L cycles, and write-back takes pool cycles from the
-hops, so the FIFO head waits for a slot in about 45% of cycles while the pool port is busy only 55
-to 60% of the time. Resolve adds 520 cycles a tile in which the slice inserts nothing. Neither alone
-is enough:
+The model prints two rates. ``fragments_per_cycle`` runs to the end of the last resolve.
+``fragments_per_cycle_sending`` runs from the first to the last fragment sent, which is how the
+testbench measures its draws, so that is the figure to compare.
 
-.. list-table:: Figures with one or two costs changed (seed 1)
+With the plan's costs the model gives 0.822 fragments per cycle on 100 tiles (0.788 and 0.819 with
+seeds 2 and 3), as before. The walk slots bind there: every insertion holds a slot for 2 + 2L
+cycles, and write-back takes pool cycles from the hops. The smallest change of the plan's costs
+that reached 0.95 was three walk slots together with a resolve of about 260 cycles. The slice
+took another way, with the head-valid register, the read ahead of issue and a resolve that skips
+empty pixels.
+
+With the RTL's costs the model and the testbench's workload run compare as follows. The model's
+seeds draw other tiles than the testbench's seeds, so the ranges compare, not the rows.
+
+.. list-table:: Fragments per 1,000 cycles, 48-tile draw, first to last fragment sent
    :header-rows: 1
 
-   * - change
-     - fragments per cycle
-   * - none
-     - 0.822
-   * - one pool write an insertion
-     - 0.853
-   * - FIFOs of 32
-     - 0.834
-   * - three walk slots
-     - 0.877
-   * - head read outside the walk slot
-     - 0.885
-   * - resolve of 260 cycles
-     - 0.908
-   * - resolve of 130 cycles
-     - 0.945
-   * - three walk slots and resolve of 260 cycles
-     - 0.958
-   * - four walk slots and resolve of 260 cycles
-     - 0.965
-   * - resolve fully overlapped with the next tile
-     - 0.977
+   * - seeds
+     - testbench workload run (one draw a seed)
+     - model, ``--costs rtl --tiles 48 --exact-mix``
+   * - 1 to 12
+     - 881 to 912, mean 899 (901 for seed 1)
+     - 903 to 952, mean 929 (916 for seed 1)
 
-The smallest change that reaches 0.95 is three walk slots together with a resolve of about 260
-cycles. A resolve of 260 cycles needs the head clear to leave the head port (a 256-bit valid
-register instead of a written head) and the resolve's pool reads to overlap the head reads. To
-recompute the figure from the RTL's measured costs, run for example
-``python3 model/throughput.py --walk-slots 3 --resolve-cycles 260 --writes-extra 0.25``.
+On 100 tiles drawn by share (seeds 1 to 3) the model gives 960, 953 and 939 while sending, and
+953, 947 and 933 to the end of the last resolve.
 
-The costs above, and the figure of 0.822, predate the slice's head-valid register. The slice now
-needs no head read for a pixel without a list and reads the other heads ahead of issue, so a walk
-holds its slot for 2L cycles, or none for a pixel without a list, and resolve skips empty pixels.
-The testbench's workload run measures this slice at 901 fragments per 1,000 cycles (727 before the
-change), with resolve at about 301 cycles a tile and 3.09 cycles per fragment.
+Slice 0 of the workload run with seed 3 was measured in the RTL. Beside it stands slice 0 of the
+model with seed 3. The model's wait counters follow its own definitions, which may count
+overlapping causes differently from the RTL's.
+
+.. list-table:: One slice, per insertion
+   :header-rows: 1
+
+   * - figure
+     - RTL, measured (5,300 insertions)
+     - model (5,600 insertions)
+   * - cycles in run with the FIFO not empty
+     - 3.09
+     - 2.99
+   * - pool reads
+     - 1.455
+     - 1.58
+   * - pool writes
+     - 1.114
+     - 1.114
+   * - pool port idle
+     - 0.52
+     - 0.44
+   * - issue waits for a pending pixel
+     - 0.43
+     - 0.34
+   * - issue waits for a context
+     - 0.30
+     - 0.22
+   * - issue waits for the walk slot
+     - 1.27
+     - 1.34
+   * - walks held by the write queue
+     - 0.81
+     - 0.66
+   * - resolve, cycles a tile
+     - 281
+     - 301
+
+The model is about 3% faster than the testbench. Per insertion it walks more entries than the
+slice did, yet spends fewer cycles, because it waits less for pending pixels, for contexts and for
+room in the write queue. Its lists only grow, so the same pixel comes back with a longer list
+rather than an emptied one, and its extra pool writes all come as second commands at the decision,
+where the slice writes survivors back during the walk and holds the decision in that cycle. These
+are modelled costs. With seed 3 (927 while sending), moving part of the extra writes into the walk
+(``--flush-rate 0.045 --writes-extra 0.05``) gives 931, a resolve of one cycle per linked entry
+(``--resolve-cycles 0 --resolve-per-entry 1``) gives 933, and a write queue of 6 entries gives 917.
+None of these closes the gap, so the model's figure is an upper estimate of the block's rate, and
+the workload run (``bench_fragments_per_kcycle``) stays the figure that sign-off judges.
 
 Decisions
 ---------
@@ -252,15 +370,24 @@ The models rest on the following decisions, which the specification must state.
    tile (C2). The dispatcher cannot tell a wrongly opened tag from a correct one, so the
    specification states this as the recovery bound: a cleared `last` loses only its own tile, a
    wrong tag at most its own tile and the tile that owns the tag.
-#. Decisions (depth test result, unlink, allocation, free map, F and L) are taken one a cycle in
-   issue order, which is FIFO order. Taken in walk completion order, a short walk can take the last
-   free entry ahead of an older insertion, and the pixels differ from insertion in arrival order
-   (C4).
-#. Write-back is one write a cycle in decide order, with priority over walk reads and head reads.
-   The new entry is written before the pointer that links it. An entry unlinked by one insertion
-   can then be allocated by the next, and no pointer reaches it twice at any cycle.
-#. The pending table holds a pixel from issue until its last write. Insertions that write nothing
-   leave it at their decision.
+#. Decisions (allocation, merge or absorb, F and L) are taken one a cycle in issue order, which is
+   FIFO order. Taken in walk completion order, a short walk can take the last free entry ahead of
+   an older insertion, and the pixels differ from insertion in arrival order (C4).
+#. Write-back is one command a cycle in queue order. Walk reads go ahead of pool writes and head
+   reads of issue go ahead of head writes, and walks and decisions are held while the queue lacks
+   room. A new entry is written in the same cycle as the head that links it. An unlinked entry
+   returns to the free map during the walk, so an older insertion can allocate an entry that a
+   younger one unlinked while the younger one's pixel still points to it. Only lists of pixels in
+   the pending table are affected, and nothing reads them.
+#. The pending table holds a pixel from issue until the command that carries its release has been
+   written. Every decision queues at least one command, also when it writes nothing.
+#. The head of the FIFO's fragment is read ahead of issue only while its pixel is not in the
+   pending table, and the read is kept until the fragment issues. No head write to that pixel can
+   come in between, because only a pending insertion writes a pixel's head. Read while the pixel is
+   pending, the head can be overwritten before the fragment issues, and the walk starts from a
+   stale head (C5). A pixel whose head-valid bit is clear is inserted as an empty list without a
+   head read. The bit is written with the head, in the same command, so it is current whenever
+   the pixel is not pending.
 
 Counterexamples and testbench tests
 -----------------------------------
@@ -298,3 +425,11 @@ Counterexamples and testbench tests
      - Bring the pool to one or two free entries, then send back to back a fragment to a pixel
        with a two-entry list and one to a pixel with a one-entry list, both needing a new entry.
        Compare both pixels with the reference model.
+   * - C5
+     - Found with the read ahead of issue unguarded. Pixel 1 has a one-entry list (entry 0).
+       Fragment B for pixel 1 is issued and walks entry 0, and fragment C for pixel 1 reaches the
+       FIFO head while B is pending. C's head is read ahead and captures entry 0. B allocates
+       entry 1 and writes the head of pixel 1 to it. After B's release, C starts its walk from
+       entry 0 and misses entry 1.
+     - Send back to back three fragments to one pixel with a list, the last two needing new
+       entries, then one to another pixel. Compare every pixel with the reference model.

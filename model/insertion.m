@@ -8,10 +8,18 @@ const
   SURFACES: 2;
   DEPTHS: 2;
   FIFO_DEPTH: 1;
-  IN_FLIGHT: 2;
+  PENDING: 2;
+  CONTEXTS: 2;
+  QUEUE_DEPTH: 4;
+  HOLD_LEVEL: 2;
+  QUIET_LIMIT: 4;
+  TOKEN_STAGES: 3;
+  TILE_FRAGMENTS: 5;
   IN_ORDER_DECIDE: true;
+  READ_AHEAD_GUARDED: true;
+  BYPASS_USES_LISTED: true;
+  MERGE_WRITES_REMAINING: true;
   FULL_MASKS: false;
-  WRITE_LIST: LIMIT + 2;
 
 type
   Pixel: scalarset(PIXELS);
@@ -21,6 +29,7 @@ type
   Depth: 0..DEPTHS-1;
   Surface: scalarset(SURFACES);
   ListLength: 0..LIMIT;
+  Slot: 0..1;
 
   Fragment: record
     pixel: Pixel;
@@ -52,33 +61,43 @@ type
   end;
   WorkList: array [0..LIMIT-1] of Work;
 
-  Write: record
-    to_head: boolean;
+  Command: record
+    pool_write: boolean;
     address: Address;
     entry: Entry;
+    head_write: boolean;
+    pixel: Pixel;
     head: Head;
+    release: boolean;
   end;
 
-  Stage: enum { HEAD_ACCESS, HEAD_CORRECT, HOP_WAIT, HOP_ACCESS, HOP_CORRECT, WALKED, DECIDED };
+  -- HEAD_WAIT: head read at issue, HOP: pool read in flight, HELD: walk held by the write queue,
+  -- TOKENS: walk ended, its last entry still in the mask-update stages, WALKED: ready for the decision
+  Stage: enum { HEAD_WAIT, HOP, HELD, TOKENS, WALKED, DECIDED };
 
   Insertion: record
     fragment: Fragment;
     stage: Stage;
+    slot: Slot;
     head: Head;
     address: Address;
     capture: Entry;
     walk: WorkList;
     walked: ListLength;
-    writes: array [0..WRITE_LIST-1] of Write;
-    write_count: 0..WRITE_LIST;
-    write_next: 0..WRITE_LIST;
-    unlinked: array [Address] of boolean;
-    decide_rank: 0..IN_FLIGHT-1;
+    remaining: Mask;
+  end;
+
+  Token: record
+    valid: boolean;
+    pixel: Pixel;
+    index: 0..LIMIT-1;
+    last: boolean;
   end;
 
 var
   pool: array [Address] of Entry;
   head: array [Pixel] of Head;
+  listed: array [Pixel] of boolean;
   free: array [Address] of boolean;
   free_count: 0..POOL;
   empty_count: 0..PIXELS;
@@ -86,9 +105,24 @@ var
   fifo: array [0..FIFO_DEPTH-1] of Fragment;
   fifo_count: 0..FIFO_DEPTH;
 
+  phase: Slot;
+  early_age: 0..3;
+  head_read_last: boolean;
+  head_out: Head;
+  head_capture: Head;
+
   -- pending table, oldest first
-  insertion: array [0..IN_FLIGHT-1] of Insertion;
-  in_flight: 0..IN_FLIGHT;
+  insertion: array [0..PENDING-1] of Insertion;
+  in_flight: 0..PENDING;
+
+  -- mask-update stages t1 to t3
+  token: array [1..TOKEN_STAGES] of Token;
+
+  queue: array [0..QUEUE_DEPTH-1] of Command;
+  queue_count: 0..QUEUE_DEPTH;
+
+  quiet: 0..QUIET_LIMIT;
+  arrived: 0..TILE_FRAGMENTS;
 
   -- sequential reference in arrival order
   reference: array [Pixel] of WorkList;
@@ -96,57 +130,55 @@ var
   reference_free: 0..POOL;
   reference_empty: 0..PIXELS;
 
--- insertion rules of one fragment on a walked list
-procedure insert(var list: WorkList; length: ListLength; f: Fragment;
-                 var free_entries: 0..POOL; var empty_lists: 0..PIXELS;
-                 var allocate: boolean; var remaining: Mask);
-var kept: ListLength; target: 0..LIMIT; any: boolean;
+-- depth test of one entry against the newcomer
+procedure test_entry(var w: Work; f: Fragment; var remaining: Mask);
+var any: boolean;
 begin
-  remaining := f.mask;
-  allocate := false;
-
-  -- depth test against every entry
-  for i: 0..LIMIT-1 do
-    if i < length then
-      list[i].keep := true;
-      list[i].changed := false;
-      for s: Sample do
-        if f.mask[s] & list[i].mask[s] then
-          if list[i].surface = f.surface then
-            remaining[s] := false;
-          elsif f.depth < list[i].depth then
-            list[i].mask[s] := false;
-            list[i].changed := true;
-          else
-            remaining[s] := false;
-          end;
-        end;
+  w.changed := false;
+  for s: Sample do
+    if f.mask[s] & w.mask[s] then
+      if w.surface = f.surface then
+        remaining[s] := false;
+      elsif f.depth < w.depth then
+        w.mask[s] := false;
+        w.changed := true;
+      else
+        remaining[s] := false;
       end;
     end;
   end;
+  any := false;
+  for s: Sample do any := any | w.mask[s]; end;
+  w.keep := any;
+end;
 
-  -- unlink emptied entries
+-- unlink count, merge, allocation or absorb on a tested list
+procedure choose(var list: WorkList; length: ListLength; f: Fragment; remaining: Mask;
+                 var free_entries: 0..POOL; var empty_lists: 0..PIXELS; head_valid: boolean;
+                 var allocate: boolean; var target: 0..LIMIT);
+var kept: ListLength; any: boolean;
+begin
+  allocate := false;
+  target := LIMIT;
+
+  -- count unlinks and emptied lists
   kept := 0;
   for i: 0..LIMIT-1 do
     if i < length then
-      any := false;
-      for s: Sample do any := any | list[i].mask[s]; end;
-      if any then
+      if list[i].keep then
         kept := kept + 1;
       else
-        list[i].keep := false;
         free_entries := free_entries + 1;
       end;
     end;
   end;
-  if length > 0 & kept = 0 then empty_lists := empty_lists + 1; end;
+  if head_valid & kept = 0 then empty_lists := empty_lists + 1; end;
 
   any := false;
   for s: Sample do any := any | remaining[s]; end;
   if !any then return; end;
 
   -- merge into the first same-surface entry
-  target := LIMIT;
   for i: 0..LIMIT-1 do
     if target = LIMIT & i < length & list[i].keep & list[i].surface = f.surface then
       target := i;
@@ -180,13 +212,15 @@ begin
   end;
 end;
 
+-- heads of an earlier tile stay in the head SRAM, so give them a value that a walk must never use
 procedure clear_tile();
 begin
   undefine pool;
   for a: Address do free[a] := true; end;
   for p: Pixel do
-    head[p].valid := false;
-    undefine head[p].pointer;
+    head[p].valid := true;
+    head[p].pointer := 0;
+    listed[p] := false;
   end;
   free_count := POOL;
   empty_count := PIXELS;
@@ -194,14 +228,20 @@ begin
   for p: Pixel do reference_length[p] := 0; end;
   reference_free := POOL;
   reference_empty := PIXELS;
+  arrived := 0;
 end;
 
 -- sequential reference insertion at arrival
 procedure reference_insert(f: Fragment);
-var list: WorkList; allocate: boolean; remaining: Mask; length: 0..LIMIT;
+var list: WorkList; allocate: boolean; remaining: Mask; length: 0..LIMIT; target: 0..LIMIT;
 begin
   list := reference[f.pixel];
-  insert(list, reference_length[f.pixel], f, reference_free, reference_empty, allocate, remaining);
+  remaining := f.mask;
+  for i: 0..LIMIT-1 do
+    if i < reference_length[f.pixel] then test_entry(list[i], f, remaining); end;
+  end;
+  choose(list, reference_length[f.pixel], f, remaining, reference_free, reference_empty,
+         reference_length[f.pixel] > 0, allocate, target);
   undefine reference[f.pixel];
   length := 0;
   if allocate then
@@ -221,30 +261,71 @@ begin
   reference_length[f.pixel] := length;
 end;
 
--- decide stage: rules applied, free map and counters updated, write list built
-procedure decide(var ins: Insertion);
-var allocate: boolean; remaining: Mask; new_address: Address; found: boolean;
-    first_kept: 0..LIMIT; following: 0..LIMIT; next: Address; new_head: Head; w: Write;
+procedure push(c: Command);
 begin
-  insert(ins.walk, ins.walked, ins.fragment, free_count, empty_count, allocate, remaining);
-  for a: Address do ins.unlinked[a] := false; end;
+  assert queue_count < QUEUE_DEPTH "write queue overflow";
+  queue[queue_count] := c;
+  queue_count := queue_count + 1;
+end;
+
+function find(p: Pixel): 0..PENDING-1;
+var k: 0..PENDING-1;
+begin
+  k := 0;
+  for j: 0..PENDING-1 do
+    if j < in_flight & insertion[j].fragment.pixel = p then k := j; end;
+  end;
+  return k;
+end;
+
+function pending(p: Pixel): boolean;
+begin
+  return exists j: 0..PENDING-1 do j < in_flight & insertion[j].fragment.pixel = p end;
+end;
+
+function undecided(): 0..PENDING;
+var n: 0..PENDING;
+begin
+  n := 0;
+  for j: 0..PENDING-1 do
+    if j < in_flight & insertion[j].stage != DECIDED then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- reads whose entries may still add a write-back
+function reads_in_flight(): 0..PENDING+TOKEN_STAGES;
+var n: 0..PENDING+TOKEN_STAGES;
+begin
+  n := 0;
+  for j: 0..PENDING-1 do
+    if j < in_flight & insertion[j].stage = HOP then n := n + 1; end;
+  end;
+  for k: 1..TOKEN_STAGES do
+    if token[k].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- decision: counters, free map take, and the first and second write-back
+procedure decide(var ins: Insertion);
+var allocate: boolean; target: 0..LIMIT; new_address: Address; found: boolean;
+    first_kept: 0..LIMIT; last_kept: 0..LIMIT; new_head: Head; c: Command; last_flush: boolean;
+    head_changed: boolean; first_used: boolean; second: boolean;
+begin
+  choose(ins.walk, ins.walked, ins.fragment, ins.remaining, free_count, empty_count, ins.head.valid,
+         allocate, target);
+
+  first_kept := LIMIT;
+  last_kept := LIMIT;
   for i: 0..LIMIT-1 do
-    if i < ins.walked & !ins.walk[i].keep then
-      free[ins.walk[i].address] := true;
-      ins.unlinked[ins.walk[i].address] := true;
+    if i < ins.walked & ins.walk[i].keep then
+      if first_kept = LIMIT then first_kept := i; end;
+      last_kept := i;
     end;
   end;
 
-  first_kept := LIMIT;
-  for i: 0..LIMIT-1 do
-    if first_kept = LIMIT & i < ins.walked & ins.walk[i].keep then first_kept := i; end;
-  end;
-
-  ins.write_count := 0;
-  ins.write_next := 0;
-  undefine ins.writes;
-
-  -- new entry first, so that no pointer reaches it before its words are written
+  -- take the lowest free entry of the map, which may hold entries that later insertions unlinked
   if allocate then
     found := false;
     for a: Address do
@@ -255,48 +336,9 @@ begin
     end;
     assert found "allocation with no free entry";
     free[new_address] := false;
-    w.to_head := false;
-    w.address := new_address;
-    w.entry.mask := remaining;
-    w.entry.depth := ins.fragment.depth;
-    w.entry.surface := ins.fragment.surface;
-    if first_kept = LIMIT then
-      w.entry.next := new_address;
-    else
-      w.entry.next := ins.walk[first_kept].address;
-    end;
-    undefine w.head;
-    ins.writes[ins.write_count] := w;
-    ins.write_count := ins.write_count + 1;
   end;
 
-  -- surviving entries whose mask or next pointer changes
-  for i: 0..LIMIT-1 do
-    if i < ins.walked & ins.walk[i].keep then
-      following := LIMIT;
-      for j: 0..LIMIT-1 do
-        if following = LIMIT & j > i & j < ins.walked & ins.walk[j].keep then following := j; end;
-      end;
-      if following = LIMIT then
-        next := ins.walk[i].address;
-      else
-        next := ins.walk[following].address;
-      end;
-      if ins.walk[i].changed | next != ins.walk[i].next then
-        w.to_head := false;
-        w.address := ins.walk[i].address;
-        w.entry.mask := ins.walk[i].mask;
-        w.entry.depth := ins.walk[i].depth;
-        w.entry.surface := ins.walk[i].surface;
-        w.entry.next := next;
-        undefine w.head;
-        ins.writes[ins.write_count] := w;
-        ins.write_count := ins.write_count + 1;
-      end;
-    end;
-  end;
-
-  -- head last
+  -- head after the decision
   if allocate then
     new_head.valid := true;
     new_head.pointer := new_address;
@@ -307,164 +349,338 @@ begin
     new_head.valid := false;
     undefine new_head.pointer;
   end;
-  if new_head.valid != ins.head.valid | (new_head.valid & new_head.pointer != ins.head.pointer) then
-    undefine w;
-    w.to_head := true;
-    w.head := new_head;
-    ins.writes[ins.write_count] := w;
-    ins.write_count := ins.write_count + 1;
+  head_changed := new_head.valid != ins.head.valid | (new_head.valid & new_head.pointer != ins.head.pointer);
+
+  last_flush := last_kept != LIMIT
+                & (ins.walk[last_kept].changed | ins.walk[last_kept].next != ins.walk[last_kept].address);
+
+  -- first command: new entry, target or last survivor, with the head write in the same cycle
+  undefine c;
+  c.pool_write := false;
+  c.head_write := allocate | head_changed;
+  c.pixel := ins.fragment.pixel;
+  if c.head_write then c.head := new_head; end;
+  first_used := false;
+  if allocate then
+    c.pool_write := true;
+    c.address := new_address;
+    c.entry.mask := ins.remaining;
+    c.entry.depth := ins.fragment.depth;
+    c.entry.surface := ins.fragment.surface;
+    if first_kept = LIMIT then
+      c.entry.next := new_address;
+    else
+      c.entry.next := ins.walk[first_kept].address;
+    end;
+  elsif target != LIMIT then
+    c.pool_write := true;
+    c.address := ins.walk[target].address;
+    c.entry.mask := ins.walk[target].mask;
+    if !MERGE_WRITES_REMAINING then
+      for s: Sample do c.entry.mask[s] := ins.walk[target].mask[s] & !ins.remaining[s]; end;
+    end;
+    c.entry.depth := ins.walk[target].depth;
+    c.entry.surface := ins.walk[target].surface;
+    if target = last_kept then
+      c.entry.next := ins.walk[target].address;
+      first_used := true;
+    else
+      c.entry.next := ins.walk[target].next;
+    end;
+  elsif last_flush then
+    c.pool_write := true;
+    c.address := ins.walk[last_kept].address;
+    c.entry.mask := ins.walk[last_kept].mask;
+    c.entry.depth := ins.walk[last_kept].depth;
+    c.entry.surface := ins.walk[last_kept].surface;
+    c.entry.next := ins.walk[last_kept].address;
+    first_used := true;
+  end;
+  second := last_flush & !first_used;
+  c.release := !second;
+  push(c);
+
+  -- second command: the last survivor becomes the tail
+  if second then
+    undefine c;
+    c.pool_write := true;
+    c.address := ins.walk[last_kept].address;
+    c.entry.mask := ins.walk[last_kept].mask;
+    c.entry.depth := ins.walk[last_kept].depth;
+    c.entry.surface := ins.walk[last_kept].surface;
+    c.entry.next := ins.walk[last_kept].address;
+    c.head_write := false;
+    c.pixel := ins.fragment.pixel;
+    c.release := true;
+    push(c);
   end;
 end;
 
-procedure retire(i: 0..IN_FLIGHT-1);
+procedure retire(p: Pixel);
+var i: 0..PENDING-1;
 begin
-  for a: Address do
-    if insertion[i].unlinked[a] & free[a] then undefine pool[a]; end;
-  end;
-  for j: 0..IN_FLIGHT-1 do
-    if j != i & j < in_flight & insertion[j].stage = DECIDED
-       & insertion[j].decide_rank > insertion[i].decide_rank then
-      insertion[j].decide_rank := insertion[j].decide_rank - 1;
-    end;
-  end;
-  for j: 0..IN_FLIGHT-2 do
+  i := find(p);
+  assert insertion[i].stage = DECIDED "release before the decision";
+  for j: 0..PENDING-2 do
     if j >= i then insertion[j] := insertion[j + 1]; end;
   end;
   in_flight := in_flight - 1;
   undefine insertion[in_flight];
 end;
 
-function decided_count(): 0..IN_FLIGHT;
-var n: 0..IN_FLIGHT;
+-- mask-update stage t3 of one entry: release an unlinked entry, flush the previous survivor
+procedure token_stage(t: Token; var release: boolean; var released: Address; var flushed: boolean;
+                      var walked: boolean);
+var i: 0..PENDING-1; previous: 0..LIMIT; c: Command;
 begin
-  n := 0;
-  for i: 0..IN_FLIGHT-1 do
-    if i < in_flight & insertion[i].stage = DECIDED then n := n + 1; end;
+  i := find(t.pixel);
+  alias ins: insertion[i] do
+    if !ins.walk[t.index].keep then
+      release := true;
+      released := ins.walk[t.index].address;
+    else
+      previous := LIMIT;
+      for j: 0..LIMIT-1 do
+        if j < t.index & ins.walk[j].keep then previous := j; end;
+      end;
+      if previous != LIMIT then
+        if ins.walk[previous].changed | ins.walk[previous].next != ins.walk[t.index].address then
+          undefine c;
+          c.pool_write := true;
+          c.address := ins.walk[previous].address;
+          c.entry.mask := ins.walk[previous].mask;
+          c.entry.depth := ins.walk[previous].depth;
+          c.entry.surface := ins.walk[previous].surface;
+          c.entry.next := ins.walk[t.index].address;
+          c.head_write := false;
+          c.pixel := t.pixel;
+          c.release := false;
+          push(c);
+          flushed := true;
+          ins.walk[previous].next := ins.walk[t.index].address;
+          ins.walk[previous].changed := false;
+        end;
+      end;
+    end;
+    walked := t.last;
   end;
-  return n;
 end;
 
 -- one clock cycle
 procedure clock(arrival: boolean; f: Fragment);
-var pool_busy: boolean; head_busy: boolean; i: 0..IN_FLIGHT; w: Write; slots: 0..IN_FLIGHT;
-    chosen: 0..IN_FLIGHT; done: boolean; walking: boolean;
+var owner: Slot; hold: boolean; walker: 0..PENDING; owner_free: boolean; tail: boolean;
+    frag_ready: boolean; frag_listed: boolean; early_ready: boolean; issue_common: boolean;
+    issue_early: boolean; issue_late: boolean; issue_fresh: boolean; early_read: boolean;
+    walk_continue: boolean; walk_read: boolean; c: Command; popped: boolean; release_pixel: Pixel;
+    chosen: 0..PENDING; done: boolean; flushed: boolean; release: boolean; released: Address;
+    new_token: Token; head_read: boolean; head_value: Head; progress: boolean; k: 0..PENDING;
+    frag: Fragment; walk_end: boolean; age: 0..3;
 begin
-  pool_busy := false;
-  head_busy := false;
+  owner := phase;
+  hold := queue_count + reads_in_flight() > HOLD_LEVEL;
 
-  -- write-back in decide order, ahead of reads on both ports
-  chosen := IN_FLIGHT;
-  for j: 0..IN_FLIGHT-1 do
-    if j < in_flight & insertion[j].stage = DECIDED & insertion[j].decide_rank = 0 then chosen := j; end;
-  end;
-  if chosen != IN_FLIGHT then
-    w := insertion[chosen].writes[insertion[chosen].write_next];
-    if w.to_head then
-      head[insertion[chosen].fragment.pixel] := w.head;
-      head_busy := true;
-    else
-      pool[w.address] := w.entry;
-      pool_busy := true;
-    end;
-    undefine insertion[chosen].writes[insertion[chosen].write_next];
-    insertion[chosen].write_next := insertion[chosen].write_next + 1;
-    if insertion[chosen].write_next = insertion[chosen].write_count then
-      retire(chosen);
-    end;
-  end;
-
-  -- walk stages, oldest first on the pool port
-  for j: 0..IN_FLIGHT-1 do
+  -- owner slot and its walk
+  walker := PENDING;
+  for j: 0..PENDING-1 do
     if j < in_flight then
-      alias ins: insertion[j] do
-        switch ins.stage
-        case HEAD_ACCESS:
-          ins.stage := HEAD_CORRECT;
-        case HEAD_CORRECT:
-          if ins.head.valid then
-            ins.address := ins.head.pointer;
-            ins.stage := HOP_WAIT;
-          else
-            ins.stage := WALKED;
-            undefine ins.address;
-          end;
-        case HOP_ACCESS:
-          ins.stage := HOP_CORRECT;
-        case HOP_CORRECT:
-          ins.walk[ins.walked].address := ins.address;
-          ins.walk[ins.walked].mask := ins.capture.mask;
-          ins.walk[ins.walked].depth := ins.capture.depth;
-          ins.walk[ins.walked].surface := ins.capture.surface;
-          ins.walk[ins.walked].next := ins.capture.next;
-          ins.walked := ins.walked + 1;
-          if ins.capture.next = ins.address | ins.walked = LIMIT then
-            ins.stage := WALKED;
-            undefine ins.address;
-          else
-            ins.address := ins.capture.next;
-            ins.stage := HOP_WAIT;
-          end;
-          undefine ins.capture;
+      if insertion[j].stage = HEAD_WAIT | insertion[j].stage = HOP | insertion[j].stage = HELD then
+        if insertion[j].slot = owner then walker := j; end;
+      end;
+    end;
+  end;
+  tail := false;
+  if walker != PENDING then
+    if insertion[walker].stage = HOP then
+      tail := insertion[walker].capture.next = insertion[walker].address
+              | insertion[walker].walked + 1 = LIMIT;
+    end;
+  end;
+  owner_free := walker = PENDING | tail;
+  walk_continue := false;
+  if walker != PENDING & !hold then
+    switch insertion[walker].stage
+    case HEAD_WAIT: walk_continue := head_capture.valid;
+    case HOP: walk_continue := !tail;
+    case HELD: walk_continue := true;
+    else
+    end;
+  end;
+
+  -- issue of the FIFO head
+  if fifo_count > 0 then
+    frag := fifo[0];
+    frag_ready := !pending(frag.pixel);
+    frag_listed := listed[frag.pixel] & BYPASS_USES_LISTED;
+  else
+    undefine frag;
+    frag_ready := false;
+    frag_listed := false;
+  end;
+  early_ready := early_age >= 2;
+  issue_common := frag_ready & in_flight < PENDING & undecided() < CONTEXTS;
+  issue_early := issue_common & frag_listed & early_ready & owner_free;
+  if issue_early then issue_early := head_capture.valid; end;
+  issue_late := issue_common & frag_listed & early_age = 0 & owner_free;
+  issue_fresh := issue_common & !frag_listed;
+  if issue_common & frag_listed & early_ready then
+    if !head_capture.valid then issue_fresh := true; end;
+  end;
+  early_read := (frag_ready | (!READ_AHEAD_GUARDED & fifo_count > 0)) & frag_listed & early_age = 0 & !issue_late;
+  walk_read := walk_continue | (issue_early & !hold);
+  head_read := early_read | issue_late;
+  progress := walk_read | head_read | head_read_last | issue_fresh;
+
+  -- write-back: one command a cycle, after walk reads on the pool and head reads on the head SRAM
+  popped := false;
+  if queue_count > 0 then
+    c := queue[0];
+    if !(c.pool_write & walk_read) & !(c.head_write & head_read) then
+      if c.pool_write then pool[c.address] := c.entry; end;
+      if c.head_write then
+        head[c.pixel] := c.head;
+        listed[c.pixel] := c.head.valid;
+      end;
+      for j: 0..QUEUE_DEPTH-2 do queue[j] := queue[j + 1]; end;
+      queue_count := queue_count - 1;
+      undefine queue[queue_count];
+      if c.release then
+        popped := true;
+        release_pixel := c.pixel;
+      end;
+      progress := true;
+    end;
+  end;
+
+  -- stage t3 of the oldest entry token; a flush there holds the decision for a cycle
+  release := false;
+  flushed := false;
+  walk_end := false;
+  if token[TOKEN_STAGES].valid then
+    token_stage(token[TOKEN_STAGES], release, released, flushed, walk_end);
+    progress := true;
+  end;
+
+  -- decision, one a cycle, in issue order
+  if !flushed & !hold then
+    chosen := PENDING;
+    done := false;
+    for j: 0..PENDING-1 do
+      if !done & j < in_flight & insertion[j].stage != DECIDED then
+        if insertion[j].stage = WALKED then
+          chosen := j;
+          done := true;
+        elsif IN_ORDER_DECIDE then
+          done := true;
+        end;
+      end;
+    end;
+    if chosen != PENDING then
+      decide(insertion[chosen]);
+      insertion[chosen].stage := DECIDED;
+      undefine insertion[chosen].slot;
+      undefine insertion[chosen].head;
+      undefine insertion[chosen].address;
+      undefine insertion[chosen].capture;
+      undefine insertion[chosen].walk;
+      undefine insertion[chosen].walked;
+      undefine insertion[chosen].remaining;
+      undefine insertion[chosen].fragment.mask;
+      undefine insertion[chosen].fragment.depth;
+      undefine insertion[chosen].fragment.surface;
+      progress := true;
+    end;
+  end;
+
+  -- the free map takes the unlinked entry back at the end of stage t3, and the walk is ready a cycle later
+  -- Its words are dropped here, so that a later read of the entry before it is written again is an error.
+  if release then
+    free[released] := true;
+    undefine pool[released];
+  end;
+  if walk_end then insertion[find(token[TOKEN_STAGES].pixel)].stage := WALKED; end;
+
+  -- owner slot: head capture, hop correction, next read
+  undefine new_token;
+  new_token.valid := false;
+  if walker != PENDING then
+    alias ins: insertion[walker] do
+      switch ins.stage
+      case HEAD_WAIT:
+        ins.head := head_capture;
+        if !head_capture.valid then
+          ins.stage := WALKED;
+          undefine ins.address;
         else
+          ins.address := head_capture.pointer;
+          if walk_continue then
+            ins.capture := pool[ins.address];
+            ins.stage := HOP;
+          else
+            ins.stage := HELD;
+          end;
         end;
-
-        -- the correction cycle drives the next address in the same cycle
-        if ins.stage = HOP_WAIT & !pool_busy then
+      case HOP:
+        ins.walk[ins.walked].address := ins.address;
+        ins.walk[ins.walked].mask := ins.capture.mask;
+        ins.walk[ins.walked].depth := ins.capture.depth;
+        ins.walk[ins.walked].surface := ins.capture.surface;
+        ins.walk[ins.walked].next := ins.capture.next;
+        test_entry(ins.walk[ins.walked], ins.fragment, ins.remaining);
+        new_token.valid := true;
+        new_token.pixel := ins.fragment.pixel;
+        new_token.index := ins.walked;
+        new_token.last := tail;
+        ins.walked := ins.walked + 1;
+        if tail then
+          ins.stage := TOKENS;
+          undefine ins.address;
+        else
+          ins.address := ins.capture.next;
+          if walk_continue then
+            ins.capture := pool[ins.address];
+          else
+            ins.stage := HELD;
+          end;
+        end;
+        if ins.stage != HOP then undefine ins.capture; end;
+      case HELD:
+        if walk_continue then
           ins.capture := pool[ins.address];
-          ins.stage := HOP_ACCESS;
-          pool_busy := true;
+          ins.stage := HOP;
+        end;
+      else
+      end;
+    end;
+  end;
+
+  -- issue
+  if issue_early | issue_late | issue_fresh then
+    k := in_flight;
+    undefine insertion[k];
+    insertion[k].fragment := frag;
+    insertion[k].remaining := frag.mask;
+    insertion[k].walked := 0;
+    if issue_fresh then
+      insertion[k].stage := WALKED;
+      insertion[k].head.valid := false;
+    else
+      insertion[k].slot := owner;
+      if issue_late then
+        insertion[k].stage := HEAD_WAIT;
+      else
+        assert head_capture.valid = head[frag.pixel].valid
+               & (!head_capture.valid | head_capture.pointer = head[frag.pixel].pointer)
+               "read-ahead head is current";
+        insertion[k].head := head_capture;
+        insertion[k].address := head_capture.pointer;
+        if hold then
+          insertion[k].stage := HELD;
+        else
+          insertion[k].capture := pool[insertion[k].address];
+          insertion[k].stage := HOP;
         end;
       end;
     end;
-  end;
-
-  -- decide stage, one insertion a cycle
-  chosen := IN_FLIGHT;
-  done := false;
-  for j: 0..IN_FLIGHT-1 do
-    if !done & j < in_flight & insertion[j].stage != DECIDED then
-      if insertion[j].stage = WALKED then
-        chosen := j;
-        done := true;
-      elsif IN_ORDER_DECIDE then
-        done := true;
-      end;
-    end;
-  end;
-  if chosen != IN_FLIGHT then
-    insertion[chosen].decide_rank := decided_count();
-    decide(insertion[chosen]);
-    insertion[chosen].stage := DECIDED;
-    undefine insertion[chosen].capture;
-    undefine insertion[chosen].walk;
-    undefine insertion[chosen].address;
-    undefine insertion[chosen].walked;
-    undefine insertion[chosen].head;
-    undefine insertion[chosen].fragment.mask;
-    undefine insertion[chosen].fragment.depth;
-    undefine insertion[chosen].fragment.surface;
-    if insertion[chosen].write_count = 0 then
-      retire(chosen);
-    end;
-  end;
-
-  -- issue in order, waiting on the pending table and the walk slots
-  slots := 0;
-  for j: 0..IN_FLIGHT-1 do
-    if j < in_flight & insertion[j].stage != WALKED & insertion[j].stage != DECIDED then
-      slots := slots + 1;
-    end;
-  end;
-  if fifo_count > 0 & in_flight < IN_FLIGHT & slots < 2 & !head_busy
-     & forall j: 0..IN_FLIGHT-1 do j >= in_flight | insertion[j].fragment.pixel != fifo[0].pixel end then
-    undefine insertion[in_flight];
-    insertion[in_flight].fragment := fifo[0];
-    insertion[in_flight].head := head[fifo[0].pixel];
-    insertion[in_flight].stage := HEAD_ACCESS;
-    insertion[in_flight].walked := 0;
-    insertion[in_flight].write_count := 0;
-    insertion[in_flight].write_next := 0;
-    insertion[in_flight].decide_rank := 0;
     in_flight := in_flight + 1;
     for j: 0..FIFO_DEPTH-1 do
       if j + 1 < FIFO_DEPTH then fifo[j] := fifo[j + 1]; end;
@@ -473,8 +689,63 @@ begin
     undefine fifo[fifo_count];
   end;
 
+  -- head read of issue or ahead of it
+  undefine head_value;
+  if head_read then head_value := head[frag.pixel]; end;
+
+  -- age the early head read until its fragment leaves the FIFO
+  age := early_age;
+  if issue_early | issue_late | issue_fresh then
+    early_age := 0;
+  elsif early_read | early_age = 1 | early_age = 2 then
+    early_age := early_age + 1;
+  end;
+
+  -- head read data: SRAM output, then the capture register
+  if head_read_last then head_capture := head_out; end;
+  head_read_last := head_read;
+  head_out := head_value;
+  if early_age < 2 & !(exists j: 0..PENDING-1 do j < in_flight & insertion[j].stage = HEAD_WAIT end) then
+    undefine head_capture;
+  end;
+
+  -- mask-update stages advance
+  for j: 1..TOKEN_STAGES do
+    if j < TOKEN_STAGES then token[TOKEN_STAGES + 1 - j] := token[TOKEN_STAGES - j]; end;
+  end;
+  token[1] := new_token;
+  for k: 1..TOKEN_STAGES do
+    if !token[k].valid then
+      undefine token[k];
+      token[k].valid := false;
+    end;
+  end;
+
+  -- the pending entry leaves with its last write
+  if popped then retire(release_pixel); end;
+
+  -- watch for a pipeline that holds work and does nothing
+  progress := progress | issue_early | issue_late | new_token.valid | age != early_age
+              | exists k: 1..TOKEN_STAGES do token[k].valid end;
+  if in_flight = 0 & fifo_count = 0 then
+    quiet := 0;
+  elsif progress then
+    quiet := 0;
+  else
+    assert quiet + 1 < QUIET_LIMIT "no deadlock";
+    quiet := quiet + 1;
+  end;
+
+  -- the slots are alike while both are idle, so count such states once
+  if in_flight = 0 & !(exists k: 1..TOKEN_STAGES do token[k].valid end) then
+    phase := 0;
+  else
+    phase := 1 - phase;
+  end;
+
   -- new fragment from the FIFO input
   if arrival then
+    arrived := arrived + 1;
     fifo[fifo_count] := f;
     fifo_count := fifo_count + 1;
     reference_insert(f);
@@ -488,12 +759,24 @@ begin
   fifo_count := 0;
   undefine insertion;
   in_flight := 0;
+  phase := 0;
+  early_age := 0;
+  head_read_last := false;
+  undefine head_out;
+  undefine head_capture;
+  for k: 1..TOKEN_STAGES do
+    undefine token[k];
+    token[k].valid := false;
+  end;
+  undefine queue;
+  queue_count := 0;
+  quiet := 0;
 end;
 
 -- masks 01 and 11 only: sample 1 is reached through merges and absorbs
 ruleset p: Pixel; code: 1..3; d: Depth; s: Surface do
   rule "cycle with a fragment"
-    fifo_count < FIFO_DEPTH & (FULL_MASKS | code != 2)
+    fifo_count < FIFO_DEPTH & arrived < TILE_FRAGMENTS & (FULL_MASKS | code != 2)
   ==>
   var f: Fragment;
   begin
@@ -515,21 +798,32 @@ begin
   clock(false, f);
 end;
 
--- resolve clears the heads and the free map for the next tile
+-- resolve clears the head-valid bits and the free map for the next tile
 rule "tile end"
-  fifo_count = 0 & in_flight = 0
+  fifo_count = 0 & in_flight = 0 & early_age = 0 & !head_read_last
 ==>
 begin
   clear_tile();
 end;
 
--- memory lists as seen from the heads
+-- memory lists as seen from the head-valid bits and the heads
+function in_pipeline(p: Pixel): boolean;
+begin
+  return exists j: 0..PENDING-1 do j < in_flight & insertion[j].fragment.pixel = p end;
+end;
+
+function busy(p: Pixel): boolean;
+begin
+  return in_pipeline(p) | (exists j: 0..FIFO_DEPTH-1 do j < fifo_count & fifo[j].pixel = p end);
+end;
+
+-- visits of entry a from the lists of pixels outside the pipeline
 function visits(a: Address): 0..PIXELS*(LIMIT+1);
 var n: 0..PIXELS*(LIMIT+1); at: Address; steps: 0..LIMIT+1;
 begin
   n := 0;
   for p: Pixel do
-    if head[p].valid then
+    if listed[p] & !in_pipeline(p) then
       at := head[p].pointer;
       steps := 0;
       while steps <= LIMIT do
@@ -549,7 +843,7 @@ end;
 function list_length(p: Pixel): 0..LIMIT+1;
 var n: 0..LIMIT+1; at: Address;
 begin
-  if !head[p].valid then return 0; end;
+  if !listed[p] then return 0; end;
   at := head[p].pointer;
   n := 1;
   while pool[at].next != at & n <= LIMIT do
@@ -559,17 +853,11 @@ begin
   return n;
 end;
 
-function busy(p: Pixel): boolean;
-begin
-  return (exists j: 0..IN_FLIGHT-1 do j < in_flight & insertion[j].fragment.pixel = p end)
-    | (exists j: 0..FIFO_DEPTH-1 do j < fifo_count & fifo[j].pixel = p end);
-end;
-
 function matches_reference(p: Pixel): boolean;
 var at: Address;
 begin
   if list_length(p) != reference_length[p] then return false; end;
-  if !head[p].valid then return true; end;
+  if !listed[p] then return true; end;
   at := head[p].pointer;
   for i: 0..LIMIT-1 do
     if i < reference_length[p] then
@@ -583,27 +871,11 @@ begin
   return true;
 end;
 
-function decided_pending(): boolean;
-begin
-  return exists j: 0..IN_FLIGHT-1 do j < in_flight & insertion[j].stage = DECIDED end;
-end;
-
-invariant "no entry reached twice and no loop"
-  forall a: Address do visits(a) <= 1 end;
-
-invariant "no list longer than the limit"
-  forall p: Pixel do list_length(p) <= LIMIT end;
-
-invariant "every entry on one list or free"
-  forall a: Address do
-    (free[a] & visits(a) = 0) | (!free[a] & visits(a) = 1) | decided_pending()
-  end;
-
 function sample_owners(p: Pixel; s: Sample): 0..LIMIT+1;
 var n: 0..LIMIT+1; at: Address; steps: 0..LIMIT+1;
 begin
   n := 0;
-  if !head[p].valid then return 0; end;
+  if !listed[p] then return 0; end;
   at := head[p].pointer;
   steps := 0;
   while steps < LIMIT do
@@ -617,6 +889,21 @@ begin
   end;
   return n;
 end;
+
+invariant "head-valid bit equals the head of every pixel outside the pipeline"
+  forall p: Pixel do in_pipeline(p) | !listed[p] | head[p].valid end;
+
+invariant "no entry reached twice and no loop"
+  forall a: Address do visits(a) <= 1 end;
+
+invariant "no list longer than the limit"
+  forall p: Pixel do in_pipeline(p) | list_length(p) <= LIMIT end;
+
+invariant "no entry of a list outside the pipeline is free"
+  forall a: Address do visits(a) = 0 | !free[a] end;
+
+invariant "every entry on one list or free"
+  in_flight > 0 | forall a: Address do (free[a] & visits(a) = 0) | (!free[a] & visits(a) = 1) end;
 
 invariant "each sample owned by at most one fragment"
   forall p: Pixel do forall s: Sample do busy(p) | sample_owners(p, s) <= 1 end end;
@@ -640,7 +927,7 @@ function empty_lists(): 0..PIXELS;
 var n: 0..PIXELS;
 begin
   n := 0;
-  for p: Pixel do if !head[p].valid then n := n + 1; end; end;
+  for p: Pixel do if !listed[p] then n := n + 1; end; end;
   return n;
 end;
 

@@ -11,7 +11,7 @@ cd "$build_dir"
 
 command -v rumur >/dev/null || { echo "FAIL rumur is not installed (apt package rumur)"; exit 1; }
 
-# build and run one verifier; $2 is the expected outcome, pass or the invariant that must fail
+# build and run one verifier; $2 is the expected outcome, pass or the invariant or assertion that must fail
 check() {
     name=$1
     expect=$2
@@ -30,7 +30,7 @@ check() {
             echo "FAIL $name: $(grep -m1 -E 'failed|error' "$name.log" || echo "exit $status")"
             exit 1
         fi
-    elif ! grep -q "\"$expect\" failed" "$name.log"; then
+    elif ! grep -q -e "\"$expect\" failed" -e "Assertion failed: .*: $expect\$" "$name.log"; then
         echo "FAIL $name did not fail on \"$expect\""
         exit 1
     fi
@@ -47,14 +47,20 @@ cp "$model_dir/protocol.m" protocol.m
 cp "$model_dir/insertion.m" insertion.m
 variant protocol protocol_strict 's/STRICT_RECOVERY: false/STRICT_RECOVERY: true/' 'STRICT_RECOVERY: true'
 variant protocol protocol_early_start 's/(raster_tile\[i\].sent > 0 & /(true \& /' '(true & raster_tile'
-variant insertion insertion_out_of_order 's/IN_ORDER_DECIDE: true/IN_ORDER_DECIDE: false/' 'IN_ORDER_DECIDE: false'
+variant insertion insertion_lost_merge 's/MERGE_WRITES_REMAINING: true/MERGE_WRITES_REMAINING: false/' 'MERGE_WRITES_REMAINING: false'
+variant insertion insertion_unguarded_read 's/READ_AHEAD_GUARDED: true/READ_AHEAD_GUARDED: false/' 'READ_AHEAD_GUARDED: false'
+variant insertion insertion_bypass_all 's/BYPASS_USES_LISTED: true/BYPASS_USES_LISTED: false/' 'BYPASS_USES_LISTED: false'
 
 check protocol pass stuck
 check protocol_strict "recovery within one tile" stuck
 check protocol_early_start "no protocol error without a fault" stuck
 check insertion pass stuttering
-check insertion_out_of_order "each pixel equals sequential insertion in arrival order" stuttering
+check insertion_lost_merge "each pixel equals sequential insertion in arrival order" stuttering
+check insertion_unguarded_read "read-ahead head is current" stuttering
+check insertion_bypass_all "every entry on one list or free" stuttering
 
-# throughput on the bench workload
-echo "running the throughput model"
-python3 "$model_dir/throughput.py" --tiles 100
+# throughput on the bench workload, with the plan's costs and with the RTL's
+echo "running the throughput model, plan costs"
+python3 "$model_dir/throughput.py" --costs plan --tiles 100
+echo "running the throughput model, RTL costs, the testbench's 48-tile draw"
+python3 "$model_dir/throughput.py" --costs rtl --tiles 48 --exact-mix --seed 1

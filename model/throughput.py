@@ -6,19 +6,29 @@ import collections
 import random
 
 
-def make_tiles(count, seed, mix):
+def make_tiles(count, seed, mix, exact, fragments_per_pixel):
     rng = random.Random(seed)
     sizes, weights = zip(*mix)
+
+    # Deal the tile sizes in their exact shares and shuffle them, as the testbench does
+    dealt = None
+    if exact:
+        total = sum(weights)
+        counts = [round(count * w / total) for w in weights]
+        counts[0] += count - sum(counts)
+        dealt = [s for s, n in zip(sizes, counts) for _ in range(n)]
+        rng.shuffle(dealt)
+
     tiles = []
-    for _ in range(count):
-        size = rng.choices(sizes, weights)[0]
-        pixels = min(256, max(1, size // 4))
+    for k in range(count):
+        size = dealt[k] if dealt else rng.choices(sizes, weights)[0]
+        pixels = min(256, max(1, int(size / fragments_per_pixel)))
         fragments = [rng.randrange(pixels) for _ in range(size)]
         tiles.append(fragments)
     return tiles
 
 
-class Slice:
+class PlanSlice:
     def __init__(self, index, args, rng):
         self.index = index
         self.args = args
@@ -123,11 +133,228 @@ class Slice:
             self.tile_done = True
 
 
+# Slice pipeline of insert_ctrl
+class RtlSlice:
+
+    def __init__(self, index, args, rng):
+        self.index = index
+        self.args = args
+        self.rng = rng
+        self.fifo = collections.deque()
+        self.arrivals = collections.deque()
+        self.mode = "run"
+        self.tile_open = False
+        self.closing = False
+        self.phase = 0
+        self.slots = [None, None]
+        self.early_age = 0
+        self.contexts = collections.deque()
+        self.pending = collections.deque()
+        self.queue = collections.deque()
+        self.second = None
+        self.tokens = collections.deque()
+        self.inflight = 0
+        self.list_length = collections.Counter()
+        self.listed = set()
+        self.resolve_left = 0
+        self.tile_done = False
+        self.inserted = 0
+        self.port_reads = 0
+        self.port_writes = 0
+        self.port_idle = 0
+        self.busy_cycles = 0
+        self.drain_cycles = 0
+        self.resolve_cycles = 0
+        self.resolves = 0
+        self.wait_pixel = 0
+        self.wait_context = 0
+        self.wait_slot = 0
+        self.hold_cycles = 0
+        self.fresh = 0
+
+    def idle(self):
+        return (self.slots == [None, None] and not self.tokens and not self.contexts and not self.queue
+                and not self.pending and self.second is None)
+
+    def resolve_length(self):
+        entries = sum(self.list_length.values())
+        return max(self.args.resolve_floor, self.args.resolve_cycles + round(self.args.resolve_per_entry * entries))
+
+    def step(self, cycle, credits_out):
+        args = self.args
+
+        # take fragments that reach the FIFO this cycle
+        while self.arrivals and self.arrivals[0][0] <= cycle:
+            self.fifo.append(self.arrivals.popleft()[1])
+        assert len(self.fifo) <= args.fifo_depth, "FIFO overflow"
+
+        owner = self.phase
+        self.phase ^= 1
+
+        # resolve holds the slice, then clears the head-valid bits
+        if self.mode == "resolve":
+            self.resolve_left -= 1
+            self.resolve_cycles += 1
+            if self.resolve_left == 0:
+                self.mode = "run"
+                self.tile_open = False
+                self.closing = False
+                self.listed.clear()
+                self.list_length.clear()
+            return
+
+        # hold insertion walks while the write queue lacks room for their write-backs
+        hold = len(self.queue) + self.inflight > args.queue_depth - 2
+        if hold:
+            self.hold_cycles += 1
+
+        slot = self.slots[owner]
+        owner_free = slot is None or (slot["state"] == "walk" and slot["reads"] == 0)
+        walk_continue = (slot is not None and not hold
+                         and (slot["state"] in ("head", "held") or (slot["state"] == "walk" and slot["reads"])))
+
+        # issue of the FIFO head
+        frag = self.fifo[0] if self.fifo else None
+        in_run = self.mode == "run"
+        frag_ready = in_run and frag is not None and not self.closing and frag[2] not in self.pending
+        listed = frag is not None and frag[2] in self.listed
+        common = frag_ready and len(self.contexts) < args.contexts and len(self.pending) < args.pending
+        early_ready = self.early_age >= 2
+        issue_early = common and listed and early_ready and owner_free
+        issue_late = common and listed and self.early_age == 0 and owner_free
+        issue_fresh = common and not listed
+        issue = issue_early or issue_late or issue_fresh
+        early_read = frag_ready and listed and self.early_age == 0 and not issue_late
+        walk_start = issue_early and not hold
+        walk_read = walk_continue or walk_start
+
+        if not in_run or self.closing:
+            self.drain_cycles += 1
+        if in_run and frag is not None:
+            self.busy_cycles += 1
+            if frag[2] in self.pending:
+                self.wait_pixel += 1
+            elif frag_ready and len(self.contexts) >= args.contexts:
+                self.wait_context += 1
+            elif common and listed and not owner_free:
+                self.wait_slot += 1
+
+        # one pool access a cycle, walk reads first; head writes wait for head reads of issue
+        command = self.queue[0] if self.queue else None
+        pop = (command is not None and not (command["pool"] and walk_read)
+               and not (command["head"] and (early_read or issue_late)))
+        if walk_read:
+            self.port_reads += 1
+        elif pop and command["pool"]:
+            self.port_writes += 1
+        elif in_run and frag is not None:
+            self.port_idle += 1
+        if pop:
+            self.queue.popleft()
+            if command["head"]:
+                self.listed.add(command["pixel"])
+            if command["release"]:
+                self.pending.popleft()
+
+        # advance the owner slot
+        def read(walk):
+            walk["reads"] -= 1
+            self.inflight += 1
+            self.tokens.append((cycle + args.token_latency, walk["context"], walk["reads"] == 0))
+
+        if issue_early or issue_late:
+            context = {"pixel": frag[2], "done": None, "last": frag[1]}
+            length = self.list_length[frag[2]]
+            if issue_late:
+                walk = {"state": "head", "reads": length, "context": context}
+            elif hold:
+                walk = {"state": "held", "reads": length, "context": context}
+            else:
+                walk = {"state": "walk", "reads": length, "context": context}
+                read(walk)
+            self.slots[owner] = walk
+        elif slot is not None:
+            if slot["state"] == "walk" and slot["reads"] == 0:
+                self.slots[owner] = None
+            elif walk_continue:
+                slot["state"] = "walk"
+                read(slot)
+            else:
+                slot["state"] = "held"
+
+        # token stage three: one write-back of a changed survivor may join the queue here
+        flush = False
+        while self.tokens and self.tokens[0][0] <= cycle:
+            _, context, last = self.tokens.popleft()
+            self.inflight -= 1
+            if self.rng.random() < args.flush_rate:
+                flush = True
+                self.queue.append({"pool": True, "head": False, "release": False, "pixel": context["pixel"],
+                                   "last": False})
+            if last:
+                context["done"] = cycle + 1
+
+        # complete insertions in issue order
+        if self.second is not None:
+            if not flush and not hold:
+                self.queue.append(self.second)
+                self.second = None
+                self.contexts.popleft()
+        elif self.contexts and self.contexts[0]["done"] is not None and self.contexts[0]["done"] <= cycle \
+                and not flush and not hold:
+            context = self.contexts[0]
+            pixel = context["pixel"]
+            chance = args.grow if self.list_length[pixel] else args.grow_empty
+            grow = self.rng.random() < chance and self.list_length[pixel] < args.list_limit
+            if grow:
+                self.list_length[pixel] += 1
+            pool = self.rng.random() < args.writes_base
+            extra = self.rng.random() < args.writes_extra
+            first = {"pool": pool, "head": grow, "release": not extra, "pixel": pixel, "last": context["last"]}
+            self.queue.append(first)
+            self.inserted += 1
+            if extra:
+                self.second = {"pool": True, "head": False, "release": True, "pixel": pixel,
+                               "last": context["last"]}
+            else:
+                self.contexts.popleft()
+        assert len(self.queue) <= args.queue_depth, "write queue overflow"
+
+        # take the issued fragment
+        if issue:
+            self.fifo.popleft()
+            credits_out.append((cycle + args.credit_latency, self.index))
+            if issue_fresh:
+                self.fresh += 1
+                self.contexts.append({"pixel": frag[2], "done": cycle + 1, "last": frag[1]})
+            else:
+                self.contexts.append(self.slots[owner]["context"])
+            self.pending.append(frag[2])
+            if frag[0]:
+                self.tile_open = True
+            if frag[1]:
+                self.closing = True
+
+        # age the early head read until its fragment leaves the FIFO
+        if issue or not in_run:
+            self.early_age = 0
+        elif early_read or self.early_age in (1, 2):
+            self.early_age += 1
+
+        # start resolve once the closed tile has drained
+        if self.closing and self.idle():
+            self.mode = "resolve"
+            self.resolves += 1
+            self.resolve_left = self.resolve_length()
+
+
 def run(args):
     rng = random.Random(args.seed + 1)
-    tiles = make_tiles(args.tiles, args.seed, [(400, 60), (150, 25), (1100, 15)])
+    tiles = make_tiles(args.tiles, args.seed, [(400, 60), (150, 25), (1100, 15)], args.exact_mix,
+                       args.fragments_per_pixel)
     total = sum(len(t) for t in tiles)
-    slices = [Slice(k, args, rng) for k in range(args.slices)]
+    slice_class = RtlSlice if args.costs == "rtl" else PlanSlice
+    slices = [slice_class(k, args, rng) for k in range(args.slices)]
 
     credit = [0] * args.slices
     credits_in_flight = collections.deque()
@@ -141,6 +368,9 @@ def run(args):
     link_busy = 0
     cycle = 0
     start = None
+    last_send = None
+    idle_no_credit = 0
+    idle_no_tile = 0
 
     while True:
         # credits reaching the rasterizer
@@ -158,6 +388,7 @@ def run(args):
             next_tile += 1
 
         # oldest open tile whose slice has a credit
+        sent_before = sent
         for tile in open_tiles:
             k = tile["slice"]
             if credit[k]:
@@ -170,10 +401,17 @@ def run(args):
                 link_busy += 1
                 if start is None:
                     start = cycle
+                last_send = cycle
                 if tile["sent"] == len(tile["fragments"]):
                     open_tiles.remove(tile)
                     free_queue.append(k)
                 break
+
+        if start is not None and sent == sent_before and sent < total:
+            if open_tiles:
+                idle_no_credit += 1
+            else:
+                idle_no_tile += 1
 
         returned = []
         for s in slices:
@@ -186,41 +424,78 @@ def run(args):
         if done or cycle > 50 * total:
             break
 
+    assert done, "the run did not drain"
     cycles = cycle - start
-    return total, cycles, slices
+    sending = last_send - start + 1
+    return total, cycles, sending, slices, idle_no_tile, idle_no_credit
+
+
+# Costs of the plan (the figure of 0.822) and of the frozen RTL; options given on the command line win
+PRESETS = {
+    "plan": {"resolve_cycles": 520, "resolve_floor": 0, "writes_extra": 0.3, "grow": 0.73,
+             "fragments_per_pixel": 4.0},
+    "rtl": {"resolve_cycles": 301, "resolve_floor": 64, "writes_extra": 0.114, "grow": 0.5,
+            "fragments_per_pixel": 4.5},
+}
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--costs", choices=sorted(PRESETS), default="plan",
+                        help="slice pipeline and cost set: the plan's, or the frozen RTL's")
     parser.add_argument("--tiles", type=int, default=400)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--exact-mix", action="store_true",
+                        help="deal the tile sizes in their exact shares and shuffle them, as the testbench does")
+    parser.add_argument("--fragments-per-pixel", type=float)
     parser.add_argument("--slices", type=int, default=4)
     parser.add_argument("--fifo-depth", type=int, default=8)
     parser.add_argument("--walk-slots", type=int, default=2)
     parser.add_argument("--head-cycles", type=int, default=2)
     parser.add_argument("--writes-base", type=int, default=1)
-    parser.add_argument("--writes-extra", type=float, default=0.3,
+    parser.add_argument("--writes-extra", type=float,
                         help="probability of a second pool write")
     parser.add_argument("--decide-latency", type=int, default=2)
-    parser.add_argument("--resolve-cycles", type=int, default=520)
+    parser.add_argument("--resolve-cycles", type=int)
+    parser.add_argument("--resolve-per-entry", type=float, default=0.0,
+                        help="resolve cycles added for each linked entry of the tile (rtl costs)")
+    parser.add_argument("--resolve-floor", type=int)
     parser.add_argument("--list-limit", type=int, default=8)
-    parser.add_argument("--grow", type=float, default=0.73,
+    parser.add_argument("--grow", type=float,
                         help="probability that an insertion lengthens its list")
+    parser.add_argument("--grow-empty", type=float, default=1.0,
+                        help="probability that an insertion into an empty list takes an entry (rtl costs)")
     parser.add_argument("--link-latency", type=int, default=2)
     parser.add_argument("--credit-latency", type=int, default=3)
+    parser.add_argument("--queue-depth", type=int, default=8, help="write queue entries (rtl costs)")
+    parser.add_argument("--contexts", type=int, default=6, help="insertion contexts (rtl costs)")
+    parser.add_argument("--pending", type=int, default=16, help="pending table entries (rtl costs)")
+    parser.add_argument("--token-latency", type=int, default=5,
+                        help="cycles from a pool read to its entry's mask update (rtl costs)")
+    parser.add_argument("--flush-rate", type=float, default=0.0,
+                        help="probability that a walked entry is written back during the walk (rtl costs)")
     args = parser.parse_args()
+    for name, value in PRESETS[args.costs].items():
+        if getattr(args, name) is None:
+            setattr(args, name, value)
 
-    print(f"running {args.tiles} tiles, seed {args.seed}")
-    total, cycles, slices = run(args)
+    print(f"running {args.tiles} tiles, seed {args.seed}, {args.costs} costs")
+    total, cycles, sending, slices, idle_no_tile, idle_no_credit = run(args)
     inserted = sum(s.inserted for s in slices)
-    print(f"fragments {total}, inserted {inserted}, cycles {cycles}")
+    print(f"fragments {total}, inserted {inserted}, cycles {cycles}, first to last fragment sent {sending}")
+    print(f"link idle while sending: {idle_no_tile} cycles with no open tile, {idle_no_credit} with no credit")
     for s in slices:
         print(f"slice {s.index}: inserted {s.inserted}, pool reads {s.port_reads}, pool writes {s.port_writes}, "
               f"resolve {s.resolve_cycles}, same-pixel waits {s.wait_pixel}, slot waits {s.wait_slot}, "
               f"port or resolve busy {(s.port_reads + s.port_writes + s.resolve_cycles) / cycles:.2f}")
+        if args.costs == "rtl":
+            print(f"slice {s.index}: cycles with the FIFO not empty {s.busy_cycles}, port idle {s.port_idle}, "
+                  f"context waits {s.wait_context}, write-queue hold {s.hold_cycles}, "
+                  f"insertions without a walk {s.fresh}, drain {s.drain_cycles}, resolves {s.resolves}")
     hops = sum(s.port_reads for s in slices) / inserted
     print(f"mean walk {hops:.2f} entries")
     print(f"FIGURE fragments_per_cycle {total / cycles:.3f}")
+    print(f"FIGURE fragments_per_cycle_sending {total / sending:.3f}")
 
 
 if __name__ == "__main__":
