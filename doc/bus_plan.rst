@@ -331,29 +331,30 @@ Slack per segment
 
 Flat timing reads both levels' routed netlists and each slice instance's extracted parasitics
 (``make flat-timing``). The table gives the worst slack in ns of each segment in mode func,
-from the third routing run (both levels routed, sign-off's extracted parasitics, 179,433
-cells linked). Every segment also meets in mode shift. The SRAM read and the list hop are
+from the slice of the third routing run and the top laid out again with the corner-scaled
+slice views at commit ``4251359`` (sign-off's extracted parasitics of both, 179,575 cells
+linked). Every segment also meets in mode shift. The SRAM read and the list hop are
 timed inside each slice position.
 
 ====================================== ========== ========== ========== ==========
 segment                                slow setup slow hold  fast setup fast hold
 ====================================== ========== ========== ========== ==========
-fragment west strip to u_slice0        1.857      0.511      5.680      0.183
-fragment u_slice0 to u_slice1          4.514      1.223      6.719      0.400
-fragment u_slice1 to u_slice2          4.494      1.239      6.723      0.396
-fragment u_slice2 to u_slice3          4.469      1.265      6.720      0.398
-pixel u_slice0 to u_slice1             2.868      1.536      6.174      0.514
-pixel ready u_slice1 to u_slice0       3.635      1.678      6.383      0.581
-pixel u_slice1 to u_slice2             2.848      1.552      6.178      0.510
-pixel ready u_slice2 to u_slice1       3.651      1.658      6.379      0.585
-pixel u_slice2 to u_slice3             2.823      1.578      6.175      0.512
-pixel ready u_slice3 to u_slice2       3.678      1.633      6.381      0.581
-pixel u_slice3 to east strip           5.814      0.642      7.237      0.192
-pixel ready east strip to u_slice3     4.367      0.963      6.665      0.312
-return lane u_slice3 to frag_credit    3.442      2.820      6.398      0.986
-return lane u_slice2 to frag_credit    4.501      1.936      6.784      0.707
-return lane u_slice1 to frag_credit    5.324      1.272      7.098      0.437
-return lane u_slice0 to frag_credit    6.096      0.724      7.360      0.222
+fragment west strip to u_slice0        1.607      0.694      5.576      0.262
+fragment u_slice0 to u_slice1          4.402      1.301      6.671      0.434
+fragment u_slice1 to u_slice2          4.485      1.226      6.720      0.390
+fragment u_slice2 to u_slice3          4.459      1.252      6.715      0.393
+pixel u_slice0 to u_slice1             2.757      1.614      6.126      0.548
+pixel ready u_slice1 to u_slice0       3.713      1.566      6.417      0.533
+pixel u_slice1 to u_slice2             2.839      1.539      6.175      0.503
+pixel ready u_slice2 to u_slice1       3.638      1.649      6.372      0.582
+pixel u_slice2 to u_slice3             2.814      1.565      6.170      0.506
+pixel ready u_slice3 to u_slice2       3.665      1.623      6.375      0.577
+pixel u_slice3 to east strip           5.885      0.718      7.256      0.207
+pixel ready east strip to u_slice3     4.486      0.820      6.700      0.266
+return lane u_slice3 to frag_credit    3.568      2.586      6.470      0.878
+return lane u_slice2 to frag_credit    4.569      1.697      6.829      0.613
+return lane u_slice1 to frag_credit    5.468      1.048      7.176      0.346
+return lane u_slice0 to frag_credit    6.276      0.792      7.441      0.248
 SRAM read u_slice0                     1.087      4.585      5.565      1.635
 list hop u_slice0                      0.729      1.086      5.227      0.361
 SRAM read u_slice1                     1.087      4.585      5.565      1.635
@@ -362,16 +363,17 @@ SRAM read u_slice2                     1.087      4.585      5.565      1.635
 list hop u_slice2                      0.729      1.086      5.227      0.361
 SRAM read u_slice3                     1.087      4.585      5.565      1.635
 list hop u_slice3                      0.729      1.086      5.227      0.361
-scan in from the top to u_slice0       4.656      0.526      5.525      0.179
-scan out u_slice0 to the top           4.906      0.482      5.637      0.144
-scan in from the top to u_slice1       4.875      0.380      5.596      0.119
-scan out u_slice1 to the top           4.889      0.503      5.638      0.145
-scan in from the top to u_slice2       4.814      0.396      5.584      0.135
-scan out u_slice2 to the top           4.879      0.514      5.634      0.148
-scan in from the top to u_slice3       4.649      0.542      5.512      0.184
-scan out u_slice3 to the top           5.010      0.591      5.685      0.194
+scan in from the top to u_slice0       4.849      0.327      5.604      0.086
+scan out u_slice0 to the top           4.446      0.628      5.437      0.208
+scan in from the top to u_slice1       4.616      0.428      5.487      0.140
+scan out u_slice1 to the top           4.426      0.661      5.441      0.208
+scan in from the top to u_slice2       4.625      0.416      5.493      0.133
+scan out u_slice2 to the top           4.539      0.786      5.491      0.266
+scan in from the top to u_slice3       4.360      0.435      5.404      0.141
+scan out u_slice3 to the top           4.595      0.653      5.501      0.209
 ====================================== ========== ========== ========== ==========
 
 The tightest segments are the list hop (0.73 ns) and the SRAM read (1.09 ns), both inside the
 slice and equal in all four positions. Of the buses, the dispatch from the west strip into
-``u_slice0`` has the least setup slack (1.86 ns), and the pixel hops between slices 2.82 ns.
+``u_slice0`` has the least setup slack (1.61 ns), and the pixel hops between slices 2.76 ns.
+Scan into ``u_slice0`` has the least hold slack at the fast corner (0.086 ns).
