@@ -25,6 +25,8 @@ synthesis 3           sayama_aa   synthesis      +2.392   0       --       --   
 routing 3             aa_slice    global route   +0.042   0       +0.034   0         --    --          third_routing.rst
 routing 3             aa_slice    sign-off       +0.132   0       +0.083   0         0     903,294     third_routing.rst
 routing 3             sayama_aa   sign-off       +1.324   0       +0.062   0         0     112,253     third_routing.rst
+clean checkout        aa_slice    sign-off       +0.132   0       +0.083   0         0     903,294     clean_signoff.rst
+clean checkout        sayama_aa   sign-off       +1.324   0       +0.062   0         0     112,253     clean_signoff.rst
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
 
 The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each
