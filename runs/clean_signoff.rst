@@ -94,3 +94,25 @@ the later commit below is open for it. The run also predates the corner-scaled s
 views of commit ``4251359``; the top it signed off was laid out and judged with slice views
 written from the nominal extraction at every corner (the integration notes, hand-off views).
 ``runs/signoff.csv`` was not written by this run, because ``make signoff`` does not record.
+
+Sign-off at later commits
+=========================
+
+The top was laid out again with the corner-scaled slice views (commit ``4251359``) and signed
+off whole in the working checkout (``build/signoff/sayama_aa_s5``, 2 hours 48 minutes, drc
+2 hours 48 minutes), with the six-draw bench. The slice was signed off whole with ``--record``
+on the same bench (``build/signoff/aa_slice_s5``)::
+
+    SIGNOFF PASS aa_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL sayama_aa (not signed off): 29 passed; failed: record; open: goals;
+        not applicable: frozen, rebuilt, faults
+
+The top's goal is the pending throughput figure (868). Its record check failed on two figures
+of ``runs/signoff.csv`` that the bench no longer prints (``bench_workload_start_ns`` and
+``bench_workload_end_ns``, now printed per draw), which a partial ``--record`` run of the top
+had kept; that item stands in ``signoff/pending`` until a whole run of the top records again.
+Every other check passed: setup +1.240 ns, hold +0.098 ns, IR 0.059%, power 201.9 mW, cell area
+113,984 um2, DRC and LVS clean, levels pass. The slice: setup +0.132 ns, hold +0.083 ns, IR
+0.095%, power 50.6 mW over the first draw, mutants 29 of 30 and 19 of 20, coverage 100% of lines
+and 99.0% of branches. On the new top, flat timing met every segment in both modes (doc/bus_plan.rst),
+the 20 top chains shifted, and the latency split on the routed netlists gave 4 and 2 cycles.

@@ -27,6 +27,7 @@ routing 3             aa_slice    sign-off       +0.132   0       +0.083   0    
 routing 3             sayama_aa   sign-off       +1.324   0       +0.062   0         0     112,253     third_routing.rst
 clean checkout        aa_slice    sign-off       +0.132   0       +0.083   0         0     903,294     clean_signoff.rst
 clean checkout        sayama_aa   sign-off       +1.324   0       +0.062   0         0     112,253     clean_signoff.rst
+views per corner      sayama_aa   sign-off       +1.240   0       +0.098   0         0     113,984     clean_signoff.rst
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
 
 The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each
