@@ -105,7 +105,7 @@ ready. Instead the rasterizer keeps one credit count per slice:
 
 * Every count is 0 while ``rst_n`` is asserted. The rasterizer must clear its counts
   with the same reset.
-* After reset each slice grants 8 credits, one per cycle, on its bit of
+* After reset each slice grants 32 credits, one per cycle, on its bit of
   ``frag_credit``. The first of them comes no earlier than 256 and no later than 300
   ``clk`` cycles after ``rst_n`` is released.
 * Each ``frag_credit[k]`` pulse adds one credit for slice ``k``. A slice returns one
@@ -293,7 +293,7 @@ the logic behind it is in reset.
      - ``frag_credit`` and ``pix_valid`` are low, fragments are ignored, beats in
        flight are lost. The AXI slave holds ``awready``, ``wready`` and ``arready``
        low, and a response that it has already accepted completes. After release
-       each slice waits 256 cycles and then sends its 8 credits.
+       each slice waits 256 cycles and then sends its 32 credits.
    * - ``axi_rst_n``
      - Clears only the AXI4-Lite slave. The core goes on inserting, resolving and
        counting.
@@ -333,9 +333,11 @@ the outline, pins, power straps, clock figures, scan chains and hand-off views.
 * ``test_mode`` is held at 1 for the whole scan test and at 0 in functional use.
   ``scan_en``, ``scan_in`` and ``scan_out`` connect to the chip's scan controller.
 * The frame buffer writer can drive ``pix_ready`` as it likes.
-* The rasterizer needs a credit count of 0 to 8 per slice.
+* The rasterizer needs a credit count of 0 to 32 per slice.
 
-A count of 8 covers the credit loop. A fragment launched by the rasterizer is in the
+The count of 32 is set by throughput, not by the credit loop. A slice inserts nothing
+while it resolves a tile, and its FIFO holds the next tile's first 32 fragments in that
+time, so that the rasterizer can go on sending. Eight credits would cover the loop. A fragment launched by the rasterizer is in the
 pin register one cycle later (cycle 0 at the block), reaches slice ``k`` in cycle
 ``k + 1``, at most 4, and leaves the slice's FIFO after the slice's own latency of S
 cycles. The credit is at the ``frag_credit`` pin within 3 cycles and is seen by the
@@ -345,6 +347,6 @@ run (``test=latency``) measures 7, 8, 9 and 10 cycles for slices 0 to 3 from the
 register to the edge at which the rasterizer samples the credit. With the fragment at
 slice ``k`` in cycle ``k + 1`` and the credit at its pin 2 cycles after it leaves the
 slice (``make latency-split``), this gives S = 3, and the loop of ``u_slice3`` takes
-11 cycles from launch to sampling, against the bound of 12. With 8 credits a slice can
-take ``8 / (9 + S)`` fragments per cycle, 0.67 at S = 3, well above the slice's
-insertion rate of about one fragment in three cycles.
+11 cycles from launch to sampling, against the bound of 12. With C credits a slice can
+take ``C / (9 + S)`` fragments per cycle, 0.67 for 8 credits at S = 3, well above the
+slice's insertion rate of about one fragment in three cycles.

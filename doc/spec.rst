@@ -74,7 +74,7 @@ unit (slice)                   function
 ============================== =======================================================
 ``frag_station``               fragment register of the slice and feedthrough to the
                                east
-``frag_fifo``                  8-entry input FIFO, a credit is returned as an entry
+``frag_fifo``                  32-entry input FIFO, a credit is returned as an entry
                                leaves
 ``insert_ctrl``                issue with the same-pixel check, head read-ahead,
                                head-valid register, two interleaved walks, unlink,
@@ -285,7 +285,7 @@ Resolve and the tile sequence
 
 A slice handles one tile at a time:
 
-1. After reset the slice waits 256 cycles and then sends its eight credits, one per
+1. After reset the slice waits 256 cycles and then sends its 32 credits, one per
    cycle. No head is written in that time, because reset clears the head-valid
    register. The wait is kept so that the rasterizer's start after reset is the same
    as with a head initialization pass (the credit window of the interface document).
@@ -355,7 +355,16 @@ fragment at the FIFO head is read ahead of issue when its pixel has a list and i
 in the pending table. The walk then starts in the issue cycle with the pool read of
 its first entry and holds its slot for two cycles per hop. When no such head is ready
 and a slot is free, the head is read in the issue cycle and the walk holds its slot
-for that read as well. The depth test, the mask update and the write-back follow the
+for that read as well. In the cycle in which the FIFO head issues, the head of the
+fragment behind it is read too, when that fragment's pixel has a list, is not in the
+pending table and is not the issuing fragment's pixel, when the issuing fragment is
+not ``last`` and the next one is not ``first``. No insertion issued before it can
+write that head, because issue is in order.
+
+Pool and head writes wait in a write queue of ten commands. Issue's head reads take
+the head port ahead of the queue's head writes, and the next fragment's head is read
+only in a cycle in which no command writes a head. The walks are held while the
+queue, counting the commands still on their way to it, has room for fewer than two. The depth test, the mask update and the write-back follow the
 hop in later stages, and the allocation, merge or absorb decision is made after the
 last hop of the walk. The newcomer's sample depths are computed by the second
 ``depth_test`` instance in its slot's next turn after issue.
@@ -570,7 +579,7 @@ reset       what it does alone                                     minimum lengt
 =========== ====================================================== ==================
 rst_n       clears the slices, the dispatcher, the credit counts,   8 clk cycles
             the counters and the pixel path. Every slice then
-            waits 256 cycles and sends 8 credits
+            waits 256 cycles and sends 32 credits
 axi_rst_n   clears only the AXI4-Lite slave, the core goes on      4 axi_clk cycles
                                                                    (8 clk cycles)
 =========== ====================================================== ==================
@@ -649,8 +658,19 @@ their 10 um halos, clipped at the north edge, about 44,000 um2.
   0.48 um and 538 rows of 3.78 um), and the die adds 10.08 um at each side and 11.34 um at
   top and bottom.
 
-The routed slice reads 53.3% by this count. Sign-off's ``utilisation_pct`` counts the
-macros as well and reads 59.5% for the same layout (third routing run).
+The routed slice of the RTL freeze read 53.3% by this count. Sign-off's
+``utilisation_pct`` counts the macros as well and read 59.5% for the same layout (third
+routing run).
+
+The throughput change (Throughput section) added the 32-entry FIFO, a longer write queue
+and the next-head read, 3,312 registers and 204,000 um2 of synthesized cells (886,352 um2).
+The outline is a sign-off goal and stays as sized above, so the slice now starts at 66.4% at
+placement and reads 69.7% routed. This misses the requirement of 52% at the start, and the
+floorplan check's utilization item fails and is listed as open. No design was found that meets
+both that and the throughput limit within this outline: the freeze's RTL already started at
+52% and missed the throughput limit, and the pipeline change with the FIFO of 8 reached 897
+on the judged run (run record Throughput over six workload draws).
+The slice places, routes and meets timing at the higher utilization.
 
 Slice placement
 ---------------
@@ -760,17 +780,21 @@ latency         fragment-to-credit loop of every slice, measured at the pins
 pixel           ``pix_ready`` held low, toggled, and raised only after ``pix_valid``
 insert          back-to-back fragments on one pixel, merge, equal depth, absorb, the
                 eight-entry limit, ties and one-unit depth differences at single
-                samples over full-range slopes
+                samples over full-range slopes, and the next-head read: three
+                fragments on one listed pixel, a pending pixel behind the FIFO head,
+                listed pixels at a tile's end and the next tile's start, and a
+                nearly full write queue
 pool            pool exhaustion with empty lists waiting, full-cover overdraw followed
                 by partial fragments, two insertions on a nearly full pool
 protocol        each protocol error with its credit returned, a lost ``last``, realign,
-                60 refunded drops against the own credits of each slice, then normal
-                traffic
+                60 refunded drops against the own credits of each slice with 31 of them
+                outstanding, then normal traffic
 ecc             single and double errors injected in head pointers, next pointers and
                 masks through the SRAM wrapper's fault model, single errors at every
                 code position of the head and both pool words, damaged heads read in
                 every insertion context and by resolve, an uncorrectable head with the
-                pool full, and writes and clears across the whole register map
+                pool full, damaged heads read ahead of issue, and writes and clears
+                across the whole register map
 axi             every register, clears against increments, saturation
 reset_core      ``rst_n`` alone at its minimum length, mid-traffic, with every pixel
                 station full, in each cycle of an AXI transfer, with an access in the
@@ -791,3 +815,8 @@ The RTL is frozen at the commit that opened the error counters' clock gates duri
 A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given
 in its commit message and in the run record that follows it. From the freeze on,
 continuous integration also runs the coverage check.
+
+The one change since the freeze is the throughput change (next-head read, write queue of
+ten, FIFO and credits of 32, owed-credit counters of 6 bits). Its reason is the workload
+run's slowest draw of 868 against the limit of 900, and its record is the run record
+Throughput over six workload draws.

@@ -44,6 +44,8 @@ module aa_slice #(
     wire [127:0] fifo_data;
     wire         fifo_pop;
     wire         fifo_overflow;
+    wire         fifo_next_valid;
+    wire [127:0] fifo_next_data;
 
     frag_station fragment_station (
         .clk        (clk),
@@ -56,7 +58,10 @@ module aa_slice #(
         .take_data  (take_data)
     );
 
-    frag_fifo #(.DEPTH(8), .WIDTH(128)) fragment_fifo (
+    // Hold one tile's worth of fragments while the slice resolves
+    localparam FIFO_DEPTH = 32;
+
+    frag_fifo #(.DEPTH(FIFO_DEPTH), .WIDTH(128)) fragment_fifo (
         .clk      (clk),
         .rst_n     (reset_n),
         .test_mode (test_mode),
@@ -65,6 +70,8 @@ module aa_slice #(
         .rd_valid (fifo_valid),
         .rd_data  (fifo_data),
         .rd_pop   (fifo_pop),
+        .next_valid (fifo_next_valid),
+        .next_data  (fifo_next_data),
         .overflow (fifo_overflow)
     );
 
@@ -134,13 +141,16 @@ module aa_slice #(
     wire [23:0]  token_color;
     wire [6:0]   own_events;
 
-    insert_ctrl #(.SAMPLES_PER_CYCLE(SAMPLES_PER_CYCLE)) insertion (
+    insert_ctrl #(.SAMPLES_PER_CYCLE(SAMPLES_PER_CYCLE), .CREDITS(FIFO_DEPTH)) insertion (
         .clk                 (clk),
         .rst_n               (reset_n),
         .test_mode           (test_mode),
         .fifo_valid          (fifo_valid),
         .fifo_data           (fifo_data),
         .fifo_pop            (fifo_pop),
+        .fifo_next_valid     (fifo_next_valid),
+        .fifo_next_pixel     (fifo_next_data[7:0]),
+        .fifo_next_first     (fifo_next_data[121]),
         .pool_read           (pool_read),
         .pool_write0         (pool_write0),
         .pool_write1         (pool_write1),

@@ -12,6 +12,8 @@ module frag_fifo #(
     output wire             rd_valid,
     output reg  [WIDTH-1:0] rd_data,
     input  wire             rd_pop,
+    output wire             next_valid,
+    output reg  [WIDTH-1:0] next_data,
     output wire             overflow
 );
 
@@ -26,7 +28,10 @@ module frag_fifo #(
     wire write = wr_valid && !full;
     wire pop = rd_pop && rd_valid;
 
+    wire [DEPTH-1:0] next_slot = {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+
     assign rd_valid = |(occupied & read_slot);
+    assign next_valid = |(occupied & next_slot);
     assign overflow = wr_valid && full;
 
     // Advance one-hot pointers and occupancy
@@ -74,6 +79,14 @@ module frag_fifo #(
         rd_data = {WIDTH{1'b0}};
         for (index = 0; index < DEPTH; index = index + 1) begin
             rd_data = rd_data | (entries[index*WIDTH +: WIDTH] & {WIDTH{read_slot[index]}});
+        end
+    end
+
+    // Select the entry behind the head
+    always @* begin
+        next_data = {WIDTH{1'b0}};
+        for (index = 0; index < DEPTH; index = index + 1) begin
+            next_data = next_data | (entries[index*WIDTH +: WIDTH] & {WIDTH{next_slot[index]}});
         end
     end
 

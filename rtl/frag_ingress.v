@@ -147,19 +147,19 @@ module frag_ingress (
     // Count the credits that each slice has granted
     generate
         for (slice = 0; slice < 4; slice = slice + 1) begin : g_credit
-            reg [3:0] count;
+            reg [5:0] count;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    count <= 4'd0;
+                    count <= 6'd0;
                 end else if (credit_return[slice] && !slice_sel[slice]) begin
-                    count <= count + 4'd1;
+                    count <= count + 6'd1;
                 end else if (!credit_return[slice] && slice_sel[slice]) begin
-                    count <= count - 4'd1;
+                    count <= count - 6'd1;
                 end
             end
 
-            assign has_credit[slice] = (count != 4'd0);
+            assign has_credit[slice] = (count != 6'd0);
         end
     endgenerate
 

@@ -1,6 +1,7 @@
 // Fragment insertion controller
 module insert_ctrl #(
-    parameter SAMPLES_PER_CYCLE = 16
+    parameter SAMPLES_PER_CYCLE = 16,
+    parameter CREDITS = 32
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -9,6 +10,9 @@ module insert_ctrl #(
     input  wire         fifo_valid,
     input  wire [127:0] fifo_data,
     output wire         fifo_pop,
+    input  wire         fifo_next_valid,
+    input  wire [7:0]   fifo_next_pixel,
+    input  wire         fifo_next_first,
 
     output wire         pool_read,
     output wire         pool_write0,
@@ -47,7 +51,7 @@ module insert_ctrl #(
     localparam CONTEXTS = 6;
     localparam integer LAST_CONTEXT = CONTEXTS - 1;
     localparam PENDING = 16;
-    localparam QUEUE_DEPTH = 8;
+    localparam QUEUE_DEPTH = 10;
     localparam COMMAND_BITS = 140;
 
     localparam [2:0] MODE_INIT = 3'd0;
@@ -67,7 +71,7 @@ module insert_ctrl #(
 
     reg [2:0]  mode;
     reg [7:0]  init_count;
-    reg [3:0]  credits_left;
+    reg [5:0]  credits_left;
     reg        tile_open;
     reg        closing;
     reg        phase;
@@ -226,6 +230,17 @@ module insert_ctrl #(
         end
     end
 
+    // Find the next fragment's pixel among pending insertions
+    reg next_pending;
+    always @(*) begin
+        next_pending = 1'b0;
+        for (p = 0; p < PENDING; p = p + 1) begin
+            if (pending_valid[p] && (pending_pixel[p*8 +: 8] == fifo_next_pixel)) begin
+                next_pending = 1'b1;
+            end
+        end
+    end
+
     // Issue
 
     // A pixel without a list needs no head read and no walk slot
@@ -251,6 +266,12 @@ module insert_ctrl #(
     wire early_read = frag_ready && frag_listed && (early_age == 2'd0) && !issue_late;
     assign fifo_pop = issue || frag_drop;
 
+    // Read the next fragment's head in the cycle its predecessor issues. No insertion issued before
+    // it can write that head, because its pixel is neither pending nor the issuing fragment's.
+    wire queue_head_use;
+    wire ahead_read = issue && !issue_late && !queue_head_use && !frag_last && fifo_next_valid && !fifo_next_first
+                      && listed[fifo_next_pixel] && !next_pending && (fifo_next_pixel != frag_pixel);
+
     // Give walk reads the pool port ahead of write-backs
     wire walk_continue = !hold && ((in_head && head_present) || (in_walk && !word0_uncorrectable && !reached_tail) || in_held);
     wire walk_start = issue_early && !hold;
@@ -260,7 +281,7 @@ module insert_ctrl #(
 
     // Let head reads of issue go ahead of command head writes
     assign queue_pop = running && queue_valid && !(command_pool && walk_read) && !(command_head_write && (early_read || issue_late));
-    wire queue_head_use = queue_pop && command_head_write;
+    assign queue_head_use = queue_pop && command_head_write;
 
     // Keep one head read in flight per slot, and a captured head when the slot is still busy
     wire prefetch_room = prefetch_pending[owner] ? prefetch_direct : (!owner_prefetch_valid || prefetch_consume);
@@ -298,9 +319,10 @@ module insert_ctrl #(
     assign pool_write_data1 = encoded_word1;
 
     // Share the head port between resolve, commands and issue
-    assign head_read = early_read || issue_late || resolve_issue;
+    assign head_read = early_read || issue_late || ahead_read || resolve_issue;
     assign head_write = queue_head_use;
-    assign head_address = queue_head_use ? command_head_pixel : (resolve_issue ? resolve_walk_pixel : frag_pixel);
+    assign head_address = queue_head_use ? command_head_pixel :
+                          (resolve_issue ? resolve_walk_pixel : (ahead_read ? fifo_next_pixel : frag_pixel));
     assign head_write_data = encoded_head;
 
     // Context store
@@ -811,7 +833,7 @@ module insert_ctrl #(
         if (!rst_n) begin
             mode <= MODE_INIT;
             init_count <= 8'd0;
-            credits_left <= 4'd8;
+            credits_left <= CREDITS;
             tile_open <= 1'b0;
             closing <= 1'b0;
             tile_tag <= 13'd0;
@@ -865,8 +887,8 @@ module insert_ctrl #(
                     end
                 end
                 MODE_CREDIT: begin
-                    credits_left <= credits_left - 4'd1;
-                    if (credits_left == 4'd1) begin
+                    credits_left <= credits_left - 6'd1;
+                    if (credits_left == 6'd1) begin
                         mode <= MODE_RUN;
                     end
                 end
@@ -953,7 +975,7 @@ module insert_ctrl #(
 
             // Age the early head read until its fragment leaves the FIFO
             if (fifo_pop || !in_run) begin
-                early_age <= 2'd0;
+                early_age <= {1'b0, ahead_read};
             end else if (early_read || (early_age != 2'd0 && early_age != 2'd3)) begin
                 early_age <= early_age + 2'd1;
             end

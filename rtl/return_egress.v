@@ -37,23 +37,24 @@ module return_egress (
 
     generate
         for (slice = 0; slice < 4; slice = slice + 1) begin : g_owed
-            reg [3:0] owed;
+            reg [5:0] owed;
 
             // Repay an owed credit in a cycle without a credit from the slice
+            // A refund needs a credit in the dispatcher's count, so at most 32 are ever owed.
             wire repay = owed_pending[slice] && !credit_return[slice];
-            wire owe = drop_onehot[slice] && (owed != 4'd15);
+            wire owe = drop_onehot[slice] && (owed != 6'd63);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    owed <= 4'd0;
+                    owed <= 6'd0;
                 end else if (owe && !repay) begin
-                    owed <= owed + 4'd1;
+                    owed <= owed + 6'd1;
                 end else if (repay && !drop_onehot[slice]) begin
-                    owed <= owed - 4'd1;
+                    owed <= owed - 6'd1;
                 end
             end
 
-            assign owed_pending[slice] = (owed != 4'd0);
+            assign owed_pending[slice] = (owed != 6'd0);
         end
     endgenerate
 

@@ -349,8 +349,13 @@ module sayama_aa_tb;
 
   // ------------------------------------------------------------------
   // Rasterizer: opens tiles on its free-slice queue and sends the oldest open tile with a credit
+  localparam int CREDITS = 32;
+
+  // A slice whose credits stay at 0 for this many cycles holds every fragment it granted in its FIFO,
+  // because the window is longer than the credit loop measured by the latency run (at most 11 cycles)
+  localparam int FULL_WINDOW = 16;
   int       credits [4] = '{default: 0};
-  int       credit_level [4] = '{default: 8};
+  int       credit_level [4] = '{default: CREDITS};
   int       credit_full_cycles [4] = '{default: 0};
   int       credit_pulses [4] = '{default: 0};
   longint   last_credit_cycle [4] = '{default: 0};
@@ -383,7 +388,7 @@ module sayama_aa_tb;
     end else if (credits[named] <= 0) begin
       return 0;
     end
-    if (item.gap >= 0 && own >= 0 && (credits[own] != 8 || credit_full_cycles[own] < item.gap))
+    if (item.gap >= 0 && own >= 0 && (credits[own] != CREDITS || credit_full_cycles[own] < item.gap))
       return 0;
     return 1;
   endfunction
@@ -444,7 +449,7 @@ module sayama_aa_tb;
     frag_valid <= 1'b0;
     if (!rst_n || !core_reset_acted) begin
       credits = '{default: 0};
-      credit_level = '{default: 8};
+      credit_level = '{default: CREDITS};
       credit_full_cycles = '{default: 0};
       free_slices = '{0, 1, 2, 3};
       open_tiles.delete();
@@ -477,12 +482,12 @@ module sayama_aa_tb;
           if (cycle - core_release_cycle < 256)
             fail($sformatf("credit on slice %0d %0d cycles after reset, inside the head initialization",
                            k, cycle - core_release_cycle));
-          if (credits[k] > 8)
+          if (credits[k] > CREDITS)
             fail($sformatf("slice %0d returned more credits than it was given (%0d)", k, credits[k]));
         end else if (frag_credit[k] !== 1'b0) begin
           fail($sformatf("frag_credit[%0d] unknown", k));
         end
-        credit_full_cycles[k] = (credits[k] == 8) ? credit_full_cycles[k] + 1 : 0;
+        credit_full_cycles[k] = (credits[k] == CREDITS) ? credit_full_cycles[k] + 1 : 0;
       end
 
       // Open tiles on free slices, the next only once every open tile's first fragment has gone
@@ -864,16 +869,33 @@ module sayama_aa_tb;
       clear_expectations();
   end
 
+  // Wait for the credits that every slice grants after a core reset. The first comes at most 300 cycles
+  // after the release and the others follow one a cycle.
   task automatic wait_credits(string label);
-    longint start = cycle;
     while (!credits_home()) begin
       @(posedge clk);
-      if (cycle - start > 2000) begin
-        fail($sformatf("%s: credits %0d %0d %0d %0d, not 8 per slice, %0d cycles after reset",
-                       label, credits[0], credits[1], credits[2], credits[3], cycle - start));
+      if (cycle - core_release_cycle > 300 + CREDITS) begin
+        fail($sformatf("%s: credits %0d %0d %0d %0d, not %0d per slice, %0d cycles after the release",
+                       label, credits[0], credits[1], credits[2], credits[3], CREDITS, cycle - core_release_cycle));
         return;
       end
     end
+  endtask
+
+  // Check from the credit count that a slice's FIFO is full: no credit left, and none coming back for
+  // longer than the credit loop
+  task automatic expect_full_fifo(int slice, string label);
+    int pulses = credit_pulses[slice];
+    if (credits[slice] != 0) begin
+      fail($sformatf("%s: slice %0d has %0d credits left, its FIFO is not full", label, slice, credits[slice]));
+      return;
+    end
+    wait_cycles(FULL_WINDOW);
+    if (credit_pulses[slice] != pulses)
+      fail($sformatf("%s: slice %0d returned %0d credits within %0d cycles of running out, its FIFO was not full",
+                     label, slice, credit_pulses[slice] - pulses, FULL_WINDOW));
+    else
+      $display("[%0d] %s: FIFO of slice %0d full, no credit for %0d cycles", cycle, label, slice, FULL_WINDOW);
   endtask
 
   // ------------------------------------------------------------------
@@ -1173,14 +1195,25 @@ module sayama_aa_tb;
   // Back-pressure on the pixel link
   task automatic pixel_phase(string label, int mode, int tiles, int hold_cycles = 0);
     longint beats_before;
+    tile_plan plans [$];
+    int size = CREDITS + 88;
     ready_mode = mode;
-    for (int k = 0; k < tiles; k++)
-      queue_plan(random_plan($sformatf("%s %0d", label, k), 120, 40, 40, 5));
+    for (int k = 0; k < tiles; k++) begin
+      plans.push_back(random_plan($sformatf("%s %0d", label, k), size, 40, 40, 5));
+      queue_plan(plans[k]);
+    end
     if (hold_cycles > 0) begin
       beats_before = beats_received;
       wait_cycles(hold_cycles);
       if (beats_received != beats_before)
         fail($sformatf("%s: %0d beats taken while pix_ready was low", label, beats_received - beats_before));
+
+      // Check that the back-pressure reached the link: a tile behind a stalled resolve fills its FIFO
+      for (int k = 4; k < tiles; k++)
+        if (plans[k].slice < 0)
+          fail($sformatf("%s: tile %0d never opened", label, k));
+        else
+          expect_full_fifo(plans[k].slice, $sformatf("%s, tile %0d", label, k));
       ready_mode = 0;
     end
     wait_idle(label);
@@ -1305,7 +1338,151 @@ module sayama_aa_tb;
     for (int k = 0; k < 6; k++)
       queue_plan(random_plan($sformatf("sparse random tile %0d", k), 200, 150, 50, 3));
     wait_idle("random insertion tiles");
+    test_read_ahead();
     check_registers("insert");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Head read-ahead of the fragment behind the FIFO head, and head writes ahead of issue's head reads
+
+  // Entries of distinct surfaces on one pixel, farther than the newcomers: up to four own a quarter of
+  // the samples each, more own two samples each
+  function automatic void build_list(tile_plan plan, int x, int y, int entries, int surface);
+    for (int k = 0; k < entries; k++)
+      void'(add(plan, x, y, entries > 4 ? 16'h0003 << (2 * k) : 16'h000F << (4 * k), 60000 + 1000 * k, surface + k,
+                24'($urandom())));
+  endfunction
+
+  // Walks of eight entries that cut a sample of every entry, to keep both walk slots busy
+  function automatic void long_walks(tile_plan plan, int y, int count);
+    for (int j = 0; j < count; j++) begin
+      frag_item item = add(plan, 10 + j, y, 16'h5555, 1000, 50 + j, 24'($urandom()));
+      if (j == 0)
+        item.gap = 40;
+    end
+  endfunction
+
+  // Three fragments back to back on one listed pixel, the last two allocating, then one on another
+  // listed pixel. The second and third must not use a head read taken before their predecessor's write.
+  // One to four long walks go first, so that the three issue at varying slot and queue states.
+  function automatic tile_plan same_pixel_plan(string name);
+    tile_plan plan = new_plan(name);
+    for (int round = 0; round < 8; round++) begin
+      build_list(plan, 2, round, 3, 1);
+      build_list(plan, 9, round, 2, 1);
+      for (int j = 0; j <= round / 2; j++)
+        build_list(plan, 10 + j, round, 8, 1);
+    end
+
+    // Merge or allocate first, then take a whole entry, then cut one
+    for (int round = 0; round < 8; round++) begin
+      long_walks(plan, round, round / 2 + 1);
+      if (round % 2 == 0)
+        void'(add(plan, 2, round, 16'hF000, 61000, 2, 24'($urandom())));
+      else
+        void'(add(plan, 2, round, 16'hF000, 30000, 20, 24'($urandom())));
+      void'(add(plan, 2, round, 16'h000F, 2000, 21, 24'($urandom())));
+      void'(add(plan, 2, round, 16'h0300, 1000, 22, 24'($urandom())));
+      void'(add(plan, 9, round, 16'hFFFF, 90000, 23, 24'($urandom())));
+    end
+    return plan;
+  endfunction
+
+  // An allocation on pixel R, k insertions that load the write queue, a fragment on another listed pixel,
+  // then one on R. For k from 0 to 7 the fragment on R waits behind the head while the allocation walks,
+  // decides, or waits in the write queue with its head write.
+  function automatic tile_plan pending_pixel_plan(string name);
+    tile_plan plan = new_plan(name);
+    frag_item item;
+    for (int k = 0; k < 8; k++) begin
+      build_list(plan, 1, k, 2, 1);
+      build_list(plan, 3, k, 2, 1);
+      for (int j = 0; j < k; j++)
+        build_list(plan, 5 + j, k, 3, 1);
+    end
+    for (int k = 0; k < 8; k++) begin
+      item = add(plan, 1, k, 16'h0F00, 5000, 20, 24'($urandom()));
+      item.gap = 40;
+      for (int j = 0; j < k; j++)
+        void'(add(plan, 5 + j, k, 16'h1111, 1000, 21 + j, 24'($urandom())));
+      void'(add(plan, 3, k, 16'hF000, 5000, 30, 24'($urandom())));
+      void'(add(plan, 1, k, 16'hF000, 4000, 31, 24'($urandom())));
+    end
+    return plan;
+  endfunction
+
+  // Lists of four entries, then newcomers that cut a sample of every entry and allocate, back to back on
+  // twelve pixels in an order that repeats pixels one and two places apart. Each insertion queues five
+  // writes, so the walks are held while head writes and head reads meet. Every second newcomer is
+  // followed by one on a pixel without a list, which issues without a walk while allocations write heads.
+  function automatic tile_plan loaded_queue_plan(string name);
+    tile_plan plan = new_plan(name);
+    int order [24] = '{0, 1, 0, 2, 3, 2, 4, 4, 5, 6, 5, 7, 8, 9, 10, 8, 11, 11, 6, 1, 3, 7, 9, 10};
+    int seen [12] = '{default: 0};
+    frag_item item;
+    for (int p = 0; p < 12; p++)
+      build_list(plan, p, 12, 4, 1);
+    foreach (order[s]) begin
+      int p = order[s];
+      item = add(plan, p, 12, 16'h1111 << seen[p], 1000 - 100 * seen[p], 40 + s, 24'($urandom()));
+      if (s == 0)
+        item.gap = 40;
+      seen[p]++;
+      if (s % 2 == 1)
+        void'(add(plan, s / 2, 13, 16'hFFFF, 5000, 70, 24'($urandom())));
+    end
+    return plan;
+  endfunction
+
+  // A tile ends with two fragments on different listed pixels back to back, and the next tile on the same
+  // slice starts right behind them on pixels that were listed in the tile before. The other three slices
+  // hold tiles open, so the next tile gets the same slice.
+  task automatic tile_boundary_read_ahead();
+    tile_plan holders [3];
+    frag_item held [3];
+    tile_plan ending = new_plan("tile ending with two listed pixels back to back");
+    tile_plan next = new_plan("tile starting on pixels listed in the tile before");
+    frag_item item;
+    for (int k = 0; k < 3; k++) begin
+      holders[k] = short_plan($sformatf("tile held open over a tile boundary %0d", k), 2);
+      held[k] = holders[k].items[1];
+      held[k].hold = 1;
+      queue_plan(holders[k]);
+    end
+
+    // Build lists, then keep the FIFO busy with walks ahead of the last two fragments
+    for (int x = 1; x <= 4; x++)
+      build_list(ending, x, 10, 2, 1);
+    for (int x = 5; x <= 14; x++)
+      build_list(ending, x, 10, 3, 1);
+    for (int x = 5; x <= 14; x++) begin
+      item = add(ending, x, 10, 16'h1111, 1000, 10 + x, 24'($urandom()));
+      if (x == 5)
+        item.gap = 40;
+    end
+    void'(add(ending, 1, 10, 16'hF000, 5000, 30, 24'($urandom())));
+    void'(add(ending, 2, 10, 16'hFF00, 2000, 31, 24'($urandom())));
+
+    void'(add(next, 3, 10, 16'hFFFF, 5000, 1, 24'($urandom())));
+    void'(add(next, 4, 10, 16'h00FF, 5000, 2, 24'($urandom())));
+    void'(add(next, 3, 10, 16'h0FF0, 4000, 3, 24'($urandom())));
+    void'(add(next, 1, 10, 16'hFFFF, 5000, 4, 24'($urandom())));
+    queue_plan(ending);
+    queue_plan(next);
+    wait_sent(next);
+    if (next.slice != ending.slice)
+      fail($sformatf("bench: tile after the boundary opened on slice %0d, not on %0d", next.slice, ending.slice));
+    foreach (held[k])
+      held[k].hold = 0;
+    wait_idle("read-ahead at a tile boundary");
+  endtask
+
+  task automatic test_read_ahead();
+    $display("[%0d] head read-ahead and head write priority", cycle);
+    run_plan(same_pixel_plan("three fragments on one pixel, then another pixel"), "three on one pixel");
+    run_plan(pending_pixel_plan("fragment on a pending pixel behind the head"), "pending pixel behind the head");
+    run_plan(loaded_queue_plan("back-to-back allocations with the write queue loaded"), "loaded write queue");
+    tile_boundary_read_ahead();
   endtask
 
   // ------------------------------------------------------------------
@@ -1448,11 +1625,22 @@ module sayama_aa_tb;
       holder.items[1].gap = 2500;
       queue_plan(holder);
     end
-    plan = short_plan("tile with a fragment sent without credit", 20);
-    plan.items[8].no_credit = 1;
-    plan.items[8].drop = 1;
+    plan = short_plan("tile with a fragment sent without credit", CREDITS + 12);
+    plan.items[CREDITS].no_credit = 1;
+    plan.items[CREDITS].drop = 1;
     expected_protocol++;
     queue_plan(plan);
+
+    // Check that the FIFO stayed full around the fragment, so the dispatcher had no credit for it
+    while (plan.sent <= CREDITS && no_credit_wait < 3000)
+      @(posedge clk);
+    begin
+      int pulses = credit_pulses[plan.slice];
+      wait_cycles(FULL_WINDOW);
+      if (credit_pulses[plan.slice] != pulses)
+        fail($sformatf("fragment without credit: slice %0d returned a credit within %0d cycles, its FIFO was not full",
+                       plan.slice, FULL_WINDOW));
+    end
     wait_idle("fragment without credit", 20000);
     check_registers("fragment without credit");
     normal_traffic("after a fragment without credit");
@@ -1589,10 +1777,13 @@ module sayama_aa_tb;
       @(posedge clk);
     slice = plan.slice;
 
-    // Eight fragments wait in the FIFO while the slice resolves the tile before
-    filler = short_plan("tile that fills the FIFO", 8);
+    // A FIFO's worth of fragments waits while the slice resolves the tile before
+    filler = short_plan("tile that fills the FIFO", CREDITS);
     queue_plan(filler);
     wait_sent(filler);
+    if (filler.slice != slice)
+      fail($sformatf("bench: FIFO filler opened on slice %0d, not on %0d", filler.slice, slice));
+    expect_full_fifo(slice, "tile that fills the FIFO");
     started = short_plan("tile started on the full FIFO", 20);
     younger = short_plan("younger tile", 20);
     queue_plan(started);
@@ -1623,18 +1814,19 @@ module sayama_aa_tb;
   endtask
 
   // Own credits that meet refunded drops of one slice pile up as owed credits in the west strip. The
-  // dispatcher's count of the slice stays above 0 during the drops, so every one returns its credit.
+  // fragments leave one credit in the dispatcher's count, which stays above 0 during the drops, so every
+  // drop returns its credit.
   task automatic owed_credit_burst(int slice);
-    tile_plan plan = short_plan($sformatf("tile whose credits meet a stream of drops on slice %0d", slice), 8);
+    tile_plan plan = short_plan($sformatf("tile whose credits meet a stream of drops on slice %0d", slice), CREDITS);
     string label = $sformatf("owed credits of slice %0d", slice);
-    $display("[%0d] %s: seven fragments, then sixty drops one a cycle", cycle, label);
+    $display("[%0d] %s: %0d fragments, then sixty drops one a cycle", cycle, label, CREDITS - 1);
     plan.force_slice = slice;
     if (free_slices[0] != slice)
       expected_protocol++;
     for (int k = 0; k < 60; k++) begin
       frag_item drop = raw_item(raw_fragment(13'(6300 + k), slice, 0, 0));
       drop.ignore_credit = 1;
-      plan.items[7].extra.push_back(drop);
+      plan.items[CREDITS - 1].extra.push_back(drop);
     end
     expected_protocol += 60;
     queue_plan(plan);
@@ -1794,6 +1986,35 @@ module sayama_aa_tb;
     all_gapped(plan);
     run_plan(plan, "resolve errors");
     check_slots(plan, '{0, 0, 0, 0}, "resolve errors");
+
+    // Damaged heads read ahead: each damaged pixel waits behind a fragment on another listed pixel, or
+    // behind another damaged one, and a later fragment on it walks only the entry that replaced the head
+    plan = new_plan("damaged heads read ahead");
+    for (int x = 1; x <= 3; x++)
+      three_entries(plan, x, 14);
+    for (int x = 8; x <= 9; x++)
+      three_entries(plan, x, 14);
+    for (int x = 12; x <= 13; x++)
+      for (int k = 0; k < 8; k++)
+        void'(add(plan, x, 14, 16'h0003 << (2 * k), 60000 + 1000 * k, 10 + k, 24'h080808 * (k + 1)));
+    all_gapped(plan);
+
+    // Keep both slots busy with long walks, so the first fragment's head is read early and the next read ahead
+    item = add(plan, 12, 14, 16'h5555, 1000, 30, 24'h306090);
+    item.gap = 40;
+    void'(add(plan, 13, 14, 16'h5555, 1000, 30, 24'h306090));
+    void'(add(plan, 8, 14, 16'h0003, 100, 7, 24'h102030));
+    item = add(plan, 1, 14, 16'hF000, 2500, 4, 24'hFF0000);
+    arm_on(item, 0, HEAD, 14 * 16 + 1, data_bits(0, 1));
+    void'(add(plan, 9, 14, 16'h0003, 100, 7, 24'h102030));
+    item = add(plan, 2, 14, 16'hF000, 2500, 4, 24'h00FF00);
+    arm_on(item, 1, HEAD, 14 * 16 + 2, data_bits(3));
+    item = add(plan, 3, 14, 16'hF0F0, 2900, 4, 24'h0000FF);
+    arm_on(item, 2, HEAD, 14 * 16 + 3, data_bits(2, 7));
+    void'(add(plan, 1, 14, 16'h0FF0, 2000, 5, 24'hFFFF00));
+    void'(add(plan, 3, 14, 16'h000F, 2000, 5, 24'h00FFFF));
+    run_plan(plan, "damaged heads read ahead");
+    check_slots(plan, '{0, 0, 0, -1}, "damaged heads read ahead");
 
     // Full pool, no empty list, and a head read uncorrectable on every read: the fragment is discarded
     plan = new_plan("uncorrectable head on a full pool");
@@ -2202,6 +2423,17 @@ module sayama_aa_tb;
     for (int k = 0; k < 6; k++)
       queue_plan(random_plan($sformatf("tile in traffic %0d", k), 300, 60, 40, 6));
     wait_cycles(900);
+
+    // Check that fragments are still on their way or in the FIFOs when the reset comes
+    begin
+      int outstanding = 0;
+      foreach (credits[k])
+        outstanding += CREDITS - credits[k];
+      $display("[%0d] reset in traffic: %0d credits outstanding (slices hold %0d %0d %0d %0d), %0d tiles still to send",
+               cycle, outstanding, credits[0], credits[1], credits[2], credits[3], pending_tiles.size() + open_tiles.size());
+      if (outstanding == 0 || rasterizer_idle())
+        fail("bench: reset in traffic comes with no credit outstanding or no tile left to send");
+    end
     send_during_reset = core;
     pulse_resets(core, axi, 8, 4, 0.55);
     send_during_reset = 0;
