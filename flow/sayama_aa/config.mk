@@ -103,6 +103,11 @@ export LAYOUT_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 
+# Repair slew to 80% of the limit
+# Sign-off prices the slow corner's wires at 1.12 times the nominal capacitance that the flow
+# sees, and the reset nets that run the length of the south band came within 0.5% of the limit.
+export SLEW_MARGIN = 20
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
