@@ -87,15 +87,23 @@ PYTHON_EXE ?= python3
 readme-picture:
 	$(PYTHON_EXE) scripts/gds_picture.py build/sayama_aa/final/sayama_aa.gds doc/layout.png 960
 
-# Rebuild every level from the RTL and sign it off, with the project's own checks, then collect
-# the hand-off views
+# Rebuild every level from the RTL and sign it off, collect the hand-off views, then run the
+# project's own checks
+# The top's run reads the slice's sign-off report, so the slice is signed off first. The project's
+# checks all run (-k), so that one failure does not hide another.
+SIGNOFF_FLAGS ?=
+
 signoff: synth-slice synth-top
 	$(MAKE) layout-slice
 	$(MAKE) layout-top
-	$(SIGNOFF) run signoff/aa_slice.toml --out build/signoff/aa_slice
-	$(SIGNOFF) run signoff/sayama_aa.toml --out build/signoff/sayama_aa
-	$(MAKE) scan-shift flat-timing latency-split latency-split-routed reset-xcheck check-floorplan check-floorplan-top
+	$(MAKE) signoff-aa_slice
+	$(MAKE) signoff-sayama_aa
 	$(MAKE) handoff-views
+	$(MAKE) -k scan-shift flat-timing latency-split latency-split-routed reset-xcheck check-floorplan check-floorplan-top
+
+.PHONY: signoff-aa_slice signoff-sayama_aa
+signoff-aa_slice signoff-sayama_aa: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 clean:
 	rm -rf build/*
