@@ -52,7 +52,10 @@ export SLICE_CORRIDOR_HEIGHT = 290
 # 290 um by a few.
 export SLICE_POOL_CHANNEL = 290
 export SLICE_MACRO_HALO = 10
-export SLICE_MOUTH_BLOCKAGE = 40
+# The mouth blockages reach 60 um out from the corners. With the 32-entry FIFO the strips
+# beside the SRAMs are fuller, and at 40 um global routing overflowed by a track below the east
+# SRAM's outer corner.
+export SLICE_MOUTH_BLOCKAGE = 60
 export MACRO_ROW_HALO = 10
 export MACRO_PLACE_HALO = 10 10
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/aa_slice/macro_place.tcl
