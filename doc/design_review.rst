@@ -100,3 +100,40 @@ no. failing case                                 outcome                        
     slice, and then every fourth tile is         queue, and a slice holding an open tile  run protocol
     discarded.                                   resolves it first.
 === ============================================ ======================================== ================ =======================
+
+Throughput change review
+========================
+
+The workload run's slowest draw was 868 against 900, so the insertion pipeline and the
+input FIFO were changed: the head of the next fragment read in its predecessor's issue
+cycle, a write queue of ten, and a FIFO and credit count of 32. The review also covered
+command head writes ahead of issue's head reads, which were later left out because they
+gained nothing. The change was reviewed from the specification, the interface document
+and the RTL, by cases worked cycle by cycle and by directed runs.
+
+=== ============================================ ======== ============================== ================ ===========================
+no. failing case                                 severity fix                            test or run      status
+=== ============================================ ======== ============================== ================ ===========================
+1   Twenty dropped fragments to slice 0 while    medium   Owed-credit counters of 6      directed run,    fixed in the RTL; the
+    its 32 credits after reset arrive. The                bits. A refund needs a credit  bench run        bench case is in the
+    west strip's owed-credit counter stops at             in the dispatcher's count, so  protocol         protocol run (see the
+    15, so 5 refunds are lost and the                     at most 32 are owed.                            run record)
+    rasterizer keeps 27 credits until reset.
+2   The bench's owed-credit case sends an        low      Size the case with the credit  bench run        see the run record
+    8-fragment tile, so the owed count never              count, and see it fail on the  protocol
+    passes 8 and row 1 stays hidden.                      15-count counter.
+3   The 32-entry FIFO adds 3,312 registers and   high     None within the outline. The   floorplan check  open: the check fails at
+    30% of standard-cell area. In the locked              outline is a sign-off goal,    script, slice    66.4% (target 52% +- 3);
+    outline the slice no longer starts at 52%             and the throughput limit       placement        see the specification's
+    utilization.                                          needs the FIFO. The slice                       Slice size section
+                                                          routes and meets timing at
+                                                          the higher utilization.
+=== ============================================ ======== ============================== ================ ===========================
+
+Found sound by the same review: the next-head read cannot be stale (the next fragment is in
+the same open tile, its pixel is neither pending nor the issuing one, and a head write in
+the same cycle is excluded), which a simulation-only comparison of every read-ahead head with
+the head SRAM's word at issue also showed over the workload and insert runs (69,280 reads
+ahead, none stale, with the head write priority still in); the write queue never held more
+than ten commands. Not covered by the review: placement, routing and sign-off of the change, which
+the run records give.

@@ -94,3 +94,66 @@ pixels with forwarding from the write queue. None was prototyped.
 
 Not run: equivalence, placement, routing and sign-off of any prototype, and the models with
 the prototypes' costs.
+
+The change
+==========
+
+The change in the RTL takes the next-head read of the last prototype together with a deeper
+input FIFO, the one of the architecture's listed remedies that the prototypes had not yet
+combined with the pipeline changes:
+
+* the head of the fragment behind the FIFO head is read in the cycle in which the FIFO head
+  issues, under the guards in the specification's Insertion pipeline section;
+* the write queue holds ten commands instead of eight;
+* the input FIFO holds 32 fragments, and every slice grants 32 credits after reset.
+
+The head write priority of the prototypes was reviewed and modelled with the rest, but once
+the FIFO and the next-head read were in it gained nothing (last row of the table below), so
+it is not in the RTL. The change had its own review (design review, Throughput change
+review), which found the west strip's owed-credit counters too narrow for 32 credits. They
+are 6 bits wide now.
+
+The same workload run, before and after, slowest of six draws and the mean of the draws for
+seeds 1 to 6, on copies of the RTL with the FIFO depth and the pipeline parts switched
+separately (single bench build each, Verilator):
+
+=============================================== ========= ========= ========= ========= ========= =========
+RTL                                             seed 1    seed 2    seed 3    seed 4    seed 5    seed 6
+=============================================== ========= ========= ========= ========= ========= =========
+at the freeze                                   868 / 891 859 / 887 862 / 892 863 / 895 895 / 910 874 / 896
+FIFO of 16                                      881 / 901 867 / 897 871 / 902 875 / 906 904 / 920 882 / 907
+FIFO of 32                                      890 / 914 872 / 907 886 / 913 885 / 918 918 / 934 899 / 923
+head write priority, FIFO of 8                  890 / 907 878 / 903 884 / 909 878 / 912 906 / 927 892 / 912
+head write priority, FIFO of 32                 908 / 927 896 / 924 903 / 929 897 / 932 928 / 950 904 / 934
+both pipeline parts, FIFO of 8                  897 / 915 880 / 910 893 / 914 884 / 916 915 / 934 899 / 921
+both pipeline parts, FIFO of 16                 906 / 924 889 / 920 904 / 924 895 / 926 925 / 944 909 / 932
+both pipeline parts, FIFO of 24                 913 / 930 900 / 925 911 / 931 902 / 933 928 / 949 911 / 937
+both pipeline parts, FIFO of 32                 916 / 934 903 / 929 913 / 936 906 / 937 934 / 955 917 / 942
+next-head read, queue of 10, FIFO of 32         916 / 935 904 / 931 914 / 936 907 / 938 934 / 955 915 / 942
+(the change)
+next-head read, queue of 8, FIFO of 32          912 / 931 899 / 928 909 / 933 902 / 934 931 / 951 911 / 938
+=============================================== ========= ========= ========= ========= ========= =========
+
+Over seeds 7 to 12 the change gives 927, 946, 929, 928, 932 and 927 (slowest draws).
+
+With the change, seed 1's draws are:
+
+===== ========================== ================= ======================
+draw  fragments per 1,000 cycles mean walk length  link idle, no credit
+                                 (entries)         (cycles)
+===== ========================== ================= ======================
+1     930                        1.523             1,586
+2     965                        1.515             756
+3     916                        1.524             1,930
+4     947                        1.506             1,167
+5     926                        1.525             1,669
+6     919                        1.498             1,838
+===== ========================== ================= ======================
+
+The figure is 916, and the slowest draw over seeds 1 to 12 is 904 (seed 2). The FIFO is the
+largest single gain, because a slice that resolves a tile inserts nothing, and 32 entries let
+the rasterizer send the next tile's first fragments to it in that time instead of waiting
+with four tiles open. Its cost is area. The slice synthesizes to 41,238 cells (33,704 at the
+freeze) with 3,312 more registers, and 886,352 um2 of standard cells (682,081). In the locked
+outline it starts at 66.4% at placement instead of 52%, a miss that the specification's
+Slice size section states. Not run: the FIFO of 24 was not synthesized or laid out.
