@@ -7,7 +7,7 @@ const
   SAMPLES: 2;
   SURFACES: 2;
   DEPTHS: 2;
-  FIFO_DEPTH: 1;
+  FIFO_DEPTH: 2;
   PENDING: 2;
   CONTEXTS: 2;
   QUEUE_DEPTH: 4;
@@ -17,6 +17,12 @@ const
   TILE_FRAGMENTS: 5;
   IN_ORDER_DECIDE: true;
   READ_AHEAD_GUARDED: true;
+  NEXT_READ_CHECKS_PENDING: true;
+  NEXT_READ_CHECKS_ISSUING: true;
+  NEXT_READ_CHECKS_PORT: true;
+  COMMANDS_WAIT_FOR_READS: true;
+  NEXT_READ_REACHABLE: false;
+  NEXT_READ_BLOCKED_REACHABLE: false;
   BYPASS_USES_LISTED: true;
   MERGE_WRITES_REMAINING: true;
   FULL_MASKS: false;
@@ -421,8 +427,8 @@ var i: 0..PENDING-1;
 begin
   i := find(p);
   assert insertion[i].stage = DECIDED "release before the decision";
-  for j: 0..PENDING-2 do
-    if j >= i then insertion[j] := insertion[j + 1]; end;
+  for j: 0..PENDING-1 do
+    if j >= i & j + 1 < PENDING then insertion[j] := insertion[j + 1]; end;
   end;
   in_flight := in_flight - 1;
   undefine insertion[in_flight];
@@ -474,7 +480,9 @@ var owner: Slot; hold: boolean; walker: 0..PENDING; owner_free: boolean; tail: b
     walk_continue: boolean; walk_read: boolean; c: Command; popped: boolean; release_pixel: Pixel;
     chosen: 0..PENDING; done: boolean; flushed: boolean; release: boolean; released: Address;
     new_token: Token; head_read: boolean; head_value: Head; progress: boolean; k: 0..PENDING;
-    frag: Fragment; walk_end: boolean; age: 0..3;
+    frag: Fragment; walk_end: boolean; age: 0..3; next: Fragment; next_valid: boolean;
+    ahead_read: boolean; command_valid: boolean; pop: boolean; head_written: boolean; write_waits: boolean;
+    ahead_blocked: boolean;
 begin
   owner := phase;
   hold := queue_count + reads_in_flight() > HOLD_LEVEL;
@@ -516,6 +524,12 @@ begin
     frag_ready := false;
     frag_listed := false;
   end;
+  next_valid := fifo_count > 1;
+  if next_valid then
+    next := fifo[1];
+  else
+    undefine next;
+  end;
   early_ready := early_age >= 2;
   issue_common := frag_ready & in_flight < PENDING & undecided() < CONTEXTS;
   issue_early := issue_common & frag_listed & early_ready & owner_free;
@@ -527,28 +541,54 @@ begin
   end;
   early_read := (frag_ready | (!READ_AHEAD_GUARDED & fifo_count > 0)) & frag_listed & early_age = 0 & !issue_late;
   walk_read := walk_continue | (issue_early & !hold);
-  head_read := early_read | issue_late;
+
+  -- write-back: one command a cycle, after walk reads on the pool and after issue's head reads
+  command_valid := queue_count > 0;
+  if command_valid then
+    c := queue[0];
+  else
+    undefine c;
+  end;
+  pop := false;
+  write_waits := false;
+  if command_valid then
+    write_waits := c.head_write & (early_read | issue_late) & !(c.pool_write & walk_read);
+    pop := !(c.pool_write & walk_read) & !(write_waits & COMMANDS_WAIT_FOR_READS);
+  end;
+  head_written := false;
+  if pop then head_written := c.head_write; end;
+
+  -- head of the fragment behind the issuing one, while the head port is free
+  ahead_read := (issue_early | issue_fresh) & next_valid;
+  if ahead_read then
+    ahead_read := listed[next.pixel]
+                  & (!pending(next.pixel) | !NEXT_READ_CHECKS_PENDING)
+                  & (next.pixel != frag.pixel | !NEXT_READ_CHECKS_ISSUING);
+  end;
+  ahead_blocked := ahead_read & head_written;
+  if NEXT_READ_CHECKS_PORT then ahead_read := ahead_read & !head_written; end;
+  head_read := early_read | issue_late | ahead_read;
+  -- With two pixels and two pending entries the next pixel is always pending or the issuing one
+  cover "next head read ahead" ahead_read | !NEXT_READ_REACHABLE;
+  cover "next head read gives way to a head write" ahead_blocked | !NEXT_READ_BLOCKED_REACHABLE;
+  cover "head write waits for issue's head read" write_waits;
   progress := walk_read | head_read | head_read_last | issue_fresh;
 
-  -- write-back: one command a cycle, after walk reads on the pool and head reads on the head SRAM
   popped := false;
-  if queue_count > 0 then
-    c := queue[0];
-    if !(c.pool_write & walk_read) & !(c.head_write & head_read) then
-      if c.pool_write then pool[c.address] := c.entry; end;
-      if c.head_write then
-        head[c.pixel] := c.head;
-        listed[c.pixel] := c.head.valid;
-      end;
-      for j: 0..QUEUE_DEPTH-2 do queue[j] := queue[j + 1]; end;
-      queue_count := queue_count - 1;
-      undefine queue[queue_count];
-      if c.release then
-        popped := true;
-        release_pixel := c.pixel;
-      end;
-      progress := true;
+  if pop then
+    if c.pool_write then pool[c.address] := c.entry; end;
+    if c.head_write then
+      head[c.pixel] := c.head;
+      listed[c.pixel] := c.head.valid;
     end;
+    for j: 0..QUEUE_DEPTH-2 do queue[j] := queue[j + 1]; end;
+    queue_count := queue_count - 1;
+    undefine queue[queue_count];
+    if c.release then
+      popped := true;
+      release_pixel := c.pixel;
+    end;
+    progress := true;
   end;
 
   -- stage t3 of the oldest entry token; a flush there holds the decision for a cycle
@@ -606,6 +646,9 @@ begin
     alias ins: insertion[walker] do
       switch ins.stage
       case HEAD_WAIT:
+        assert head_capture.valid = head[ins.fragment.pixel].valid
+               & (!head_capture.valid | head_capture.pointer = head[ins.fragment.pixel].pointer)
+               "walk starts from the current head";
         ins.head := head_capture;
         if !head_capture.valid then
           ins.stage := WALKED;
@@ -670,7 +713,7 @@ begin
       else
         assert head_capture.valid = head[frag.pixel].valid
                & (!head_capture.valid | head_capture.pointer = head[frag.pixel].pointer)
-               "read-ahead head is current";
+               "walk starts from the current head";
         insertion[k].head := head_capture;
         insertion[k].address := head_capture.pointer;
         if hold then
@@ -689,14 +732,26 @@ begin
     undefine fifo[fifo_count];
   end;
 
-  -- head read of issue or ahead of it
+  -- head read of issue or ahead of it; in a write cycle the SRAM's output shows the written word
   undefine head_value;
-  if head_read then head_value := head[frag.pixel]; end;
+  if head_read then
+    if head_written then
+      head_value := c.head;
+    elsif ahead_read then
+      head_value := head[next.pixel];
+    else
+      head_value := head[frag.pixel];
+    end;
+  end;
 
   -- age the early head read until its fragment leaves the FIFO
   age := early_age;
   if issue_early | issue_late | issue_fresh then
-    early_age := 0;
+    if ahead_read then
+      early_age := 1;
+    else
+      early_age := 0;
+    end;
   elsif early_read | early_age = 1 | early_age = 2 then
     early_age := early_age + 1;
   end;

@@ -171,6 +171,7 @@ class RtlSlice:
         self.wait_slot = 0
         self.hold_cycles = 0
         self.fresh = 0
+        self.ahead_reads = 0
 
     def idle(self):
         return (self.slots == [None, None] and not self.tokens and not self.contexts and not self.queue
@@ -224,9 +225,28 @@ class RtlSlice:
         issue_late = common and listed and self.early_age == 0 and owner_free
         issue_fresh = common and not listed
         issue = issue_early or issue_late or issue_fresh
-        early_read = frag_ready and listed and self.early_age == 0 and not issue_late
         walk_start = issue_early and not hold
         walk_read = walk_continue or walk_start
+
+        # one pool access a cycle, walk reads first; a head write waits for issue's head reads unless it has priority
+        command = self.queue[0] if self.queue else None
+        pop = command is not None and not (command["pool"] and walk_read)
+        head_busy = args.head_write_priority and pop and command["head"]
+        if head_busy:
+            issue_late = False
+            issue = issue_early or issue_fresh
+        early_read = frag_ready and listed and self.early_age == 0 and not issue_late and not head_busy
+        if not args.head_write_priority:
+            pop = pop and not (command["head"] and (early_read or issue_late))
+        head_written = pop and command["head"]
+
+        # read the head of the fragment behind the issuing one while the head port is free
+        ahead_read = False
+        if args.next_head_read and (issue_early or issue_fresh) and not head_written and len(self.fifo) > 1:
+            following = self.fifo[1]
+            ahead_read = (not frag[1] and not following[0] and following[2] in self.listed
+                          and following[2] not in self.pending and following[2] != frag[2])
+            self.ahead_reads += ahead_read
 
         if not in_run or self.closing:
             self.drain_cycles += 1
@@ -239,10 +259,6 @@ class RtlSlice:
             elif common and listed and not owner_free:
                 self.wait_slot += 1
 
-        # one pool access a cycle, walk reads first; head writes wait for head reads of issue
-        command = self.queue[0] if self.queue else None
-        pop = (command is not None and not (command["pool"] and walk_read)
-               and not (command["head"] and (early_read or issue_late)))
         if walk_read:
             self.port_reads += 1
         elif pop and command["pool"]:
@@ -337,7 +353,7 @@ class RtlSlice:
 
         # age the early head read until its fragment leaves the FIFO
         if issue or not in_run:
-            self.early_age = 0
+            self.early_age = 1 if ahead_read else 0
         elif early_read or self.early_age in (1, 2):
             self.early_age += 1
 
@@ -438,6 +454,9 @@ PRESETS = {
             "fragments_per_pixel": 4.5},
 }
 
+# The throughput change on top of the RTL's costs: next-head read, deeper queue, FIFO and credits
+CHANGE = {"queue_depth": 10, "fifo_depth": 32, "next_head_read": True}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -449,7 +468,7 @@ def main():
                         help="deal the tile sizes in their exact shares and shuffle them, as the testbench does")
     parser.add_argument("--fragments-per-pixel", type=float)
     parser.add_argument("--slices", type=int, default=4)
-    parser.add_argument("--fifo-depth", type=int, default=8)
+    parser.add_argument("--fifo-depth", type=int, help="input FIFO entries and credits per slice (8)")
     parser.add_argument("--walk-slots", type=int, default=2)
     parser.add_argument("--head-cycles", type=int, default=2)
     parser.add_argument("--writes-base", type=int, default=1)
@@ -467,7 +486,13 @@ def main():
                         help="probability that an insertion into an empty list takes an entry (rtl costs)")
     parser.add_argument("--link-latency", type=int, default=2)
     parser.add_argument("--credit-latency", type=int, default=3)
-    parser.add_argument("--queue-depth", type=int, default=8, help="write queue entries (rtl costs)")
+    parser.add_argument("--queue-depth", type=int, help="write queue entries (rtl costs, 8)")
+    parser.add_argument("--change", action="store_true",
+                        help="the throughput change: " + ", ".join(f"{k} {v}" for k, v in CHANGE.items()))
+    parser.add_argument("--head-write-priority", action="store_true", default=None,
+                        help="a command's head write takes the head port ahead of issue's head reads (rtl costs)")
+    parser.add_argument("--next-head-read", action="store_true", default=None,
+                        help="read the next fragment's head in the cycle its predecessor issues (rtl costs)")
     parser.add_argument("--contexts", type=int, default=6, help="insertion contexts (rtl costs)")
     parser.add_argument("--pending", type=int, default=16, help="pending table entries (rtl costs)")
     parser.add_argument("--token-latency", type=int, default=5,
@@ -475,11 +500,17 @@ def main():
     parser.add_argument("--flush-rate", type=float, default=0.0,
                         help="probability that a walked entry is written back during the walk (rtl costs)")
     args = parser.parse_args()
-    for name, value in PRESETS[args.costs].items():
+    if args.change and args.costs != "rtl":
+        parser.error("--change needs --costs rtl")
+    settings = dict(PRESETS[args.costs])
+    settings.update(CHANGE if args.change else {})
+    defaults = {"queue_depth": 8, "fifo_depth": 8, "head_write_priority": False, "next_head_read": False}
+    for name, value in list(settings.items()) + list(defaults.items()):
         if getattr(args, name) is None:
             setattr(args, name, value)
 
-    print(f"running {args.tiles} tiles, seed {args.seed}, {args.costs} costs")
+    print(f"running {args.tiles} tiles, seed {args.seed}, {args.costs} costs"
+          + (" with the throughput change" if args.change else ""))
     total, cycles, sending, slices, idle_no_tile, idle_no_credit = run(args)
     inserted = sum(s.inserted for s in slices)
     print(f"fragments {total}, inserted {inserted}, cycles {cycles}, first to last fragment sent {sending}")
@@ -491,7 +522,8 @@ def main():
         if args.costs == "rtl":
             print(f"slice {s.index}: cycles with the FIFO not empty {s.busy_cycles}, port idle {s.port_idle}, "
                   f"context waits {s.wait_context}, write-queue hold {s.hold_cycles}, "
-                  f"insertions without a walk {s.fresh}, drain {s.drain_cycles}, resolves {s.resolves}")
+                  f"insertions without a walk {s.fresh}, next heads read ahead {s.ahead_reads}, "
+                  f"drain {s.drain_cycles}, resolves {s.resolves}")
     hops = sum(s.port_reads for s in slices) / inserted
     print(f"mean walk {hops:.2f} entries")
     print(f"FIGURE fragments_per_cycle {total / cycles:.3f}")

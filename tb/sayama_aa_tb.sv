@@ -1478,7 +1478,7 @@ module sayama_aa_tb;
   endtask
 
   task automatic test_read_ahead();
-    $display("[%0d] head read-ahead and head write priority", cycle);
+    $display("[%0d] next-head read", cycle);
     run_plan(same_pixel_plan("three fragments on one pixel, then another pixel"), "three on one pixel");
     run_plan(pending_pixel_plan("fragment on a pending pixel behind the head"), "pending pixel behind the head");
     run_plan(loaded_queue_plan("back-to-back allocations with the write queue loaded"), "loaded write queue");
