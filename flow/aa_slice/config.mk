@@ -102,7 +102,8 @@ export LAYOUT_SDC := $(SDC_FILE)
 # Signals stay on Metal1 to Metal5, because Metal5 and TopMetal1 carry the grid.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/aa_slice/pre_global_route.tcl
+export WIRE_CAP_SCALE = 1.12
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
