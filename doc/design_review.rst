@@ -22,19 +22,19 @@ no. failing case                                 severity fix                   
 2   Two fragments on one empty pixel. The second high     A pending table holds each     model run        passes (the model
     reads the empty head before the first's head          pixel until its last write,    insertion, bench predates the head
     write lands, and the first entry is lost.             apart from the two walk slots. run insert       read-ahead)
-3   Equal tiles served in strict turn make all   high     Send order and tile mix        model run        open. With the RTL's costs
-    slices resolve together (0.74 at 360                  stated, cycle model to show    throughput,      the model gives 0.903 to
-    fragments a tile), and sizes of 100 to 1,100          0.95 before insert_ctrl.       bench run        0.952 on the 48-tile draw
-    give 0.87.                                                                           workload         (seeds 1 to 12), short of
-                                                                                                          0.95 on most seeds, and 3%
-                                                                                                          above the workload run's
-                                                                                                          0.881 to 0.912, because it
-                                                                                                          waits less for pending
-                                                                                                          pixels, contexts and the
-                                                                                                          write queue. The workload
-                                                                                                          run's slowest of six draws
-                                                                                                          is 868 (seed 1), below
-                                                                                                          900.
+3   Equal tiles served in strict turn make all   high     Send order and tile mix        model run        open. With the throughput
+    slices resolve together (0.74 at 360                  stated, cycle model to show    throughput,      change's costs the model's
+    fragments a tile), and sizes of 100 to 1,100          0.95 before insert_ctrl.       bench run        slowest of six draws is
+    give 0.87.                                                                           workload         0.914 to 0.955 (seeds 1 to
+                                                                                                          36), short of 0.95 on
+                                                                                                          most, and about 4% above
+                                                                                                          the workload run's 0.904
+                                                                                                          to 0.946, because it waits
+                                                                                                          less for pending pixels,
+                                                                                                          contexts and the write
+                                                                                                          queue. The workload run's
+                                                                                                          slowest draw is 916 (seed
+                                                                                                          1), above 900.
 4   A 16-entry free stack keeps 16 of 256        high     512-bit free map with find-    bench run insert passes
     entries unlinked by a nearer panel, so later          first, unlinked entries return
     fragments are absorbed with 272 entries               at once.
