@@ -45,6 +45,7 @@ module latency_split_tb;
   end
 
   // Count credits of the last slice
+  localparam int CREDITS = 32;
   int credits3 = 0;
   always @(posedge clk)
     if (frag_credit[3] === 1'b1)
@@ -83,10 +84,10 @@ module latency_split_tb;
     rst_n <= 1'b1;
     axi_rst_n <= 1'b1;
     $display("reset released, waiting for credits");
-    while (credits3 < 8 && cycle < 2000)
+    while (credits3 < CREDITS && cycle < 2000)
       @(posedge clk);
     repeat (50) @(posedge clk);
-    if (credits3 != 8) begin
+    if (credits3 != CREDITS) begin
       $display("ERROR slice 3 returned %0d initial credits", credits3);
       failures++;
     end
