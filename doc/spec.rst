@@ -664,8 +664,8 @@ routing run).
 
 The throughput change (Throughput section) added the 32-entry FIFO, a longer write queue
 and the next-head read, 3,312 registers and 204,000 um2 of synthesized cells (886,352 um2).
-The outline is a sign-off goal and stays as sized above, so the slice now starts at 66.4% at
-placement and reads 69.7% routed. This misses the requirement of 52% at the start, and the
+The outline is a sign-off goal and stays as sized above, so the slice now starts at 66.9% at
+placement and reads 70.1% routed. This misses the requirement of 52% at the start, and the
 floorplan check's utilization item fails and is listed as open. No design was found that meets
 both that and the throughput limit within this outline: the freeze's RTL already started at
 52% and missed the throughput limit, and the pipeline change with the FIFO of 8 reached 897

@@ -155,5 +155,5 @@ largest single gain, because a slice that resolves a tile inserts nothing, and 3
 the rasterizer send the next tile's first fragments to it in that time instead of waiting
 with four tiles open. Its cost is area. The slice synthesizes to 41,238 cells (33,704 at the
 freeze) with 3,312 more registers, and 886,352 um2 of standard cells (682,081). In the locked
-outline it starts at 66.4% at placement instead of 52%, a miss that the specification's
+outline it starts at 66.9% at placement instead of 52%, a miss that the specification's
 Slice size section states. Not run: the FIFO of 24 was not synthesized or laid out.
