@@ -123,7 +123,7 @@ no. failing case                                 severity fix                   
     8-fragment tile, so the owed count never              count, and see it fail on the  protocol
     passes 8 and row 1 stays hidden.                      15-count counter.
 3   The 32-entry FIFO adds 3,312 registers and   high     None within the outline. The   floorplan check  open: the check fails at
-    30% of standard-cell area. In the locked              outline is a sign-off goal,    script, slice    66.9% (target 52% +- 3);
+    31% of standard-cell area. In the locked              outline is a sign-off goal,    script, slice    66.9% (target 52% +- 3);
     outline the slice no longer starts at 52%             and the throughput limit       placement        see the specification's
     utilization.                                          needs the FIFO. The slice                       Slice size section
                                                           routes and meets timing at

@@ -663,7 +663,7 @@ The routed slice of the RTL freeze read 53.3% by this count. Sign-off's
 routing run).
 
 The throughput change (Throughput section) added the 32-entry FIFO, a longer write queue
-and the next-head read, 3,312 registers and 204,000 um2 of synthesized cells (886,352 um2).
+and the next-head read, 3,312 registers and 209,000 um2 of synthesized cells (890,975 um2).
 The outline is a sign-off goal and stays as sized above, so the slice now starts at 66.9% at
 placement and reads 70.1% routed. This misses the requirement of 52% at the start, and the
 floorplan check's utilization item fails and is listed as open. No design was found that meets

@@ -153,7 +153,7 @@ draw  fragments per 1,000 cycles mean walk length  link idle, no credit
 The figure is 916, and the slowest draw over seeds 1 to 12 is 904 (seed 2). The FIFO is the
 largest single gain, because a slice that resolves a tile inserts nothing, and 32 entries let
 the rasterizer send the next tile's first fragments to it in that time instead of waiting
-with four tiles open. Its cost is area. The slice synthesizes to 41,238 cells (33,704 at the
-freeze) with 3,312 more registers, and 886,352 um2 of standard cells (682,081). In the locked
+with four tiles open. Its cost is area. The slice synthesizes to 41,931 cells (33,704 at the
+freeze) with 3,312 more registers, and 890,975 um2 of standard cells (682,081). In the locked
 outline it starts at 66.9% at placement instead of 52%, a miss that the specification's
 Slice size section states. Not run: the FIFO of 24 was not synthesized or laid out.
