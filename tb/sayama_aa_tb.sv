@@ -1617,33 +1617,10 @@ module sayama_aa_tb;
     run_plan(plan, "slice mismatch");
     normal_traffic("after a slice mismatch");
 
-    // Fragment without a credit: the next tile's slice is still resolving, so its FIFO stays full
-    plan = short_plan("tile before the credit test", 5);
-    queue_plan(plan);
-    for (int k = 0; k < 3; k++) begin
-      holder = short_plan($sformatf("held-open tile %0d", k), 2);
-      holder.items[1].gap = 2500;
-      queue_plan(holder);
-    end
-    plan = short_plan("tile with a fragment sent without credit", CREDITS + 12);
-    plan.items[CREDITS].no_credit = 1;
-    plan.items[CREDITS].drop = 1;
-    expected_protocol++;
-    queue_plan(plan);
-
-    // Check that the FIFO stayed full around the fragment, so the dispatcher had no credit for it
-    while (plan.sent <= CREDITS && no_credit_wait < 3000)
-      @(posedge clk);
-    begin
-      int pulses = credit_pulses[plan.slice];
-      wait_cycles(FULL_WINDOW);
-      if (credit_pulses[plan.slice] != pulses)
-        fail($sformatf("fragment without credit: slice %0d returned a credit within %0d cycles, its FIFO was not full",
-                       plan.slice, FULL_WINDOW));
-    end
-    wait_idle("fragment without credit", 20000);
-    check_registers("fragment without credit");
-    normal_traffic("after a fragment without credit");
+    // Fragment without a credit, on every slice
+    for (int k = 0; k < 4; k++)
+      fragment_without_credit(k);
+    normal_traffic("after the fragments without credit");
 
     // First naming a slice that is not the queue's head: the dispatcher realigns
     plan = short_plan("tile on a realigned slice", 30);
@@ -1679,6 +1656,59 @@ module sayama_aa_tb;
     for (int k = 0; k < 4; k++)
       owed_credit_burst(k);
     normal_traffic("after the owed credits");
+  endtask
+
+  // Fragment without a credit on one slice. The tile before it still resolves on that slice, so the
+  // slice's FIFO stays full and the dispatcher's count is 0. The fragment is dropped and counted once,
+  // and no credit comes back for it.
+  task automatic fragment_without_credit(int slice);
+    tile_plan leading;
+    tile_plan plan;
+    tile_plan holder;
+    string label = $sformatf("fragment without credit on slice %0d", slice);
+    int pulses;
+    int delivered;
+
+    // Turn the free-slice queue until the slice is at its head
+    while (free_slices[0] != slice)
+      run_plan(short_plan($sformatf("tile that turns the queue to slice %0d", slice), 1), "queue turn");
+    $display("[%0d] %s", cycle, label);
+    pulses = credit_pulses[slice];
+
+    // Hold the other slices open, so the tile with the fragment follows on the same slice
+    leading = short_plan($sformatf("tile before the fragment without credit on slice %0d", slice), 5);
+    queue_plan(leading);
+    for (int k = 0; k < 3; k++) begin
+      holder = short_plan($sformatf("held-open tile %0d", k), 2);
+      holder.items[1].gap = 2500;
+      queue_plan(holder);
+    end
+    plan = short_plan($sformatf("tile with a fragment sent without credit on slice %0d", slice), CREDITS + 12);
+    plan.items[CREDITS].no_credit = 1;
+    plan.items[CREDITS].drop = 1;
+    expected_protocol++;
+    queue_plan(plan);
+
+    // Check that the FIFO stayed full around the fragment, so the dispatcher had no credit for it
+    while (plan.sent <= CREDITS && no_credit_wait < 3000)
+      @(posedge clk);
+    if (leading.slice != slice || plan.slice != slice)
+      fail($sformatf("bench: %s: tiles opened on slices %0d and %0d", label, leading.slice, plan.slice));
+    begin
+      int window = credit_pulses[slice];
+      wait_cycles(FULL_WINDOW);
+      if (credit_pulses[slice] != window)
+        fail($sformatf("%s: slice %0d returned a credit within %0d cycles, its FIFO was not full",
+                       label, slice, FULL_WINDOW));
+    end
+    wait_idle(label, 20000);
+
+    // Every delivered fragment returns one credit, the dropped one none
+    delivered = leading.items.size() + plan.items.size() - 1;
+    if (credit_pulses[slice] - pulses != delivered)
+      fail($sformatf("%s: slice %0d returned %0d credits for %0d delivered fragments", label, slice,
+                     credit_pulses[slice] - pulses, delivered));
+    check_registers(label);
   endtask
 
   task automatic wait_sent(tile_plan plan);
@@ -2447,19 +2477,117 @@ module sayama_aa_tb;
     end
   endtask
 
-  // Core reset with the egress and every pixel station full; no beat of the lost tiles may follow
-  task automatic reset_with_stalled_pixels();
-    longint beats_before;
-    ready_mode = 1;
-    for (int k = 0; k < 4; k++)
-      queue_plan(short_plan($sformatf("tile stalled at the pixel link %0d", k), 40));
-    while (!rasterizer_idle())
+  // Copy a plan's fragments under a new tag, so a second round resolves the same lists
+  function automatic tile_plan copy_plan(tile_plan plan, string name);
+    tile_plan copy = new_plan(name);
+    foreach (plan.items[k]) begin
+      frag_item item = raw_item(plan.items[k].data);
+      item.data.tag = copy.tag;
+      copy.items.push_back(item);
+    end
+    return copy;
+  endfunction
+
+  // Send a tile to every slice and a one-fragment tile behind each. Return for each slice the first cycle
+  // in which all its credits but the one of the fragment behind are home, so the slice has issued the
+  // whole tile, and with an open link the cycle in which that last credit came home too.
+  task automatic tiles_with_followers(tile_plan tiles [4], string label, bit open_link, output longint ready [4],
+                                      output longint home [4]);
+    tile_plan followers [4];
+    bit covered [4] = '{default: 0};
+    longint start = cycle;
+    ready = '{default: -1};
+    home = '{default: -1};
+    foreach (tiles[k])
+      queue_plan(tiles[k]);
+
+    // Queue the followers once every tile is sent, so the free-slice queue gives each its own slice
+    foreach (tiles[k])
+      wait_sent(tiles[k]);
+    foreach (followers[k]) begin
+      followers[k] = short_plan($sformatf("%s, tile behind %0d", label, k), 1);
+      queue_plan(followers[k]);
+    end
+
+    // Watch each slice from the cycle its follower is sent
+    while ((ready[0] < 0 || ready[1] < 0 || ready[2] < 0 || ready[3] < 0)
+           || (open_link && (home[0] < 0 || home[1] < 0 || home[2] < 0 || home[3] < 0))) begin
       @(posedge clk);
-    wait_cycles(1500);
+      foreach (followers[f]) begin
+        int k = followers[f].slice;
+        if (followers[f].sent == 0)
+          continue;
+        if (ready[k] < 0 && credits[k] == CREDITS - 1)
+          ready[k] = cycle;
+        if (ready[k] >= 0 && home[k] < 0 && credits[k] == CREDITS)
+          home[k] = cycle;
+      end
+      if (cycle - start > 20000) begin
+        fail($sformatf("bench: %s: slices not ready after 20000 cycles (%0d %0d %0d %0d)", label,
+                       ready[0], ready[1], ready[2], ready[3]));
+        break;
+      end
+    end
+    foreach (tiles[k])
+      if (tiles[k].slice >= 0)
+        covered[tiles[k].slice] = 1;
+    foreach (covered[k])
+      if (!covered[k])
+        fail($sformatf("bench: %s: no tile on slice %0d", label, k));
+  endtask
+
+  // Core reset with the egress and every pixel station full; no beat of the lost tiles may follow.
+  // The stations cannot be seen at the pins, so the case shows instead that every slice's resolve is
+  // stuck: the fragment behind each tile keeps its credit for four times as long as the same lists took
+  // to resolve with the link open. A resolve holds at most eight beats, so one that cannot go on has a
+  // beat waiting at its station, and a station that leaves a waiting beat there has both entries full.
+  task automatic reset_with_stalled_pixels();
+    tile_plan open_link [4];
+    tile_plan stalled [4];
+    longint ready [4];
+    longint home [4];
+    int resolve_cycles = 0;
+    int window;
+    longint beats_before;
+    longint offered = 0;
+
+    // Time the resolves with the link open
+    ready_mode = 0;
+    foreach (open_link[k]) begin
+      open_link[k] = short_plan($sformatf("tile resolved with the pixel link open %0d", k), 40);
+      stalled[k] = copy_plan(open_link[k], $sformatf("tile stalled at the pixel link %0d", k));
+    end
+    tiles_with_followers(open_link, "pixel link open", 1, ready, home);
+    foreach (home[k])
+      if (home[k] - ready[k] > resolve_cycles)
+        resolve_cycles = int'(home[k] - ready[k]);
+    wait_idle("pixel link open");
+    $display("[%0d] stalled pixel link: resolves took up to %0d cycles with the link open", cycle, resolve_cycles);
+
+    // Stall the same lists and keep the fragment behind each one in its FIFO
+    ready_mode = 1;
+    tiles_with_followers(stalled, "pixel link stalled", 0, ready, home);
+    window = 4 * resolve_cycles + 64;
     beats_before = beats_received;
-    $display("[%0d] core reset with the pixel link stalled, %0d tiles unresolved", cycle, outstanding_tiles());
+    for (int c = 0; c < window; c++) begin
+      @(posedge clk);
+      if (pix_valid === 1'b1 && pix_ready === 1'b0)
+        offered++;
+    end
+    for (int k = 0; k < 4; k++)
+      if (credits[k] != CREDITS - 1)
+        fail($sformatf("bench: slice %0d holds %0d credits %0d cycles after it issued its tile, not %0d; its resolve was not stuck",
+                       k, credits[k], cycle - ready[k], CREDITS - 1));
+    if (beats_received != beats_before || offered == 0 || pix_valid !== 1'b1)
+      fail($sformatf("bench: %0d beats taken and one offered in %0d of %0d cycles while pix_ready was low",
+                     beats_received - beats_before, offered, window));
+    $display("[%0d] core reset with the pixel link stalled: beat offered and not taken for %0d cycles, every resolve stuck for %0d, %0d tiles unresolved",
+             cycle, offered, window, outstanding_tiles());
+
+    // Reset at the minimum length, then expect no beat of the lost tiles
     pulse_resets(1, 0, 8, 0);
     ready_mode = 0;
+    beats_before = beats_received;
     wait_cycles(200);
     if (beats_received != beats_before)
       fail($sformatf("%0d beats left the pixel link after a core reset with the link stalled",
