@@ -469,22 +469,19 @@ The workload run with seed 1 gives:
 draw  fragments per 1,000 cycles mean walk length  link idle, no credit
                                  (entries)         (cycles)
 ===== ========================== ================= ======================
-1     901                        1.523             2,304
-2     917                        1.515             1,907
-3     875                        1.524             3,013
-4     900                        1.506             2,328
-5     882                        1.525             2,809
-6     868                        1.498             3,188
+1     930                        1.523             1,586
+2     965                        1.515             756
+3     916                        1.524             1,930
+4     947                        1.506             1,167
+5     926                        1.525             1,669
+6     919                        1.498             1,838
 ===== ========================== ================= ======================
 
-The run's figure is therefore 868, and the mean of its draws is 891, so the block misses
-the limit on this workload. Over seeds 1 to 12 the slowest draw of a run lies between 859
-and 899, the mean of a run between 887 and 910, and single draws between 859 and 929. The
-link never idled for want of an open tile, only because the open tiles' slices were out of
-credits, so the slices set the rate and not the dispatcher. The first draw of seed 1 equals
-the single-draw run used before, which gave 901 against 727 before the head-valid
-register, with resolve at about 301 cycles a tile and 3.09 cycles per issued fragment
-(counted over the cycles in which the slice's FIFO held a fragment).
+The run's figure is therefore 916, and the mean of its draws is 935. Over seeds 1 to 12 the
+slowest draw of a run lies between 904 and 946. The link never idles for want of an open
+tile, only because the open tiles' slices are out of credits, so the slices set the rate
+and not the dispatcher. Before the throughput change (next-head read, write queue of ten,
+FIFO and credits of 32) the same run gave 868, and 859 to 899 over seeds 1 to 12.
 
 With ``SAMPLES_PER_CYCLE`` at 8 only one walk can be in flight. The block is then
 planned at the requirement's conservative figure of 0.45.

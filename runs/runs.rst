@@ -28,6 +28,11 @@ routing 3             sayama_aa   sign-off       +1.324   0       +0.062   0    
 clean checkout        aa_slice    sign-off       +0.132   0       +0.083   0         0     903,294     clean_signoff.rst
 clean checkout        sayama_aa   sign-off       +1.324   0       +0.062   0         0     112,253     clean_signoff.rst
 views per corner      sayama_aa   sign-off       +1.240   0       +0.098   0         0     113,984     clean_signoff.rst
+synthesis 4           aa_slice    synthesis      -0.227   -56.3   --       --        --    890,975     fourth_routing.rst
+synthesis 4           sayama_aa   synthesis      +2.392   0       --       --        --    75,896      fourth_routing.rst
+routing 4             aa_slice    sign-off       +0.158   0       +0.052   0         0     1,188,555   fourth_routing.rst
+routing 4             sayama_aa   sign-off,      +1.480   0       +0.071   0         not   112,580     fourth_routing.rst
+                                  partial                                            run
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
 
 The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each
@@ -35,4 +40,5 @@ routed level (``make gds-slice`` and ``make picture-routed-top``), and ImageMagi
 ``convert -resize`` scales the drawings down to the committed size.
 
 ``runs/signoff.csv`` is generated: ``signoff run --record`` writes the figures of each level's
-last recorded sign-off run into it (third routing run for both levels).
+last recorded sign-off run into it (fourth routing: the slice's whole run and the top's
+partial runs).
