@@ -530,10 +530,14 @@ the latest arrival at any slice's east pin (at ``u_slice0``), and the output del
 cover the longest path left after any slice's west pin. The bus plan is to record
 each segment's worst slack from flat timing with extracted parasitics.
 
-The testbench's latency run will measure the loop from ``frag_data`` to
-``frag_credit`` for every slice at the pins. The latency split script will measure the
-two parts separately, from the pin to ``u_slice3``'s station (at most 4 cycles) and from
-``u_slice3``'s lane register to the pin (at most 3).
+The testbench's latency run (``test=latency``) measures the loop from ``frag_data`` to
+``frag_credit`` for every slice at the pins: 7, 8, 9 and 10 cycles for slices 0 to 3 from
+the pin register to the edge at which the rasterizer samples the credit. The latency split
+script (``make latency-split``, and ``make latency-split-routed`` on the routed netlists)
+measures the two parts separately: 4 cycles from the pin to ``u_slice3``'s station (limit 4)
+and 2 cycles from ``u_slice3``'s lane register to the pin (limit 3), on the RTL and on the
+routed netlists of the fourth routing. The interface document's credit section derives the
+slice's own latency from these figures.
 
 Clocks and modes
 ================
