@@ -62,8 +62,11 @@ no. failing case                                 severity fix                   
     three feedthroughs after the own lane reach           edge (7.55 ns output delay),   constraints,     second routing: the lane
     u_slice0's west pin at 8.60 ns against 8.15           feedthroughs at 3.15 ns in and flat timing per  from u_slice3 has 4.23 ns
     ns.                                                   3.8 ns out.                    bus segment      of setup slack)
-11  52% of the core less macros reads about 64%  medium   Definition and expected sign-  floorplan check  passes
-    in sign-off's utilisation_pct.                        off figure stated.             script
+11  52% of the core less macros reads about 64%  medium   Definition and expected sign-  floorplan check  definition passes; the
+    in sign-off's utilisation_pct.                        off figure stated.             script           slice's figure misses
+                                                                                                          52% since the throughput
+                                                                                                          change (66.9% at
+                                                                                                          placement, listed open)
 12  The cells figures were called ceilings,      low      Wording fixed, the figure is   first synthesis  passes
     though the size check admits 1.5 times each.          twice each estimate.           run of each
                                                                                          level
