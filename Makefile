@@ -99,7 +99,8 @@ signoff: synth-slice synth-top
 	$(MAKE) signoff-aa_slice
 	$(MAKE) signoff-sayama_aa
 	$(MAKE) handoff-views
-	$(MAKE) -k scan-shift flat-timing latency-split latency-split-routed reset-xcheck check-floorplan check-floorplan-top
+	$(MAKE) -k scan-shift flat-timing latency-split latency-split-routed reset-xcheck check-floorplan check-floorplan-top \
+	    antenna-strict
 
 .PHONY: signoff-aa_slice signoff-sayama_aa
 signoff-aa_slice signoff-sayama_aa: signoff-%:

@@ -52,3 +52,26 @@ latency-split-routed:
 # Check that no control output is unknown after reset
 reset-xcheck:
 	scripts/reset_xcheck.sh
+
+.PHONY: antenna-strict antenna-strict-selftest
+
+# Judge the top's merged GDS with a copy of the kit's antenna deck that counts no diode as
+# protection, since sign-off's antenna check reads the layout tool's view and the kit's deck
+# passes a gate whose diode only a higher metal reaches. About half an hour on one core.
+ANTENNA_WORK := build/antenna_strict
+ANTENNA_CPU ?= 14
+
+antenna-strict:
+	nice -n 10 taskset -c $(ANTENNA_CPU) scripts/antenna_strict.sh build/sayama_aa/final/sayama_aa.gds sayama_aa \
+	    $(ANTENNA_WORK)/sayama_aa
+
+# The check must fail on an inverter whose input carries a Metal1 plate, and for that reason
+antenna-strict-selftest:
+	mkdir -p $(ANTENNA_WORK)/plate
+	$(PYTHON_EXE) tests/cases/antenna_plate.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(ANTENNA_WORK)/plate/antenna_plate.gds
+	scripts/antenna_strict.sh $(ANTENNA_WORK)/plate/antenna_plate.gds antenna_plate $(ANTENNA_WORK)/plate \
+	    > $(ANTENNA_WORK)/plate/check.log 2>&1; status=$$?; cat $(ANTENNA_WORK)/plate/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^antenna strict: Ant.b_Metal1 [1-9]' $(ANTENNA_WORK)/plate/check.log; then \
+	    echo "antenna strict selftest: PASS, the check fails on the plate's Metal1 ratio"; \
+	else echo "antenna strict selftest: FAIL the check did not report the plate"; exit 1; fi
