@@ -85,8 +85,9 @@ same rule with its own corridor start and slice width.
   and port, and adds buffers for slew, capacitance, fanout and hold, always inside a slice or a
   strip, between the pins and the logic that the bus serves. An unbuffered bus wire may span
   one slice width. The longest in the tables below crosses the whole slice on Metal5, every
-  bus slew stays under half of the library's limit of 2.51 ns, and the flat timing of the
-  third routing run meets on every segment (slack table below). A derivative whose bus wires
+  bus slew stays under the library's limit of 2.51 ns (the highest, 1.33 ns, across the
+  fragment channels), and the flat timing of the clean-checkout run meets on every segment
+  (slack table below). A derivative whose bus wires
   are longer than the longest one measured here must add a repeater or a station in the
   corridor.
 * Each slice holds one register stage per bus, the fragment station near its west edge, the
@@ -327,50 +328,49 @@ Slack per segment
 =================
 
 Flat timing reads both levels' routed netlists and each slice instance's extracted parasitics
-(``make flat-timing``). The table gives the worst slack in ns of each segment in mode func,
-from the slice of the third routing run and the top laid out again with the corner-scaled
-slice views at commit ``4251359`` (sign-off's extracted parasitics of both, 179,575 cells
-linked). Every segment also meets in mode shift. The SRAM read and the list hop are
-timed inside each slice position.
+(``make flat-timing``). The table gives the worst slack in ns of each segment in mode func, on
+the layouts of the clean-checkout sign-off run of commit ``5394aa9`` (sign-off's extracted
+parasitics of both levels, 226,434 cells linked). Every segment also meets in mode shift. The
+SRAM read and the list hop are timed inside each slice position.
 
 ====================================== ========== ========== ========== ==========
 segment                                slow setup slow hold  fast setup fast hold
 ====================================== ========== ========== ========== ==========
-fragment west strip to u_slice0        1.607      0.694      5.576      0.262
-fragment u_slice0 to u_slice1          4.402      1.301      6.671      0.434
-fragment u_slice1 to u_slice2          4.485      1.226      6.720      0.390
-fragment u_slice2 to u_slice3          4.459      1.252      6.715      0.393
-pixel u_slice0 to u_slice1             2.757      1.614      6.126      0.548
-pixel ready u_slice1 to u_slice0       3.713      1.566      6.417      0.533
-pixel u_slice1 to u_slice2             2.839      1.539      6.175      0.503
-pixel ready u_slice2 to u_slice1       3.638      1.649      6.372      0.582
-pixel u_slice2 to u_slice3             2.814      1.565      6.170      0.506
-pixel ready u_slice3 to u_slice2       3.665      1.623      6.375      0.577
-pixel u_slice3 to east strip           5.885      0.718      7.256      0.207
-pixel ready east strip to u_slice3     4.486      0.820      6.700      0.266
-return lane u_slice3 to frag_credit    3.568      2.586      6.470      0.878
-return lane u_slice2 to frag_credit    4.569      1.697      6.829      0.613
-return lane u_slice1 to frag_credit    5.468      1.048      7.176      0.346
-return lane u_slice0 to frag_credit    6.276      0.792      7.441      0.248
-SRAM read u_slice0                     1.087      4.585      5.565      1.635
-list hop u_slice0                      0.729      1.086      5.227      0.361
-SRAM read u_slice1                     1.087      4.585      5.565      1.635
-list hop u_slice1                      0.729      1.086      5.227      0.361
-SRAM read u_slice2                     1.087      4.585      5.565      1.635
-list hop u_slice2                      0.729      1.086      5.227      0.361
-SRAM read u_slice3                     1.087      4.585      5.565      1.635
-list hop u_slice3                      0.729      1.086      5.227      0.361
-scan in from the top to u_slice0       4.849      0.327      5.604      0.086
-scan out u_slice0 to the top           4.446      0.628      5.437      0.208
-scan in from the top to u_slice1       4.616      0.428      5.487      0.140
-scan out u_slice1 to the top           4.426      0.661      5.441      0.208
-scan in from the top to u_slice2       4.625      0.416      5.493      0.133
-scan out u_slice2 to the top           4.539      0.786      5.491      0.266
-scan in from the top to u_slice3       4.360      0.435      5.404      0.141
-scan out u_slice3 to the top           4.595      0.653      5.501      0.209
+fragment west strip to u_slice0        1.469      0.856      5.593      0.218
+fragment u_slice0 to u_slice1          2.890      1.462      6.185      0.470
+fragment u_slice1 to u_slice2          2.870      1.479      6.190      0.466
+fragment u_slice2 to u_slice3          2.847      1.503      6.187      0.467
+pixel u_slice0 to u_slice1             2.865      1.522      6.134      0.493
+pixel ready u_slice1 to u_slice0       3.608      1.583      6.425      0.509
+pixel u_slice1 to u_slice2             2.845      1.539      6.139      0.489
+pixel ready u_slice2 to u_slice1       3.624      1.563      6.421      0.513
+pixel u_slice2 to u_slice3             2.822      1.564      6.136      0.490
+pixel ready u_slice3 to u_slice2       3.649      1.539      6.421      0.510
+pixel u_slice3 to east strip           5.090      1.074      6.938      0.360
+pixel ready east strip to u_slice3     4.201      1.128      6.696      0.305
+return lane u_slice3 to frag_credit    3.542      2.547      6.445      0.910
+return lane u_slice2 to frag_credit    4.509      1.631      6.779      0.594
+return lane u_slice1 to frag_credit    5.600      0.897      7.155      0.350
+return lane u_slice0 to frag_credit    6.623      0.664      7.491      0.257
+SRAM read u_slice0                     1.018      4.536      5.521      1.616
+list hop u_slice0                      0.793      1.056      5.187      0.337
+SRAM read u_slice1                     1.018      4.536      5.521      1.616
+list hop u_slice1                      0.793      1.056      5.187      0.337
+SRAM read u_slice2                     1.018      4.536      5.521      1.616
+list hop u_slice2                      0.793      1.056      5.187      0.337
+SRAM read u_slice3                     1.018      4.536      5.521      1.616
+list hop u_slice3                      0.793      1.056      5.187      0.337
+scan in from the top to u_slice0       4.742      0.379      5.536      0.103
+scan out u_slice0 to the top           4.833      0.404      5.584      0.101
+scan in from the top to u_slice1       4.857      0.270      5.577      0.068
+scan out u_slice1 to the top           4.941      0.552      5.652      0.168
+scan in from the top to u_slice2       4.862      0.266      5.580      0.064
+scan out u_slice2 to the top           4.807      0.431      5.582      0.105
+scan in from the top to u_slice3       4.750      0.366      5.542      0.096
+scan out u_slice3 to the top           4.827      0.412      5.579      0.107
 ====================================== ========== ========== ========== ==========
 
-The tightest segments are the list hop (0.73 ns) and the SRAM read (1.09 ns), both inside the
+The tightest segments are the list hop (0.79 ns) and the SRAM read (1.02 ns), both inside the
 slice and equal in all four positions. Of the buses, the dispatch from the west strip into
-``u_slice0`` has the least setup slack (1.61 ns), and the pixel hops between slices 2.76 ns.
-Scan into ``u_slice0`` has the least hold slack at the fast corner (0.086 ns).
+``u_slice0`` has the least setup slack (1.47 ns), and the fragment and pixel hops between slices
+about 2.8 ns. Scan into ``u_slice2`` has the least hold slack at the fast corner (0.064 ns).
