@@ -46,6 +46,55 @@ select is set and passes the select on shifted down one place, so identical slic
 find their own fragments. Every slice budget assumes the latest arrival and the
 earliest requirement over the four positions.
 
+Slice ports
+===========
+
+A slice sees only its neighbours. Its west pins face the west strip (``u_slice0``) or the
+western neighbour, and its east pins the eastern neighbour or the east strip (``u_slice3``).
+
+==================== ===== ===== =========================================================
+port                 dir   width function
+==================== ===== ===== =========================================================
+``clk``              in    1     core clock
+``rst_n``            in    1     asynchronous reset, active low, synchronized inside
+``frag_in_data``     in    128   fragment bus from the west
+``frag_in_sel``      in    4     one-hot slice select from the west, bit 0 names this slice
+``frag_out_data``    out   128   fragment bus to the east, the station's register
+``frag_out_sel``     out   4     select to the east, the registered select shifted down
+                                 one place, bit 3 low
+``pix_in_valid``     in    1     beat from the western neighbour
+``pix_in_data``      in    128   beat data from the western neighbour
+``pix_in_ready``     out   1     beat taken from the west at this edge, registered
+``pix_out_valid``    out   1     beat to the east, registered
+``pix_out_data``     out   128   beat data to the east, registered
+``pix_out_ready``    in    1     the east takes the beat at this edge
+``ret_in``           in    21    return lanes of the three eastern neighbours
+``ret_out``          out   28    own lane in bits 6:0, registered, then ``ret_in`` in bits
+                                 27:7, passed through without a register
+``scan_en``,         in    1, 1  scan shift enable and test mode, low in operation
+``test_mode``
+``scan_in``,         in,   4, 4  scan chains of the slice
+``scan_out``         out
+==================== ===== ===== =========================================================
+
+The fragment station registers the select in every cycle and the data only in a cycle
+with a select bit set. A fragment on ``frag_in_*`` therefore appears on ``frag_out_*`` one
+cycle later with its select shifted, and ``frag_out_data`` keeps its value in every cycle
+after one without a select bit, so that the 128 data wires of every feedthrough and
+channel toggle only with fragments. A fragment whose bit 0 is set enters the slice's FIFO
+as well.
+
+The pixel station takes at most one beat a cycle, upstream beats first, and a beat moves
+when valid and ready are both high at the edge. ``pix_out_data`` changes only when a new
+beat is loaded into the output register, and holds its value while ``pix_out_valid`` is
+high and ``pix_out_ready`` low. Upstream beats leave in the order in which they arrived,
+never sooner than one cycle after they were taken. ``pix_in_ready`` is a register, so a
+beat offered while it is low waits.
+
+A slice without a tile sends no beat and returns no event, so its own lane stays zero. An
+event from an eastern slice appears on ``ret_out`` in the same cycle as on ``ret_in``,
+seven bits further up.
+
 Data flow
 =========
 
