@@ -91,9 +91,10 @@ high and ``pix_out_ready`` low. Upstream beats leave in the order in which they 
 never sooner than one cycle after they were taken. ``pix_in_ready`` is a register, so a
 beat offered while it is low waits.
 
-A slice without a tile sends no beat and returns no event, so its own lane stays zero. An
-event from an eastern slice appears on ``ret_out`` in the same cycle as on ``ret_in``,
-seven bits further up.
+After reset a slice returns its 32 credits on bit 0 of its own lane (section Resolve and the tile
+sequence). A slice without a tile then sends no beat and returns no event, so its own lane
+stays zero. An event from an eastern slice appears on ``ret_out`` in the same cycle as on
+``ret_in``, seven bits further up.
 
 Data flow
 =========
@@ -852,6 +853,13 @@ reset_core      ``rst_n`` alone at its minimum length, mid-traffic, with every p
 reset_axi       the same for ``axi_rst_n``
 reset_both      the same for both resets together, and from random states
 =============== =======================================================================
+
+A second testbench (``aa_slice_feed_tb``) drives one slice alone at its own pins, since the
+top's pins cannot show a slice's fragment output after ``u_slice3`` or a pixel output that
+changes while not valid. With fragments for the other slices, upstream beats under random
+back-pressure, random return lanes and resets in mid-traffic, it checks the feedthrough
+behaviour of section Slice ports. Its two runs count in the slice's coverage and mutant
+checks. They are not run on the netlists and do not count at a release.
 
 Project scripts add the scan shift simulation, a four-state simulation in which no
 control output is unknown after reset, flat timing across both levels, the latency
