@@ -33,6 +33,8 @@ synthesis 4           sayama_aa   synthesis      +2.392   0       --       --   
 routing 4             aa_slice    sign-off       +0.158   0       +0.052   0         0     1,188,555   fourth_routing.rst
 routing 4             sayama_aa   sign-off,      +1.480   0       +0.071   0         not   112,580     fourth_routing.rst
                                   partial                                            run
+clean checkout 2      aa_slice    sign-off       +0.158   0       +0.052   0         0     1,188,555   clean_signoff_5394aa9.rst
+clean checkout 2      sayama_aa   sign-off       +1.480   0       +0.071   0         0     112,580     clean_signoff_5394aa9.rst
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
 
 The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each

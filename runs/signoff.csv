@@ -86,14 +86,12 @@ sayama_aa,bench_walk_length_milli_draw4,1506
 sayama_aa,bench_walk_length_milli_draw5,1525
 sayama_aa,bench_walk_length_milli_draw6,1498
 sayama_aa,bench_walk_length_milli_mean,1515
-sayama_aa,bench_workload_end_ns,199004
 sayama_aa,bench_workload_end_ns_draw1,192604
 sayama_aa,bench_workload_end_ns_draw2,381394
 sayama_aa,bench_workload_end_ns_draw3,579894
 sayama_aa,bench_workload_end_ns_draw4,772892
 sayama_aa,bench_workload_end_ns_draw5,968780
 sayama_aa,bench_workload_end_ns_draw6,1.16701e+06
-sayama_aa,bench_workload_start_ns,2419
 sayama_aa,bench_workload_start_ns_draw1,2621
 sayama_aa,bench_workload_start_ns_draw2,197669
 sayama_aa,bench_workload_start_ns_draw3,386467
