@@ -30,16 +30,17 @@ all four positions.
 ======= ============== ============================ ================= ================= ===============
 level   module         instances                    planned size      synthesized       ``cells`` limit
 ======= ============== ============================ ================= ================= ===============
-top     ``sayama_aa``  1                            10,000 cells      3,662 cells       20,000
-slice   ``aa_slice``   4, ``u_slice0`` (west) to    15,000 cells and  33,704 cells and  30,000
+top     ``sayama_aa``  1                            10,000 cells      3,780 cells       20,000
+slice   ``aa_slice``   4, ``u_slice0`` (west) to    15,000 cells and  41,928 cells and  30,000
                        ``u_slice3`` (east)          3 SRAMs           3 SRAMs
 ======= ============== ============================ ================= ================= ===============
 
 The ``cells`` figure in each level's limits is twice the planned size, and the size check
 admits up to 1.5 times that figure (45,000 for the slice). The synthesized counts are those
-of the frozen RTL (third routing run). The slice is more than twice its planned size,
-because the two walk slots, the pending ring and the 16 sample evaluators at 8.40 ns take
-9,127 registers, and its floorplan is sized from the measured area below.
+of the clean-checkout sign-off run of commit ``5394aa9``, with the throughput change. The
+slice is almost three times its planned size, because the two walk slots, the pending ring
+and the 16 sample evaluators at 8.40 ns take 9,127 registers and the throughput change adds
+3,312 more (12,439), and its floorplan is sized from the measured area below.
 
 A slice has no position strap. Each slice takes a fragment when bit 0 of its one-hot
 select is set and passes the select on shifted down one place, so identical slices
@@ -722,6 +723,12 @@ both that and the throughput limit within this outline: the freeze's RTL already
 52% and missed the throughput limit, and the pipeline change with the FIFO of 8 reached 897
 on the judged run (run record Throughput over six workload draws).
 The slice places, routes and meets timing at the higher utilization.
+
+At the placed cell area of the clean-checkout run (1,134,031 um2), 52% would need about
+2,181,000 um2 free and a core of about 2,553,000 um2, or about 1,130 x 2,260 um at the same
+aspect. The slice's die would then be about 1,150 x 2,283 um (2.63 mm2, 23% over the goal),
+and the top about 5,370 x 2,366 um (12.7 mm2, 2.27 to 1). These figures are estimated from
+the placed area alone. No layout was made at that size.
 
 Slice placement
 ---------------
