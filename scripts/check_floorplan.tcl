@@ -6,6 +6,24 @@ set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db] getDbuPerMicron])}]
 set passed 0
 set failed 0
+set open 0
+
+# Read the items listed as open for this level
+# A listed item that fails is reported as open, as sign-off does with its own pending rows,
+# and a listed item that passes fails the check until its row is removed.
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {![file readable $pending_file]} {
+    error "check: cannot read $pending_file"
+}
+set listed {}
+set stream [open $pending_file]
+foreach line [split [read $stream] \n] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match "check_floorplan:$level:*" $key]} {
+        dict set listed [string range $key [string length "check_floorplan:$level:"] end] 0
+    }
+}
+close $stream
 
 # Read the flow's plain settings
 set settings {}
@@ -25,9 +43,18 @@ proc setting {name} {
 }
 
 proc verdict {ok name detail} {
+    set item [lindex [split $name] 0]
+    set listed [dict exists $::listed $item]
     if {$ok} {
         incr ::passed
         puts "pass  $name: $detail"
+        if {$listed && [dict get $::listed $item] eq "0"} {
+            dict set ::listed $item passed
+        }
+    } elseif {$listed} {
+        incr ::open
+        puts "OPEN  $name: $detail (listed in $::pending_file)"
+        dict set ::listed $item open
     } else {
         incr ::failed
         puts "FAIL  $name: $detail"
@@ -565,7 +592,18 @@ if {$level eq "aa_slice"} {
     source [file join [file dirname [info script]] check_floorplan_top.tcl]
 }
 
-puts "check_floorplan: $passed passed, $failed failed"
+# Fail on rows that name no item of this level, or an item that passed
+dict for {item state} $listed {
+    if {$state eq "0"} {
+        incr failed
+        puts "FAIL  pending: check_floorplan:$level:$item names no item of this check"
+    } elseif {$state eq "passed"} {
+        incr failed
+        puts "FAIL  pending: nothing fails under check_floorplan:$level:$item, remove the row"
+    }
+}
+
+puts "check_floorplan: $passed passed, $failed failed, $open open"
 if {$failed > 0} {
     exit 1
 }
