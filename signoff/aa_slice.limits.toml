@@ -22,7 +22,8 @@ ir_drop_pct = 2.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# outline at the RTL freeze: 1,037.28 x 2,056.32 um, sized for 52% utilization
+# outline for 52% utilization at the placed cell area of the throughput change
+# (1,134,031 um2 placed, three SRAMs and halos about 372,000 um2): about 1,150 x 2,283 um
 [[goal]]
 figure = "die_area_um2"
-max = 2133000
+max = 2640000

@@ -63,7 +63,8 @@ top_supply_layer = "TopMetal2"
 figure = "bench_fragments_per_kcycle"
 min = 900
 
-# outline at the RTL freeze: 4,920.48 x 2,139.48 um, 2.30 to 1
+# four slices of the outline above, three 19.68 um channels and the two strips:
+# about 5,370 x 2,366 um, 2.27 to 1
 [[goal]]
 figure = "die_area_um2"
-max = 10528000
+max = 12780000
