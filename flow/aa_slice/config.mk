@@ -23,17 +23,16 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Floorplan
-# The plan's estimate (370,000 um2 of cells and 328,336 um2 of SRAM) gave a core of about 740 by
-# 1,480 um. The first synthesis measured 536,881 um2 of cells and placed 684,994 um2 with the scan
-# flops swapped, ties and repair buffers, 1.276 times its synthesis area. The RTL with the
-# head-valid register and the faster resolve synthesizes to 691,256 um2, so about 882,000 um2
-# are placed. At 52% these need 1,696,000 um2. The SRAMs take 328,336 um2 and their 10 um halos,
-# clipped at the north edge, about 44,000 um2, so the core holds about 2,068,000 um2. Twice as
-# tall as wide that is 1,016.9 by 2,033.8 um, which snaps to 2,119 sites of 0.48 um
-# (1,017.12 um) and 538 rows of 3.78 um (2,033.64 um). The die adds 10.08 um at each side and
-# 11.34 um at top and bottom for the pins.
-export CORE_AREA = 10.08 11.34 1027.20 2044.98
-export DIE_AREA = 0 0 1037.28 2056.32
+# The specification's utilization counts cells over the core less the SRAMs and their halos, and
+# the slice starts at 52%. The clean-checkout run of the throughput RTL placed 1,134,031 um2 of
+# cells (scan flops, ties, taps and repair buffers included), so the free area is
+# 1,134,031 / 0.52 = 2,180,829 um2. The three SRAMs with their 10 um halos, clipped at the north
+# edge, took 372,222 um2 of that run's core, so the core holds about 2,553,051 um2. Twice as tall
+# as wide that is 1,129.8 by 2,259.7 um, which snaps to 2,354 sites of 0.48 um (1,129.92 um) and
+# 598 rows of 3.78 um (2,260.44 um). The die adds 10.08 um at each side and 11.34 um at top and
+# bottom for the pins: 1,150.08 by 2,283.12 um, 2,625,771 um2 against the goal's 2,640,000.
+export CORE_AREA = 10.08 11.34 1140.00 2271.78
+export DIE_AREA = 0 0 1150.08 2283.12
 export FOOTPRINT_TCL = $(FLOW_DIR)/aa_slice/pins.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/common/fastroute.tcl
