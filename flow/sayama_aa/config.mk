@@ -35,15 +35,16 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # Floorplan
-# The placed slice is 1,037.28 by 2,056.32 um. Bands of 30.24 um (8 rows) above and below the
-# slices carry the clock trunk, resets, scan and test, so the core is 2,116.80 um tall (560
-# rows), and the die 2,139.48 um with 11.34 um margins. At 2.3 times as wide the die is 4,921 um
-# and the core 4,900.32 um (10,209 sites). The slices take 4 x 1,037.28 + 3 x 19.68 = 4,208.16 um,
-# which leaves 692.16 um for the strips: about two thirds, 461.28 um, in the west for the
-# fragment ingress, return lanes, counters and register port, and 230.88 um in the east for the
-# pixel egress. The top's cells take about 110,000 um2 there, so the strips stay sparse.
-export CORE_AREA = 10.08 11.34 4910.40 2128.14
-export DIE_AREA = 0 0 4920.48 2139.48
+# The slice is 1,150.08 by 2,283.12 um. Bands of 30.24 um (8 rows) above and below the slices
+# carry the clock trunk, resets, scan and test, so the core is 2,343.60 um tall (620 rows), and
+# the die 2,366.28 um with 11.34 um margins. The slices take 4 x 1,150.08 + 3 x 19.68 =
+# 4,659.36 um. The strips keep the widths that the first outline gave them, 461.28 um in the west
+# for the fragment ingress, return lanes, counters and register port, and 230.88 um in the east
+# for the pixel egress, since the top's cells (about 110,000 um2) do not grow with the slices. The
+# core is then 5,351.52 um wide (11,149 sites) and the die 5,371.68 by 2,366.28 um, 2.27 times
+# as wide as tall and 12,710,848 um2 against the goal's 12,780,000.
+export CORE_AREA = 10.08 11.34 5361.60 2354.94
+export DIE_AREA = 0 0 5371.68 2366.28
 export TOP_WEST_STRIP = 461.28
 export TOP_SLICE_CHANNEL = 19.68
 export TOP_BAND = 30.24
