@@ -39,12 +39,19 @@ LEVELS := aa_slice sayama_aa
 # run the function checks of both levels, and the mutants and coverage at the top
 # The slices are tested where they stand, so the top's mutant draw and coverage reach the slice
 # RTL too. Coverage joined at the RTL freeze.
-bench:
+bench: bench-levels bench-coverage bench-mutants
+
+.PHONY: bench-levels bench-coverage bench-mutants
+bench-levels:
 	@for level in $(LEVELS); do \
 	  echo "== bench $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
+
+bench-coverage:
 	$(SIGNOFF) run signoff/sayama_aa.toml --only coverage --out build/signoff/sayama_aa.coverage
+
+bench-mutants:
 	$(SIGNOFF) run signoff/sayama_aa.toml --only mutants --out build/signoff/sayama_aa.mutants
 
 # hold each level's constraints and taps to the limits before routing
@@ -68,7 +75,13 @@ ci:
 	echo "ci: function checks exit $$function, implementation exit $$implementation"; \
 	test $$function -eq 0 -a $$implementation -eq 0
 
-ci-function: bench latency-split reset-xcheck
+# The mutant draw takes most of the function half on one core, so it runs beside the other
+# function checks, which follow each other on a second core.
+ci-function:
+	$(MAKE) -j 2 bench-mutants ci-function-rest
+
+.PHONY: ci-function-rest
+ci-function-rest: bench-levels bench-coverage latency-split reset-xcheck
 
 ci-implementation:
 	$(MAKE) LAYOUT_THREADS=$(CI_LAYOUT_THREADS) synth-slice synth-top eq-slice eq-top place-slice \
