@@ -102,6 +102,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/sayama_aa/post_cts.tcl
 export LAYOUT_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+# Extra hold for the ports that feed the slices' scan chains (flow/sayama_aa/post_cts.tcl)
+export TOP_SCAN_HOLD_EXTRA = 0.15
 export SKIP_REPORT_METRICS = 1
 
 # Repair slew to 80% of the limit
@@ -125,4 +127,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/sayama_aa/post_detail_route.tcl
 
 # Fill
 # Decap cells break the kit's Metal1 rules, so only fill cells close the rows.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Each fill cell carries its own substrate and well ties, and the deck's latch-up rules grow
+# every tie contact inside its active area, so their run time follows the number of fill
+# contacts. The 4- and 8-site fills carry half as many contacts a site as the 1- and 2-site
+# fills, and the placer takes the widest that fits first. On a 400 x 400 um window of the
+# slice the latch-up deck then ran in 88 s instead of 173 s, and the deck of well and active
+# rules in 80 s instead of 102 s, with the same results.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
