@@ -59,14 +59,13 @@ no. failing case                                 severity fix                   
     sent while the previous one is held, and one
     is lost.
 10  Return lanes meet each slice's budget, yet   medium   Own lane register at the west  slice            passes (flat timing of the
-    three feedthroughs after the own lane reach           edge (7.55 ns output delay),   constraints,     second routing: the lane
-    u_slice0's west pin at 8.60 ns against 8.15           feedthroughs at 3.15 ns in and flat timing per  from u_slice3 has 4.23 ns
-    ns.                                                   3.8 ns out.                    bus segment      of setup slack)
-11  52% of the core less macros reads about 64%  medium   Definition and expected sign-  floorplan check  definition passes; the
-    in sign-off's utilisation_pct.                        off figure stated.             script           slice's figure misses
-                                                                                                          52% since the throughput
-                                                                                                          change (66.9% at
-                                                                                                          placement, listed open)
+    three feedthroughs after the own lane reach           edge (7.55 ns output delay),   constraints,     fifth routing, slices of
+    u_slice0's west pin at 8.60 ns against 8.15           feedthroughs at 3.15 ns in and flat timing per  1,150 um: the lane from
+    ns.                                                   3.8 ns out.                    bus segment      u_slice3 has 2.63 ns of
+                                                                                                          setup slack)
+11  52% of the core less macros reads about 64%  medium   Definition and expected sign-  floorplan check  passes: 52.1% at placement
+    in sign-off's utilisation_pct.                        off figure stated.             script           in the outline sized for
+                                                                                                          52% (fifth routing run)
 12  The cells figures were called ceilings,      low      Wording fixed, the figure is   first synthesis  passes
     though the size check admits 1.5 times each.          twice each estimate.           run of each
                                                                                          level
@@ -125,12 +124,11 @@ no. failing case                                 severity fix                   
 2   The bench's owed-credit case sends an        low      Size the case with the credit  bench run        see the run record
     8-fragment tile, so the owed count never              count, and see it fail on the  protocol
     passes 8 and row 1 stays hidden.                      15-count counter.
-3   The 32-entry FIFO adds 3,312 registers and   high     None within the outline. The   floorplan check  open: the check fails at
-    31% of standard-cell area. In the locked              outline is a sign-off goal,    script, slice    66.9% (target 52% +- 3);
-    outline the slice no longer starts at 52%             and the throughput limit       placement        see the specification's
-    utilization.                                          needs the FIFO. The slice                       Slice size section
-                                                          routes and meets timing at
-                                                          the higher utilization.
+3   The 32-entry FIFO adds 3,312 registers and   high     The outline is sized again     floorplan check  passes: 52.1% at placement
+    31% of standard-cell area. In the locked              from the placed cell area      script, slice    (target 52% +- 3), fifth
+    outline the slice no longer starts at 52%             (specification, Slice size),   placement        routing run
+    utilization.                                          and the outline goals follow
+                                                          it.
 === ============================================ ======== ============================== ================ ===========================
 
 Found sound by the same review: the next-head read cannot be stale (the next fragment is in

@@ -587,7 +587,8 @@ the pin register to the edge at which the rasterizer samples the credit. The lat
 script (``make latency-split``, and ``make latency-split-routed`` on the routed netlists)
 measures the two parts separately: 4 cycles from the pin to ``u_slice3``'s station (limit 4)
 and 2 cycles from ``u_slice3``'s lane register to the pin (limit 3), on the RTL and on the
-routed netlists of the fourth routing. The interface document's credit section derives the
+routed netlists of the fifth routing (outline for 52% utilization), whose slices are 113 um
+wider than the fourth routing's. The interface document's credit section derives the
 slice's own latency from these figures.
 
 Clocks and modes
@@ -676,59 +677,52 @@ test signals.
 =========================== ==================== =========================================
 item                        size                 from
 =========================== ==================== =========================================
-slice die                   1,037.28 x 2,056.32  cell and SRAM area at 52% (below)
+slice die                   1,150.08 x 2,283.12  cell and SRAM area at 52% (below)
                             um
-slices and channels         4,208.16 um wide     4 x 1,037.28 um + 3 x 19.68 um
-top die                     4,920.48 x           2.30 : 1, with the bands
-                            2,139.48 um
+slices and channels         4,659.36 um wide     4 x 1,150.08 um + 3 x 19.68 um
+top die                     5,371.68 x           2.27 : 1, with the bands
+                            2,366.28 um
 west strip                  461.28 um            ingress, dispatcher, return egress,
                                                  counters and AXI slave
 east strip                  230.88 um            pixel egress
 =========================== ==================== =========================================
 
-The die areas at the RTL freeze are also the outline goals of sign-off. The slice die must
-stay within 2,133,000 um2 (1,037.28 x 2,056.32 um) and the top die within 10,528,000 um2
-(4,920.48 x 2,139.48 um), so a later change must fit the same outline.
+The outline goals of sign-off follow from the slice's 52% start at the placed cell area of the
+throughput RTL: the slice die must stay within 2,640,000 um2 and the top die within
+12,780,000 um2. The outline above takes 2,625,771 um2 and 12,710,848 um2.
 
-The strips and the die's 10.08 um edges take the rest of the width. The plan's estimates
-were a 740 x 1,480 um slice core and a 3,540 x 1,540 um outline; the measured slice
-area set the sizes above, and the floorplan check scripts report them for each run.
+The strips and the die's 10.08 um edges take the rest of the width. The strips keep the widths
+of the first outline, since the top's cells (about 110,000 um2) do not grow with the slices.
+The plan's estimates were a 740 x 1,480 um slice core and a 3,540 x 1,540 um outline; the
+measured slice area set the sizes above, and the floorplan check scripts report them for each
+run.
 
 Slice size
 ----------
 
 The project counts utilization as standard-cell area over the core less the macros and
-their halos. The plan's 15,000 cells (370,000 um2) gave a core of about 740 x 1,480 um. The
-slice's RTL synthesizes to 682,081 um2 of cells, and scan flops, ties, the clock tree and
-repair make the placed area about 1.28 times that, so about 882,000 um2 are placed. The
-three SRAMs take 328,300 um2 (two of 784.48 x 191.34 um and one of 236.8 x 118.78 um), and
-their 10 um halos, clipped at the north edge, about 44,000 um2.
+their halos, and the slice starts at 52% +- 3 of that. The first outline was sized at the RTL
+freeze for 882,000 um2 of placed cells. The throughput change (Throughput section) then added
+the 32-entry FIFO, a longer write queue and the next-head read, 3,312 registers and 209,000 um2
+of synthesized cells, and that outline started at 66.9% (clean-checkout run of commit 5394aa9).
+The outline was therefore sized again from the placed cell area of that run:
 
-* Cells at 52% need about 1,696,000 um2.
-* With the SRAMs and halos the core needs about 2,068,000 um2.
-* A core twice as tall as wide then measures 1,017.12 x 2,033.64 um (2,119 sites of
-  0.48 um and 538 rows of 3.78 um), and the die adds 10.08 um at each side and 11.34 um at
-  top and bottom.
+* The clean-checkout run placed 1,134,031 um2 of cells (scan flops, ties, taps and repair
+  buffers included). At 52% these need 2,180,829 um2 of free core.
+* The three SRAMs take 328,300 um2 (two of 784.48 x 191.34 um and one of 236.8 x 118.78 um),
+  and with their 10 um halos, clipped at the north edge, 372,222 um2. The core needs about
+  2,553,051 um2.
+* A core twice as tall as wide then measures 1,129.92 x 2,260.44 um (2,354 sites of 0.48 um
+  and 598 rows of 3.78 um), and the die adds 10.08 um at each side and 11.34 um at top and
+  bottom: 1,150.08 x 2,283.12 um.
 
-The routed slice of the RTL freeze read 53.3% by this count. Sign-off's
-``utilisation_pct`` counts the macros as well and read 59.5% for the same layout (third
-routing run).
+The top takes four slices, three channels of 19.68 um, the two strips and bands of 30.24 um
+(8 rows) above and below the slices: a core of 5,351.52 x 2,343.60 um (11,149 sites and 620
+rows) and a die of 5,371.68 x 2,366.28 um.
 
-The throughput change (Throughput section) added the 32-entry FIFO, a longer write queue
-and the next-head read, 3,312 registers and 209,000 um2 of synthesized cells (890,975 um2).
-The outline is a sign-off goal and stays as sized above, so the slice now starts at 66.9% at
-placement and reads 70.1% routed. This misses the requirement of 52% at the start, and the
-floorplan check's utilization item fails and is listed as open. No design was found that meets
-both that and the throughput limit within this outline: the freeze's RTL already started at
-52% and missed the throughput limit, and the pipeline change with the FIFO of 8 reached 897
-on the judged run (run record Throughput over six workload draws).
-The slice places, routes and meets timing at the higher utilization.
-
-At the placed cell area of the clean-checkout run (1,134,031 um2), 52% would need about
-2,181,000 um2 free and a core of about 2,553,000 um2, or about 1,130 x 2,260 um at the same
-aspect. The slice's die would then be about 1,150 x 2,283 um (2.63 mm2, 23% over the goal),
-and the top about 5,370 x 2,366 um (12.7 mm2, 2.27 to 1). These figures are estimated from
-the placed area alone. No layout was made at that size.
+In the fifth routing run the slice placed 1,136,386 um2 of cells, 52.1% of 2,181,923 um2 free
+(floorplan check), and read 54.6% routed with the clock tree and hold repair. The top's strips
+and bands read 5.6% at placement against a limit of 52%.
 
 Slice placement
 ---------------
@@ -755,7 +749,7 @@ loop, both read ports and the depth test in one place. Finally, the SRAM supply 
 are Metal4 stripes that run parallel to the SRAM's short side, so in R90 and R270 they
 run west to east and the slice's north-south TopMetal1 straps cross them.
 
-Turned SRAMs still block Metal1 to Metal4 over 383 um of the slice's 1,017 um width and
+Turned SRAMs still block Metal1 to Metal4 over 383 um of the slice's 1,130 um core width and
 over the north 784 um of its height. The corridor crosses the slice south of them, so
 the feedthrough buses never compete with the hop loop for the space beside the SRAM
 pins.
