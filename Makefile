@@ -106,14 +106,28 @@ readme-picture:
 # checks all run (-k), so that one failure does not hide another.
 SIGNOFF_FLAGS ?=
 
+# The stricter antenna check needs only the top's GDS and takes about half an hour on its own
+# core, so it runs beside the sign-off runs; its result is judged with the other checks.
+ANTENNA_LOG := build/antenna_strict/run.log
+ANTENNA_STATUS := build/antenna_strict/status
+
 signoff: synth-slice synth-top
 	$(MAKE) layout-slice
 	$(MAKE) layout-top
-	$(MAKE) signoff-aa_slice
-	$(MAKE) signoff-sayama_aa
+	@mkdir -p $(dir $(ANTENNA_LOG)); rm -f $(ANTENNA_STATUS); \
+	{ $(MAKE) antenna-strict > $(ANTENNA_LOG) 2>&1; echo $$? > $(ANTENNA_STATUS); } & antenna=$$!; \
+	$(MAKE) signoff-aa_slice && $(MAKE) signoff-sayama_aa; status=$$?; \
+	wait $$antenna; exit $$status
 	$(MAKE) handoff-views
 	$(MAKE) -k scan-shift flat-timing latency-split latency-split-routed reset-xcheck check-floorplan check-floorplan-top \
-	    antenna-strict
+	    antenna-strict-result
+
+# Show the antenna check that ran beside the sign-off runs, and fail with it
+.PHONY: antenna-strict-result
+antenna-strict-result:
+	@test -f $(ANTENNA_STATUS) || { echo "antenna strict: FAIL, no result in $(ANTENNA_STATUS)"; exit 1; }
+	@grep '^antenna strict:' $(ANTENNA_LOG) || { echo "antenna strict: FAIL, no summary in $(ANTENNA_LOG)"; exit 1; }
+	@test "$$(cat $(ANTENNA_STATUS))" = 0 || { echo "antenna strict: FAIL, exit $$(cat $(ANTENNA_STATUS))"; exit 1; }
 
 .PHONY: signoff-aa_slice signoff-sayama_aa
 signoff-aa_slice signoff-sayama_aa: signoff-%:
