@@ -35,6 +35,9 @@ routing 4             sayama_aa   sign-off,      +1.480   0       +0.071   0    
                                   partial                                            run
 clean checkout 2      aa_slice    sign-off       +0.158   0       +0.052   0         0     1,188,555   clean_signoff_5394aa9.rst
 clean checkout 2      sayama_aa   sign-off       +1.480   0       +0.071   0         0     112,580     clean_signoff_5394aa9.rst
+routing 5             aa_slice    sign-off       +0.113   0       +0.052   0         0     1,190,471   fifth_routing.rst
+routing 5             sayama_aa   sign-off,      +0.877   0       +0.082   0         not   115,340     fifth_routing.rst
+                                  partial                                            run
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
 
 The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each
@@ -42,5 +45,6 @@ routed level (``make gds-slice`` and ``make picture-routed-top``), and ImageMagi
 ``convert -resize`` scales the drawings down to the committed size.
 
 ``runs/signoff.csv`` is generated: ``signoff run --record`` writes the figures of each level's
-last recorded sign-off run into it (fourth routing: the slice's whole run and the top's
-partial runs).
+last recorded sign-off run into it: the slice's rows come from the fifth routing's whole run,
+and the top's from the clean-checkout run of commit ``5394aa9`` at the first outline, since the
+top's runs at the new outline were partial and not recorded.

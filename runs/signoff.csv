@@ -42,19 +42,19 @@ aa_slice,bench_workload_start_ns_draw3,386467
 aa_slice,bench_workload_start_ns_draw4,585749
 aa_slice,bench_workload_start_ns_draw5,777924
 aa_slice,bench_workload_start_ns_draw6,974484
-aa_slice,cell_area_um2,1.18856e+06
-aa_slice,core_area_um2,2.06846e+06
-aa_slice,die_area_um2,2.13298e+06
+aa_slice,cell_area_um2,1.19047e+06
+aa_slice,core_area_um2,2.55412e+06
+aa_slice,die_area_um2,2.62577e+06
 aa_slice,excepted_endpoints,8
 aa_slice,exceptions,8
-aa_slice,hold_slack_ns,0.052188
+aa_slice,hold_slack_ns,0.052433
 aa_slice,max_delays_ns,24.2
 aa_slice,period_ns,8.4
-aa_slice,power_mw,59.6178
-aa_slice,setup_slack_ns,0.157925
+aa_slice,power_mw,60.4746
+aa_slice,setup_slack_ns,0.113054
 aa_slice,synth_cells,41928
 aa_slice,timed_endpoints,52232
-aa_slice,wire_length_um,3.65181e+06
+aa_slice,wire_length_um,4.02332e+06
 sayama_aa,bench_credit_loop_cycles_slice0,7
 sayama_aa,bench_credit_loop_cycles_slice1,8
 sayama_aa,bench_credit_loop_cycles_slice2,9
