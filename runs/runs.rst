@@ -45,6 +45,9 @@ routed level (``make gds-slice`` and ``make picture-routed-top``), and ImageMagi
 ``convert -resize`` scales the drawings down to the committed size.
 
 ``runs/signoff.csv`` is generated: ``signoff run --record`` writes the figures of each level's
-last recorded sign-off run into it: the slice's rows come from the fifth routing's whole run,
-and the top's from the clean-checkout run of commit ``5394aa9`` at the first outline, since the
-top's runs at the new outline were partial and not recorded.
+last recorded sign-off run into it. A release run compares its figures with this file and
+cannot write it, so the record is written first in a run of its own. The slice's rows come
+from the fifth routing's whole run. The top's come from a recorded run on the fifth routing's
+layout with every check but DRC (``--only`` with all other checks, ``--record``, 08:18 to 08:38
+on 24 December): SIGNOFF PARTIAL, 29 passed, DRC not run; it renewed the top's die, core and
+cell area, setup and hold slack, power and wire length, and every other row kept its value.

@@ -98,16 +98,16 @@ sayama_aa,bench_workload_start_ns_draw3,386467
 sayama_aa,bench_workload_start_ns_draw4,585749
 sayama_aa,bench_workload_start_ns_draw5,777924
 sayama_aa,bench_workload_start_ns_draw6,974484
-sayama_aa,cell_area_um2,112580
-sayama_aa,core_area_um2,1.0373e+07
-sayama_aa,die_area_um2,1.05273e+07
+sayama_aa,cell_area_um2,115340
+sayama_aa,core_area_um2,1.25418e+07
+sayama_aa,die_area_um2,1.27109e+07
 sayama_aa,excepted_endpoints,48
 sayama_aa,exceptions,8
-sayama_aa,hold_slack_ns,0.070658
+sayama_aa,hold_slack_ns,0.081757
 sayama_aa,max_delays_ns,48.4
 sayama_aa,period_ns,8.4
-sayama_aa,power_mw,242.507
-sayama_aa,setup_slack_ns,1.4803
+sayama_aa,power_mw,246.075
+sayama_aa,setup_slack_ns,0.877028
 sayama_aa,synth_cells,3780
 sayama_aa,timed_endpoints,6950
-sayama_aa,wire_length_um,456033
+sayama_aa,wire_length_um,466696
