@@ -38,6 +38,10 @@ clean checkout 2      sayama_aa   sign-off       +1.480   0       +0.071   0    
 routing 5             aa_slice    sign-off       +0.113   0       +0.052   0         0     1,190,471   fifth_routing.rst
 routing 5             sayama_aa   sign-off,      +0.877   0       +0.082   0         not   115,340     fifth_routing.rst
                                   partial                                            run
+release 1.0           aa_slice    sign-off,      +0.113   0       +0.052   0         0     1,190,471   release_1_0.rst
+                                  release
+release 1.0           sayama_aa   sign-off,      +0.877   0       +0.082   0         0     115,340     release_1_0.rst
+                                  release
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
 
 The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each
