@@ -33,7 +33,7 @@ pix_ready        in   1     clk     3.8 ns
 s_axi_awaddr     in   12    axi_clk 8.4 ns
 s_axi_awvalid    in   1     axi_clk 8.4 ns
 s_axi_awready    out  1     axi_clk 8.4 ns
-s_axi_wdata      in   32    axi_clk 8.4 ns, ignored
+s_axi_wdata      in   32    axi_clk 8.4 ns, bits 2:0 read at 0x034 and 0x038 only
 s_axi_wstrb      in   4     axi_clk 8.4 ns
 s_axi_wvalid     in   1     axi_clk 8.4 ns
 s_axi_wready     out  1     axi_clk 8.4 ns
@@ -47,6 +47,7 @@ s_axi_rdata      out  32    axi_clk 8.4 ns
 s_axi_rresp      out  2     axi_clk 8.4 ns, always OKAY
 s_axi_rvalid     out  1     axi_clk 8.4 ns
 s_axi_rready     in   1     axi_clk 8.4 ns
+irq              out  1     axi_clk 8.4 ns, error interrupt, from a register (release 1.1)
 test_mode        in   1             static, 1 during scan test
 scan_en          in   1             mode ``shift``
 scan_in          in   20            mode ``shift``, chains ``4k`` to ``4k+3`` in slice
@@ -55,8 +56,8 @@ scan_out         out  20            mode ``shift``, same numbering
 ================ ==== ===== ======= ======================================================
 
 The fragment link's pins are on the west edge, the pixel link's on the east edge, the
-AXI4-Lite port at the west end of the north edge, the clocks and resets on the north
-edge and the test ports on the south edge.
+AXI4-Lite port at the west end of the north edge (``irq`` among its pins), the clocks and
+resets on the north edge and the test ports on the south edge.
 
 Formats
 =======
@@ -214,17 +215,69 @@ address   bits 15:0                              bits 31:16
 0x028     slice 3, pool word 1, corrected        slice 3, pool word 1, uncorrectable
 0x02C     slice 3, head, corrected               slice 3, head, uncorrectable
 0x030     protocol errors                        0
+0x034     interrupt status, bits 2:0             0
+0x038     interrupt enable, bits 2:0             0
 other     0                                      0
 ========= ====================================== ======================================
 
 A write to 0x000 to 0x030 clears the halves whose byte strobes are set (``wstrb[1:0]``
-for bits 15:0, ``wstrb[3:2]`` for bits 31:16). The write data is ignored. A write to
-any other address does nothing. ``rst_n`` clears every counter.
+for bits 15:0, ``wstrb[3:2]`` for bits 31:16), and its data is ignored. Writes to 0x034
+and 0x038 are described under Interrupt. A write to any other address does nothing.
+``rst_n`` clears every counter.
 
 A read returns the counters' values at the ``clk`` edge that coincides with the
 ``axi_clk`` edge at which its address is accepted. A clear takes effect before the
 write response is transferred, so every read whose address is accepted after that
 sees the cleared value plus later events.
+
+Interrupt
+=========
+
+Release 1.1 adds the output ``irq``, so that software need not poll the counters to
+notice an upset. Release 1.0 has neither ``irq`` nor the registers 0x034 and 0x038, and
+reads them as 0.
+
+======== ====== ============================================================================
+register bits   function
+======== ====== ============================================================================
+0x034    0      corrected event: set when any of the 12 counters of kind 0 takes an event
+0x034    1      uncorrectable event: set when any of the 12 counters of kind 1 takes an event
+0x034    2      protocol error: set when the protocol-error counter takes an event
+0x034    31:3   0
+0x038    2:0    enable of the status bit of the same number, read and write
+0x038    31:3   0
+======== ====== ============================================================================
+
+A status bit is set in the ``clk`` cycle in which a counter of its class takes an event,
+also when that counter stays at 0xFFFF. It stays set until software clears it. A write to
+0x034 with ``wstrb[0]`` set clears each status bit whose write data bit is 1 and leaves
+the others. A write to 0x038 with ``wstrb[0]`` set loads bits 2:0 of the write data into
+the enable. Writes to either address with ``wstrb[0]`` low change nothing, and neither
+address clears a counter. Both registers are cleared by ``rst_n``, as the counters are,
+and keep their values through ``axi_rst_n``.
+
+``irq`` is the OR of the status bits whose enable is 1. It comes from a register on
+``axi_clk``, so it changes only at an ``axi_clk`` edge and never glitches. The timing
+from the pins is exact:
+
+* **Event to** ``irq`` **high.** ``irq`` rises at the first ``axi_clk`` edge after the
+  ``clk`` edge at which the counter takes the event. That is one ``clk`` cycle later if
+  the counter's edge falls between two ``axi_clk`` edges, and two ``clk`` cycles later
+  if it is itself an ``axi_clk`` edge.
+* **Clear to** ``irq`` **low.** The write that clears the last enabled status bit raises
+  ``bvalid`` at an ``axi_clk`` edge. ``irq`` falls at the next ``axi_clk`` edge, which is
+  the earliest edge at which the response can be transferred. Once the response is
+  transferred, ``irq`` is therefore already low, unless a new event has set an enabled
+  bit again.
+* **Enable.** A write to 0x038 takes effect on ``irq`` at the same edge, the first
+  ``axi_clk`` edge after its ``bvalid`` rises. Setting the enable of a status bit that is
+  already set raises ``irq`` there, and clearing it drops ``irq`` there.
+
+A fragment that is registered at the fragment pins at edge ``p`` and is a protocol error
+is counted at edge ``p + 2``, so ``irq`` rises three or four ``clk`` cycles after ``p``.
+
+``irq`` is timed like the register port's outputs: its budget is 8.4 ns on ``axi_clk`` in
+mode ``func``, counted from the mean clock arrival at the port registers.
 
 Where requests meet
 ===================
@@ -269,7 +322,18 @@ Where requests meet
      - Both counted, each in its own counter. A counter takes at most one event per
        cycle, and a lane bit set in one cycle is one event.
    * - counter at 0xFFFF and an event
-     - The counter stays at 0xFFFF.
+     - The counter stays at 0xFFFF, and the event sets its status bit.
+   * - event of a class and a clear of its status bit in one ``clk`` cycle
+     - The bit stays set, and ``irq`` stays or goes high if the bit is enabled.
+   * - events of two classes in one ``clk`` cycle
+     - Both status bits are set.
+   * - AXI read of 0x034 and an event in one ``clk`` cycle
+     - The read returns the status before the event, as for a counter.
+   * - write to 0x038 and an event in one cycle
+     - The status bit is set. ``irq`` follows the new enable at the first ``axi_clk``
+       edge after ``bvalid`` rises.
+   * - write to 0x034 or 0x038 with ``wstrb[0]`` low
+     - Nothing changes, and the response is OKAY.
 
 Resets
 ======
@@ -293,17 +357,23 @@ the logic behind it is in reset.
      - ``frag_credit`` and ``pix_valid`` are low, fragments are ignored, beats in
        flight are lost. The AXI slave holds ``awready``, ``wready`` and ``arready``
        low, and a response that it has already accepted completes. After release
-       each slice waits 256 cycles and then sends its 32 credits.
+       each slice waits 256 cycles and then sends its 32 credits. The interrupt
+       status, the enable and ``irq`` are cleared at the ``axi_clk`` edge at which the
+       counters enter reset. ``irq`` stays low during the reset and after it, until an
+       enable is written and an enabled class takes an event.
    * - ``axi_rst_n``
      - Clears only the AXI4-Lite slave. The core goes on inserting, resolving and
        counting.
      - 4 ``axi_clk`` cycles
      - Every AXI valid and ready output is low. A transaction in progress is abandoned
-       without a response, and its clear may or may not take effect.
+       without a response, and its clear or enable write may or may not take effect.
+       The interrupt status and enable keep their values, and ``irq`` goes on
+       following them during the reset and after it.
    * - both
      - Both of the above.
      - the longer of the two
-     - Both of the above.
+     - Both of the above. ``irq`` is low from the edge at which the counters enter
+       reset, and stays low after both releases until an enabled class takes an event.
 
 The error counters and the three AXI ready outputs follow a copy of ``rst_n`` that is
 synchronized on ``axi_clk``. They enter reset on the same ``axi_clk`` edge, which is

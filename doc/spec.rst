@@ -879,3 +879,39 @@ The one change since the freeze is the throughput change (next-head read, write 
 ten, FIFO and credits of 32, owed-credit counters of 6 bits). Its reason is the workload
 run's slowest draw of 868 against the limit of 900, and its record is the run record
 Throughput over six workload draws.
+
+Error interrupt (release 1.1)
+=============================
+
+Release 1.1 adds one level-sensitive interrupt output, ``irq``, for error events, with an
+interrupt status register at 0x034 and an interrupt enable register at 0x038. Their
+function, timing at the pins and behaviour at resets are given in the interface
+document, section Interrupt.
+
+==================== ============ ========= ====================================================
+register             unit         clock     written by
+==================== ============ ========= ====================================================
+status, 3 bits       err_counters clk       the event classes (set) and the clear request
+                                            (clear, one bit of the clear mask each)
+enable, 3 bits       axi_regs     axi_clk   a write to 0x038 with ``wstrb[0]``
+``irq``              axi_regs     axi_clk   the OR of the enabled status bits
+write data, 3 bits   axi_regs     axi_clk   write data that arrives ahead of its address
+==================== ============ ========= ====================================================
+
+The status sits beside the counters because an event is a one-cycle pulse on ``clk``,
+which a register on ``axi_clk`` could miss. Its clear travels with the counters' clear
+mask (three more bits), so a clear of the status takes effect one ``clk`` cycle after the
+write is accepted, as a counter's clear does. The enable, ``irq`` and the held write data
+reset with the copy of ``rst_n`` that is synchronized on ``axi_clk``, and the status with
+the same copy, so all three enter reset at the edge at which the counters do. Each new
+register group has its own ``clock_gate``, and the gates of the status, enable and
+``irq`` open during reset, as the counters' gates do. The new flip-flops are scan flops
+and join the top's chains in the west strip, with lockup latches where a chain changes
+clock.
+
+The patch is applied as a functional change of the routed top of release 1.0. The
+released RTL, scripts and layouts stay as they are, so that the build still reproduces
+release 1.0, and the slices are not touched. The RTL and testbench changes are kept as
+patches that the build applies to a copy of the released sources, and the routed top
+takes only the registers that change and their input logic. Sign-off of the patched top
+uses the same limits and adds a table of what must not change.
