@@ -31,6 +31,9 @@ FORCE:
 # bus tables from the routed layouts of both levels
 -include flow/bus.mk
 
+# release 1.1: the error interrupt as a change of the routed top
+-include flow/eco.mk
+
 SIGNOFF ?= signoff
 LEVELS := aa_slice sayama_aa
 

@@ -1,0 +1,34 @@
+# Release 1.1: the error interrupt as a functional change of the routed top of release 1.0
+
+# The released sources stay as they are. The patches in eco/ are applied to a copy of them,
+# which the synthesis, the testbench and the sign-off of the changed top read.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL_SOURCES = $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+STAMP_INPUTS_eco-sources := $(RTL_SOURCES) $(wildcard tb/*.sv tb/*/*.v tb/*/*.sv) $(ECO_PATCHES)
+
+.PHONY: eco-sources eco-synth
+
+# Copy the released RTL and testbench and apply the patches
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(STAMP_DIR)/eco-sources.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    echo "applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Synthesize the patched top, with the slices as black boxes
+STAMP_INPUTS_eco-synth := $(RTL_SOURCES) $(ECO_PATCHES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+
+eco-synth: $(ECO_DIR)/synth/sayama_aa.v
+
+$(ECO_DIR)/synth/sayama_aa.v: $(STAMP_DIR)/eco-synth.sha $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	@echo "synthesis: sayama_aa with the interrupt patch, aa_slice as a black box"
+	$(call SYNTH_LEVEL,sayama_aa,$(@D),$(TOP_SDC),aa_slice,$(ECO_RTL_SOURCES))
+	@cat $(@D)/counts.rpt
