@@ -31,8 +31,10 @@ FORCE:
 # bus tables from the routed layouts of both levels
 -include flow/bus.mk
 
-# release 1.1: the error interrupt as a change of the routed top
+# release 1.1: the error interrupt as a change of the routed top, its layout stage and checks
 -include flow/eco.mk
+-include flow/eco_layout.mk
+-include flow/eco_checks.mk
 
 SIGNOFF ?= signoff
 LEVELS := aa_slice sayama_aa

@@ -32,3 +32,14 @@ $(ECO_DIR)/synth/sayama_aa.v: $(STAMP_DIR)/eco-synth.sha $(ECO_SRC)/applied
 	@echo "synthesis: sayama_aa with the interrupt patch, aa_slice as a black box"
 	$(call SYNTH_LEVEL,sayama_aa,$(@D),$(TOP_SDC),aa_slice,$(ECO_RTL_SOURCES))
 	@cat $(@D)/counts.rpt
+
+# Prove the patched top's netlist equal to the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(ECO_DIR)/synth/sayama_aa.v
+	@echo "equivalence: sayama_aa with the interrupt patch, aa_slice compared at its pins"
+	rm -rf $(EQUIV_DIR)/eco && mkdir -p $(EQUIV_DIR)/eco/in
+	$(call EQUIV_REFERENCE,sayama_aa,$(EQUIV_DIR)/eco/in/reference.v,aa_slice,$(ECO_RTL_SOURCES))
+	$(call EQUIV_NETLIST,$<,$(EQUIV_DIR)/eco/in/netlist.v)
+	cp -r $(ECO_DIR)/synth/stages $(EQUIV_DIR)/eco/in/stages
+	$(call EQUIV_JOB,sayama_aa,clk axi_clk,$(EQUIV_DIR)/eco/job.yaml)
+	$(call EQUIV_RUN,$(EQUIV_DIR)/eco)
