@@ -190,8 +190,9 @@ Register port
 =============
 
 The AXI4-Lite slave handles one transaction at a time. The write address and the write
-data may arrive in either order or together. The write response follows once both are
-accepted. A read is answered with ``rvalid`` in the cycle after its address is
+data may arrive in either order or together. ``bvalid`` rises at the ``axi_clk`` edge at
+which the later of the two is accepted (edge A below), and a clear of a counter or of an
+interrupt status bit acts at the next ``clk`` edge (A + 1). A read is answered with ``rvalid`` in the cycle after its address is
 accepted. Bits 1:0 of an address are ignored. Every response is OKAY.
 
 The 24 error counters and the protocol-error counter are saturating 16-bit counters in
@@ -265,8 +266,9 @@ from the pins is exact:
   the counter's edge falls between two ``axi_clk`` edges, and two ``clk`` cycles later
   if it is itself an ``axi_clk`` edge.
 * **Clear to** ``irq`` **low.** The write that clears the last enabled status bit raises
-  ``bvalid`` at an ``axi_clk`` edge. ``irq`` falls at the next ``axi_clk`` edge, which is
-  the earliest edge at which the response can be transferred. Once the response is
+  ``bvalid`` at edge A, and the bit is cleared at ``clk`` edge A + 1. ``irq`` falls at
+  the next ``axi_clk`` edge (A + 2 in ``clk`` edges), which is the earliest edge at which
+  the response can be transferred. Once the response is
   transferred, ``irq`` is therefore already low, unless a new event has set an enabled
   bit again.
 * **Enable.** A write to 0x038 takes effect on ``irq`` at the same edge, the first
@@ -275,6 +277,10 @@ from the pins is exact:
 
 A fragment that is registered at the fragment pins at edge ``p`` and is a protocol error
 is counted at edge ``p + 2``, so ``irq`` rises three or four ``clk`` cycles after ``p``.
+
+A fault that gives an event at every read, such as a stuck SRAM bit, sets its status bit
+again soon after every clear. The interrupt handler should therefore clear the enable of
+the class, read the counters, clear the status and enable the class again later.
 
 ``irq`` is timed like the register port's outputs: its budget is 8.4 ns on ``axi_clk`` in
 mode ``func``, counted from the mean clock arrival at the port registers.
@@ -323,8 +329,10 @@ Where requests meet
        cycle, and a lane bit set in one cycle is one event.
    * - counter at 0xFFFF and an event
      - The counter stays at 0xFFFF, and the event sets its status bit.
-   * - event of a class and a clear of its status bit in one ``clk`` cycle
-     - The bit stays set, and ``irq`` stays or goes high if the bit is enabled.
+   * - event of a class counted at the ``clk`` edge at which a clear of its status bit
+       acts (A + 1)
+     - The bit stays set, and ``irq`` stays or goes high if the bit is enabled. An
+       event counted at edge A is cleared with the bit.
    * - events of two classes in one ``clk`` cycle
      - Both status bits are set.
    * - AXI read of 0x034 and an event in one ``clk`` cycle
@@ -359,8 +367,10 @@ the logic behind it is in reset.
        low, and a response that it has already accepted completes. After release
        each slice waits 256 cycles and then sends its 32 credits. The interrupt
        status, the enable and ``irq`` are cleared at the ``axi_clk`` edge at which the
-       counters enter reset. ``irq`` stays low during the reset and after it, until an
-       enable is written and an enabled class takes an event.
+       counters enter reset. ``irq`` stays low during the reset and after it, until the
+       OR of the enabled status bits is 1 again. Because the enable is cleared, software
+       must write 0x038 again after a core reset. Write data that the slave has already
+       accepted is kept, so a write whose address comes after the reset uses it.
    * - ``axi_rst_n``
      - Clears only the AXI4-Lite slave. The core goes on inserting, resolving and
        counting.
@@ -368,12 +378,14 @@ the logic behind it is in reset.
      - Every AXI valid and ready output is low. A transaction in progress is abandoned
        without a response, and its clear or enable write may or may not take effect.
        The interrupt status and enable keep their values, and ``irq`` goes on
-       following them during the reset and after it.
+       following them during the reset and after it. ``irq`` can therefore be high
+       in the first cycle after the release, before the master has written anything.
    * - both
      - Both of the above.
      - the longer of the two
      - Both of the above. ``irq`` is low from the edge at which the counters enter
-       reset, and stays low after both releases until an enabled class takes an event.
+       reset, and stays low after both releases until the OR of the enabled status
+       bits is 1 again.
 
 The error counters and the three AXI ready outputs follow a copy of ``rst_n`` that is
 synchronized on ``axi_clk``. They enter reset on the same ``axi_clk`` edge, which is

@@ -901,9 +901,11 @@ write data, 3 bits   axi_regs     axi_clk   write data that arrives ahead of its
 The status sits beside the counters because an event is a one-cycle pulse on ``clk``,
 which a register on ``axi_clk`` could miss. Its clear travels with the counters' clear
 mask (three more bits), so a clear of the status takes effect one ``clk`` cycle after the
-write is accepted, as a counter's clear does. The enable, ``irq`` and the held write data
-reset with the copy of ``rst_n`` that is synchronized on ``axi_clk``, and the status with
-the same copy, so all three enter reset at the edge at which the counters do. Each new
+write is accepted, as a counter's clear does. The status, the enable and ``irq`` reset
+with the copy of ``rst_n`` that is synchronized on ``axi_clk``, so all three enter reset at
+the edge at which the counters do. The held write data has no reset, as the held address
+and strobes have none, so a write whose halves straddle a core reset completes with its
+own data. Each new
 register group has its own ``clock_gate``, and the gates of the status, enable and
 ``irq`` open during reset, as the counters' gates do. The new flip-flops are scan flops
 and join the top's chains in the west strip, with lockup latches where a chain changes
