@@ -59,6 +59,11 @@ bench-coverage:
 bench-mutants:
 	$(SIGNOFF) run signoff/sayama_aa.toml --only mutants --out build/signoff/sayama_aa.mutants
 
+# run the patched testbench of release 1.1 on the patched RTL
+.PHONY: bench-eco
+bench-eco: eco-sources
+	$(SIGNOFF) run signoff/sayama_aa_eco.toml --only lock,design,bench --out build/signoff/sayama_aa_eco.bench
+
 # hold each level's constraints and taps to the limits before routing
 early: place-slice synth-top
 	$(SIGNOFF) run signoff/aa_slice.toml --early build/aa_slice/placed/aa_slice.def --out build/signoff/aa_slice.early
@@ -86,7 +91,7 @@ ci-function:
 	$(MAKE) -j 2 bench-mutants ci-function-rest
 
 .PHONY: ci-function-rest
-ci-function-rest: bench-levels bench-coverage latency-split reset-xcheck
+ci-function-rest: bench-levels bench-coverage bench-eco latency-split reset-xcheck
 
 ci-implementation:
 	$(MAKE) LAYOUT_THREADS=$(CI_LAYOUT_THREADS) synth-slice synth-top eq-slice eq-top place-slice \

@@ -150,7 +150,7 @@ handshakes. The fixes are in the interface document.
 === ============================================ ======== ============================== ================ ===========================
 no. failing case                                 severity fix                            test or run      status
 === ============================================ ======== ============================== ================ ===========================
-1   Software enables the classes at boot, and    high     The specification keeps both   bench runs       open
+1   Software enables the classes at boot, and    high     The specification keeps both   bench runs       passes
     the core alone is reset later. The enable             registers on ``rst_n``, as the reset_core,
     is cleared without software being told, so            counters. The reset table now  reset_axi,
     later events never raise ``irq``. After               says that software must write  reset_both
@@ -158,23 +158,23 @@ no. failing case                                 severity fix                   
     before the new master has written anything.           reset, and that ``irq`` can be
                                                           high at once after
                                                           ``axi_rst_n``.
-2   The write data of a write to 0x038 is        medium   The held write data has no     bench run        open
+2   The write data of a write to 0x038 is        medium   The held write data has no     bench run        passes
     accepted, the core is reset, and the                  reset, so the write completes  reset_core
     address comes after the release. If the               with its own data. Stated in
     held data were cleared with the core, the             the reset table.
     enable would load 0.
-3   After a core reset a status bit is set with  low      The reset rows say that        bench runs       open
+3   After a core reset a status bit is set with  low      The reset rows say that        bench runs       passes
     the enable at 0, and the enable is written            ``irq`` is low until the OR of irq, reset_core,
     next. The reset rows said ``irq`` stays low           the enabled status bits is 1.  reset_both
     until an enabled class takes an event, the
     enable rule that it rises at once.
-4   The interface document did not say when      medium   Register port states that      bench runs irq,  open
+4   The interface document did not say when      medium   Register port states that      bench runs irq,  passes
     ``bvalid`` rises or at which edge a clear             ``bvalid`` rises at edge A of  axi
     acts, so an event counted near the clear              the later handshake and a
     had two outcomes.                                     clear acts at ``clk`` edge
                                                           A + 1, and the row of a clear
                                                           meeting an event names it.
-5   A stuck SRAM bit gives a corrected event at  low      The interface document gives   bench run irq    open
+5   A stuck SRAM bit gives a corrected event at  low      The interface document gives   bench run irq    passes
     every read. With its class enabled, the               the handler's order: clear the
     status bit is set again after every clear,            class's enable, read, clear
     and the handler loops.                                the status, enable it later.
@@ -187,3 +187,10 @@ crossings from the status to ``irq`` and to the read data, and of the clear requ
 timed over one ``clk`` period; ``irq`` changing only at ``axi_clk`` edges, reset included;
 the minimum reset lengths; writes with ``wstrb[0]`` low; and saturated counters setting
 their status bits.
+
+The testbench checks each row at the pins in the runs named, which pass on the patched RTL in
+the recorded sign-off run of release 1.1 and in the release run (run record Release 1.1).
+Two outcomes of the interface document are not seen at the pins and stay untested: the
+exact edge at which an ECC event reaches its counter (the testbench requires ``irq`` to rise
+after the damaged read, 5 ``clk`` cycles later in its runs), and events of two classes in
+one ``clk`` cycle.
