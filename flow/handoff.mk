@@ -20,7 +20,17 @@ HANDOFF_SRAM_PVT_typ := typ_1p20V_25C
 HANDOFF_SRAM_PVT_fast := fast_1p32V_m55C
 
 # Routed layouts, sign-off runs and the slice's own views
+# A level that was changed after its release takes its database, DEF, GDS and sign-off run from
+# HANDOFF_ODB_level, HANDOFF_ROUTED_DEF_level, HANDOFF_DEF_level, HANDOFF_GDS_level and
+# HANDOFF_SIGNOFF_level instead. Constraints that the change adds to a mode are listed in
+# HANDOFF_MORE_SDC_level_mode and join the hand-off SDC after the mode's own file.
 handoff_results = build/$(1)/results/ihp-sg13g2/$(1)/base
+handoff_odb = $(or $(HANDOFF_ODB_$(1)),$(call handoff_results,$(1))/6_final.odb)
+handoff_routed_def = $(or $(HANDOFF_ROUTED_DEF_$(1)),$(call handoff_results,$(1))/6_final.def)
+handoff_def = $(or $(HANDOFF_DEF_$(1)),build/$(1)/final/$(1).def)
+handoff_gds = $(or $(HANDOFF_GDS_$(1)),build/$(1)/final/$(1).gds)
+handoff_signoff = $(or $(HANDOFF_SIGNOFF_$(1)),build/signoff/$(1))
+handoff_also = $(foreach sdc,$(HANDOFF_MORE_SDC_$(1)_$(2)), -also $(sdc))
 HANDOFF_SLICE_VIEWS := build/aa_slice/views
 
 # Libraries of a level at a corner: $(1) level, $(2) corner
@@ -50,15 +60,15 @@ HANDOFF_READ_sayama_aa := build/aa_slice/final/aa_slice.gds $(HANDOFF_SLICE_VIEW
 define handoff_level
 # Copy the sign-off run's parasitics once its layout is shown to be this one
 $(HANDOFF_WORK)/spef/$(1)_slow.spef $(HANDOFF_WORK)/spef/$(1)_typ.spef $(HANDOFF_WORK)/spef/$(1)_fast.spef &: \
-        build/signoff/$(1)/report.json build/$(1)/final/$(1).def $(call handoff_results,$(1))/6_final.def \
+        $(call handoff_signoff,$(1))/report.json $(call handoff_def,$(1)) $(call handoff_routed_def,$(1)) \
         $(HANDOFF_READ_$(1)) scripts/handoff_spef.py
-	cmp -s $(call handoff_results,$(1))/6_final.def build/$(1)/final/$(1).def || \
-	    { echo "handoff: FAIL build/$(1)/final/$(1).def is not the routed database's"; exit 1; }
-	$(HANDOFF_RUN) python3 scripts/handoff_spef.py $(1) build/$(1)/final/$(1).def build/signoff/$(1) $(HANDOFF_WORK)/spef \
+	cmp -s $(call handoff_routed_def,$(1)) $(call handoff_def,$(1)) || \
+	    { echo "handoff: FAIL $(call handoff_def,$(1)) is not the routed database's"; exit 1; }
+	$(HANDOFF_RUN) python3 scripts/handoff_spef.py $(1) $(call handoff_def,$(1)) $(call handoff_signoff,$(1)) $(HANDOFF_WORK)/spef \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_PVT_$(corner))) $(HANDOFF_READ_$(1))
 
 # Write the netlist with its antenna diodes, which the parasitics name
-$(HANDOFF_WORK)/netlist/$(1).v: $(call handoff_results,$(1))/6_final.odb flow/common/handoff_netlist.tcl
+$(HANDOFF_WORK)/netlist/$(1).v: $(call handoff_odb,$(1)) flow/common/handoff_netlist.tcl
 	mkdir -p $$(@D)
 	$$(call handoff_session,$(HANDOFF_WORK)/logs/netlist_$(1).log,flow/common/handoff_netlist.tcl,\
 	    NETLIST_ODB=$$< NETLIST_FILE=$$@)
@@ -67,21 +77,23 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # Resolve the port budgets of one level, mode and corner: $(1) level, $(2) mode, $(3) corner
 define handoff_constraints
-$(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).txt: $(call handoff_results,$(1))/6_final.odb $(HANDOFF_WORK)/spef/$(1)_$(3).spef \
+$(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).txt: $(call handoff_odb,$(1)) $(HANDOFF_WORK)/spef/$(1)_$(3).spef \
         constraints/$(1)_$(2).sdc $(call handoff_libs,$(1),$(3)) flow/common/handoff_reference.tcl
 	mkdir -p $$(@D)
 	$$(call handoff_session,$(HANDOFF_WORK)/logs/reference_$(1)_$(2)_$(3).log,flow/common/handoff_reference.tcl,\
-	    REFERENCE_LIBS="$(call handoff_libs,$(1),$(3))" REFERENCE_ODB=$(call handoff_results,$(1))/6_final.odb \
+	    REFERENCE_LIBS="$(call handoff_libs,$(1),$(3))" REFERENCE_ODB=$(call handoff_odb,$(1)) \
 	    REFERENCE_SPEF=$(HANDOFF_WORK)/spef/$(1)_$(3).spef REFERENCE_SDC=constraints/$(1)_$(2).sdc \
 	    REFERENCE_CORNER=$(3) REFERENCE_FILE=$$@)
 
-$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).txt constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl
+$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).txt constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl \
+        $(HANDOFF_MORE_SDC_$(1)_$(2))
 	mkdir -p $$(@D)
-	$(HANDOFF_RUN) tclsh flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc $$< $$@
+	$(HANDOFF_RUN) tclsh flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc $$< $$@$(call handoff_also,$(1),$(2))
 
-$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3)_view.sdc: $(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).txt constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl
+$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3)_view.sdc: $(HANDOFF_WORK)/reference/$(1)_$(2)_$(3).txt constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl \
+        $(HANDOFF_MORE_SDC_$(1)_$(2))
 	mkdir -p $$(@D)
-	$(HANDOFF_RUN) tclsh flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc $$< $$@ -no_driver
+	$(HANDOFF_RUN) tclsh flow/common/handoff_sdc.tcl constraints/$(1)_$(2).sdc $$< $$@ -no_driver$(call handoff_also,$(1),$(2))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
@@ -98,11 +110,11 @@ handoff-sdc: $(HANDOFF_SDC)
 # without port drivers.
 define handoff_top_view
 $(HANDOFF_WORK)/views/sayama_aa_$(1).lib $(if $(filter slow,$(1)),$(HANDOFF_WORK)/views/sayama_aa.lef) &: \
-        $(call handoff_results,sayama_aa)/6_final.odb $(HANDOFF_WORK)/spef/sayama_aa_$(1).spef \
+        $(call handoff_odb,sayama_aa) $(HANDOFF_WORK)/spef/sayama_aa_$(1).spef \
         $(HANDOFF_WORK)/sdc/sayama_aa_func_$(1)_view.sdc $(call handoff_libs,sayama_aa,$(1)) flow/common/write_views.tcl
 	mkdir -p $(HANDOFF_WORK)/views
 	$$(call handoff_session,$(HANDOFF_WORK)/logs/views_sayama_aa_$(1).log,flow/common/write_views.tcl,\
-	    VIEW_ODB=$(call handoff_results,sayama_aa)/6_final.odb VIEW_SPEF=$(HANDOFF_WORK)/spef/sayama_aa_$(1).spef \
+	    VIEW_ODB=$(call handoff_odb,sayama_aa) VIEW_SPEF=$(HANDOFF_WORK)/spef/sayama_aa_$(1).spef \
 	    VIEW_SDC=$(HANDOFF_WORK)/sdc/sayama_aa_func_$(1)_view.sdc VIEW_PLATFORM=$(HANDOFF_PLATFORM) \
 	    VIEW_DIR=$(HANDOFF_WORK)/views VIEW_DESIGN=sayama_aa VIEW_CORNER=$(1) VIEW_LEF=$(if $(filter slow,$(1)),1,0) \
 	    VIEW_LIBS="$(call handoff_libs,sayama_aa,$(1))")
@@ -117,7 +129,7 @@ handoff-top-views: $(HANDOFF_TOP_VIEWS)
 handoff-collect: $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/netlist/$(level).v)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp build/aa_slice/final/aa_slice.gds build/sayama_aa/final/sayama_aa.gds $(HANDOFF_DIR)/
+	cp $(call handoff_gds,aa_slice) $(call handoff_gds,sayama_aa) $(HANDOFF_DIR)/
 	cp $(HANDOFF_SLICE_VIEWS)/aa_slice.lef $(HANDOFF_SLICE_VIEWS)/aa_slice_*.lib $(HANDOFF_DIR)/
 	cp $(HANDOFF_TOP_VIEWS) $(HANDOFF_DIR)/
 	cp $(HANDOFF_WORK)/netlist/*.v $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/

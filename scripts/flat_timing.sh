@@ -91,7 +91,9 @@ echo "flat timing: top $FLAT_TOP_NETLIST, $FLAT_TOP_SPEF_SLOW, $FLAT_TOP_SPEF_FA
 FLAT_STEP=flat
 failed=0
 for mode in func shift; do
-  FLAT_MODE=$mode FLAT_SDC=$root/constraints/sayama_aa_$mode.sdc FLAT_REPORT=$work/segments_$mode.txt
+  # Take the mode's constraint files from FLAT_SDC_func or FLAT_SDC_shift when given
+  given=FLAT_SDC_$mode
+  FLAT_MODE=$mode FLAT_SDC=${!given:-$root/constraints/sayama_aa_$mode.sdc} FLAT_REPORT=$work/segments_$mode.txt
   echo "flat timing: timing mode $mode"
   status=0
   $FLAT_TIMING_RUN "$root/scripts/flat_timing.tcl" > "$work/flat_$mode.log" 2>&1 || status=$?

@@ -55,7 +55,7 @@ if {[need FLAT_STEP] eq "estimate"} {
 
 # Read both levels, linked flat
 set mode [need FLAT_MODE]
-set sdc [need_file [need FLAT_SDC]]
+set sdc_files [lmap sdc [need FLAT_SDC] { need_file $sdc }]
 set slice_netlist [need_file [need FLAT_SLICE_NETLIST]]
 set top_netlist [need_file [need FLAT_TOP_NETLIST]]
 define_corners slow fast
@@ -94,7 +94,9 @@ foreach corner {slow fast} {
 if {[info exists ::env(FLAT_CLOCK_TREE)] && $::env(FLAT_CLOCK_TREE)} {
     set ::clock_tree_built 1
 }
-read_sdc $sdc
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -143,6 +145,14 @@ foreach slice $slices {
     incr k
 }
 
+# Add the output ports named in FLAT_OUTPUTS
+# Each row takes every register that reaches the port and must have paths in both modes.
+if {[info exists ::env(FLAT_OUTPUTS)]} {
+    foreach port $::env(FLAT_OUTPUTS) {
+        lappend segments [list "output $port" port [all_registers] [get_ports -quiet $port]]
+    }
+}
+
 # Find the worst slack of each segment, corner and check
 proc worst_slack {from to corner delay} {
     set paths [find_timing_paths -from $from -to $to -corner $corner -path_delay $delay \
@@ -161,7 +171,7 @@ set missing 0
 set failing 0
 foreach segment $segments {
     lassign $segment name kind from to
-    set required [expr {($kind eq "bus" && $mode eq "func") || ($kind eq "scan" && $mode eq "shift")}]
+    set required [expr {($kind eq "bus" && $mode eq "func") || ($kind eq "scan" && $mode eq "shift") || $kind eq "port"}]
     set row [format "%-36s" $name]
     if {[llength $from] == 0 || [llength $to] == 0} {
         append row "  no start or end points"

@@ -7,7 +7,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 # Take the simulator command from the make include
 : "${SIM4:?SIM4 is not set; run through make, which includes tools/tools.mk}"
 : "${PDK_ROOT:?PDK_ROOT is not set}"
-work=$root/build/reset_xcheck
+work=${RESET_WORK:-$root/build/reset_xcheck}
+bench=${RESET_BENCH:-$root/scripts/reset_xcheck_tb.sv}
 mkdir -p "$work"
 
 # Collect the sources, the project's RTL unless files are given
@@ -24,7 +25,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
   echo "$root/tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
   echo "-v $cells/sg13g2_udp.v"
   echo "-v $cells/sg13g2_stdcell.v"
-  echo "$root/scripts/reset_xcheck_tb.sv"
+  echo "$bench"
 } > "$work/files.f"
 
 # Simulate and look for the pass line
