@@ -43,3 +43,38 @@ eco-equiv: $(ECO_DIR)/synth/sayama_aa.v
 	cp -r $(ECO_DIR)/synth/stages $(EQUIV_DIR)/eco/in/stages
 	$(call EQUIV_JOB,sayama_aa,clk axi_clk,$(EQUIV_DIR)/eco/job.yaml)
 	$(call EQUIV_RUN,$(EQUIV_DIR)/eco)
+
+# Sign off the changed top
+.PHONY: eco-signoff
+eco-signoff:
+	$(SIGNOFF) run signoff/sayama_aa_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/sayama_aa_eco
+
+# Release 1.1 from the build of release 1.0, which make signoff leaves
+# The stricter antenna check needs only the changed GDS and takes about half an hour, so it
+# runs beside the sign-off run. The other checks read the sign-off run and follow it.
+.PHONY: eco
+eco:
+	$(MAKE) eco-sources eco-synth
+	$(MAKE) eco-equiv
+	$(MAKE) eco-layout
+	$(MAKE) eco-report
+	@mkdir -p $(ECO_CHECKS); \
+	{ $(MAKE) eco-antenna-strict > $(ECO_CHECKS)/antenna_strict.log 2>&1; } & antenna=$$!; \
+	$(MAKE) eco-signoff; status=$$?; wait $$antenna; exit $$status
+	$(MAKE) eco-handoff
+	-$(MAKE) -k -j 3 $(addprefix eco-,$(filter-out antenna-strict,$(ECO_CHECK_NAMES)))
+	$(MAKE) eco-checks-summary
+
+# Print each check's result from the status that it left, and fail on any failure
+.PHONY: eco-checks-summary
+eco-checks-summary:
+	@failed=0; \
+	for name in $(ECO_CHECK_NAMES); do \
+	    status=$$(cat $(ECO_CHECKS)/$$name.status 2> /dev/null || echo none); \
+	    case $$status in \
+	        0) echo "eco $$name: PASS" ;; \
+	        none) echo "eco $$name: FAIL, no result"; failed=1 ;; \
+	        *) echo "eco $$name: FAIL, exit $$status"; failed=1 ;; \
+	    esac; \
+	done; \
+	exit $$failed

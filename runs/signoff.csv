@@ -111,3 +111,59 @@ sayama_aa,setup_slack_ns,0.877028
 sayama_aa,synth_cells,3780
 sayama_aa,timed_endpoints,6950
 sayama_aa,wire_length_um,466696
+sayama_aa_eco,bench_credit_loop_cycles_slice0,7
+sayama_aa_eco,bench_credit_loop_cycles_slice1,8
+sayama_aa_eco,bench_credit_loop_cycles_slice2,9
+sayama_aa_eco,bench_credit_loop_cycles_slice3,10
+sayama_aa_eco,bench_fragments_per_kcycle,916
+sayama_aa_eco,bench_fragments_per_kcycle_draw1,932
+sayama_aa_eco,bench_fragments_per_kcycle_draw2,964
+sayama_aa_eco,bench_fragments_per_kcycle_draw3,916
+sayama_aa_eco,bench_fragments_per_kcycle_draw4,947
+sayama_aa_eco,bench_fragments_per_kcycle_draw5,928
+sayama_aa_eco,bench_fragments_per_kcycle_draw6,920
+sayama_aa_eco,bench_fragments_per_kcycle_mean,935
+sayama_aa_eco,bench_idle_no_credit_draw1,1518
+sayama_aa_eco,bench_idle_no_credit_draw2,773
+sayama_aa_eco,bench_idle_no_credit_draw3,1928
+sayama_aa_eco,bench_idle_no_credit_draw4,1180
+sayama_aa_eco,bench_idle_no_credit_draw5,1622
+sayama_aa_eco,bench_idle_no_credit_draw6,1821
+sayama_aa_eco,bench_idle_no_tile_draw1,0
+sayama_aa_eco,bench_idle_no_tile_draw2,0
+sayama_aa_eco,bench_idle_no_tile_draw3,0
+sayama_aa_eco,bench_idle_no_tile_draw4,0
+sayama_aa_eco,bench_idle_no_tile_draw5,0
+sayama_aa_eco,bench_idle_no_tile_draw6,0
+sayama_aa_eco,bench_walk_length_milli_draw1,1523
+sayama_aa_eco,bench_walk_length_milli_draw2,1515
+sayama_aa_eco,bench_walk_length_milli_draw3,1524
+sayama_aa_eco,bench_walk_length_milli_draw4,1506
+sayama_aa_eco,bench_walk_length_milli_draw5,1525
+sayama_aa_eco,bench_walk_length_milli_draw6,1498
+sayama_aa_eco,bench_walk_length_milli_mean,1515
+sayama_aa_eco,bench_workload_end_ns_draw1,192604
+sayama_aa_eco,bench_workload_end_ns_draw2,381528
+sayama_aa_eco,bench_workload_end_ns_draw3,580163
+sayama_aa_eco,bench_workload_end_ns_draw4,773296
+sayama_aa_eco,bench_workload_end_ns_draw5,969318
+sayama_aa_eco,bench_workload_end_ns_draw6,1.16768e+06
+sayama_aa_eco,bench_workload_start_ns_draw1,2621
+sayama_aa_eco,bench_workload_start_ns_draw2,197803
+sayama_aa_eco,bench_workload_start_ns_draw3,386736
+sayama_aa_eco,bench_workload_start_ns_draw4,586152
+sayama_aa_eco,bench_workload_start_ns_draw5,778462
+sayama_aa_eco,bench_workload_start_ns_draw6,975156
+sayama_aa_eco,cell_area_um2,117279
+sayama_aa_eco,core_area_um2,1.25418e+07
+sayama_aa_eco,die_area_um2,1.27109e+07
+sayama_aa_eco,excepted_endpoints,48
+sayama_aa_eco,exceptions,8
+sayama_aa_eco,hold_slack_ns,0.082934
+sayama_aa_eco,max_delays_ns,48.4
+sayama_aa_eco,period_ns,8.4
+sayama_aa_eco,power_mw,246.084
+sayama_aa_eco,setup_slack_ns,0.876059
+sayama_aa_eco,synth_cells,3826
+sayama_aa_eco,timed_endpoints,7019
+sayama_aa_eco,wire_length_um,482552
