@@ -916,4 +916,8 @@ released RTL, scripts and layouts stay as they are, so that the build still repr
 release 1.0, and the slices are not touched. The RTL and testbench changes are kept as
 patches that the build applies to a copy of the released sources, and the routed top
 takes only the registers that change and their input logic. Sign-off of the patched top
-uses the same limits and adds a table of what must not change.
+uses the same limits and adds a table of what must not change. The change is bounded: no cell
+of release 1.0 may move or change size, and it may add at most 250 cells, remove at most 60
+and reroute at most 600 nets. The patched synthesis adds 46 cells net, and the bounds leave
+room for the port buffers, ties, fanout buffers and hold pads that the layout adds, and for
+the old logic of the changed read data that it removes.
