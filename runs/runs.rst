@@ -42,6 +42,11 @@ release 1.0           aa_slice    sign-off,      +0.113   0       +0.052   0    
                                   release
 release 1.0           sayama_aa   sign-off,      +0.877   0       +0.082   0         0     115,340     release_1_0.rst
                                   release
+release 1.1           aa_slice    sign-off,      +0.113   0       +0.052   0         0     1,190,471   release_1_1.rst
+                                  release
+release 1.1           sayama_aa   change,        +0.876   0       +0.083   0         0     117,279     release_1_1.rst
+                                  sign-off,
+                                  release
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
 
 The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each
@@ -54,4 +59,6 @@ cannot write it, so the record is written first in a run of its own. The slice's
 from the fifth routing's whole run. The top's come from a recorded run on the fifth routing's
 layout with every check but DRC (``--only`` with all other checks, ``--record``, 08:18 to 08:38
 on 24 December): SIGNOFF PARTIAL, 29 passed, DRC not run; it renewed the top's die, core and
-cell area, setup and hold slack, power and wire length, and every other row kept its value.
+cell area, setup and hold slack, power and wire length, and every other row kept its value. The rows of
+``sayama_aa_eco``, release 1.1's changed top, come from a whole recorded run of its sign-off
+on the changed layout (16:42 to 17:12 on 24 December, SIGNOFF PASS, 31 passed).
