@@ -404,3 +404,17 @@ The tightest segments are the list hop (0.75 ns) and the dispatch from the west 
 keep 2.5 to 3.2 ns, and the credit from ``u_slice3`` 2.6 ns. Scan out of ``u_slice1`` has the
 least hold slack at the fast corner (0.102 ns), and scan into ``u_slice3`` 0.131 ns, after the
 top's layout pads the slices' scan inputs (integration notes, Scan test).
+
+Release 1.1 changes no bus. Flat timing of its changed top with the same slices
+(``make eco-checks``) gives the table above with one change, the dispatch from the west strip
+into ``u_slice0`` at 0.775 ns slow setup instead of 0.776, and adds a row for the new output:
+
+====================================== ========== ========== ========== ==========
+segment                                slow setup slow hold  fast setup fast hold
+====================================== ========== ========== ========== ==========
+output irq                             7.032      0.712      7.728      0.220
+====================================== ========== ========== ========== ==========
+
+The row takes its clock reference from every ``axi_clk`` register of the flat design and reads
+about 0.1 ns less than sign-off, which times ``irq`` against its budget (+7.141 ns at the slow
+corner, release 1.1 run).
