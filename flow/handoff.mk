@@ -124,14 +124,24 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
 HANDOFF_TOP_VIEWS := $(HANDOFF_WORK)/views/sayama_aa.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views/sayama_aa_$(corner).lib)
 handoff-top-views: $(HANDOFF_TOP_VIEWS)
 
+# Liberty views to hand off
+# By default these are the writer's. HANDOFF_LIBERTY_DIR names the folder that make views wrote
+# instead, and its functional and shift views of both levels then replace them. Write them first
+# from this hand-off's netlists, parasitics and constraints.
+HANDOFF_LIBERTY_DIR ?=
+HANDOFF_LIBERTY = $(if $(HANDOFF_LIBERTY_DIR),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBERTY_DIR)/$(level)/$(level)$(if $(filter shift,$(mode)),_shift)_$(corner).lib))),\
+    $(HANDOFF_SLICE_VIEWS)/aa_slice_*.lib $(filter %.lib,$(HANDOFF_TOP_VIEWS)))
+
 # Collect the views
 # The folder is emptied first, so that nothing of an earlier hand-off stays in it.
 handoff-collect: $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_TOP_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/netlist/$(level).v)
+	$(if $(HANDOFF_LIBERTY_DIR),ls $(HANDOFF_LIBERTY) > /dev/null)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(call handoff_gds,aa_slice) $(call handoff_gds,sayama_aa) $(HANDOFF_DIR)/
-	cp $(HANDOFF_SLICE_VIEWS)/aa_slice.lef $(HANDOFF_SLICE_VIEWS)/aa_slice_*.lib $(HANDOFF_DIR)/
-	cp $(HANDOFF_TOP_VIEWS) $(HANDOFF_DIR)/
+	cp $(HANDOFF_SLICE_VIEWS)/aa_slice.lef $(filter %.lef,$(HANDOFF_TOP_VIEWS)) $(HANDOFF_DIR)/
+	cp $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/
 	cp $(HANDOFF_WORK)/netlist/*.v $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
@@ -193,3 +203,6 @@ handoff-check: $(HANDOFF_CHECKS)
 # The read-back runs in a make of its own, which sees the collected files.
 handoff-views: handoff-collect
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff-check
+
+# Liberty views with the wires' delays, and their read-back
+-include flow/views.mk
