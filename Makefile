@@ -101,6 +101,10 @@ ci-implementation:
 # They are taken from the routed layouts and their sign-off runs, so make signoff comes first.
 -include flow/handoff.mk
 
+# Release 1.2: fill of both levels, their sign-off, timing views, hand-off and checks
+-include flow/fill.mk
+-include flow/release.mk
+
 handoff:
 	$(MAKE) handoff-views
 

@@ -32,6 +32,7 @@ handoff_gds = $(or $(HANDOFF_GDS_$(1)),build/$(1)/final/$(1).gds)
 handoff_signoff = $(or $(HANDOFF_SIGNOFF_$(1)),build/signoff/$(1))
 handoff_also = $(foreach sdc,$(HANDOFF_MORE_SDC_$(1)_$(2)), -also $(sdc))
 HANDOFF_SLICE_VIEWS := build/aa_slice/views
+HANDOFF_SLICE_LEF := $(HANDOFF_SLICE_VIEWS)/aa_slice.lef
 
 # Libraries of a level at a corner: $(1) level, $(2) corner
 handoff_libs = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_PVT_$(2)).lib \
@@ -53,7 +54,7 @@ endef
 .PHONY: handoff-views handoff-collect handoff-check handoff-spef handoff-sdc handoff-top-views
 
 # Views of the slice that the top's sign-off must have read
-HANDOFF_READ_sayama_aa := build/aa_slice/final/aa_slice.gds $(HANDOFF_SLICE_VIEWS)/aa_slice.lef \
+HANDOFF_READ_sayama_aa := build/aa_slice/final/aa_slice.gds $(HANDOFF_SLICE_LEF) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/aa_slice_$(corner).lib)
 
 # Parasitics from sign-off, netlists and constraints of one level: $(1) level
@@ -140,7 +141,7 @@ handoff-collect: $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_TOP_VIEWS) $(foreach l
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(call handoff_gds,aa_slice) $(call handoff_gds,sayama_aa) $(HANDOFF_DIR)/
-	cp $(HANDOFF_SLICE_VIEWS)/aa_slice.lef $(filter %.lef,$(HANDOFF_TOP_VIEWS)) $(HANDOFF_DIR)/
+	cp $(HANDOFF_SLICE_LEF) $(filter %.lef,$(HANDOFF_TOP_VIEWS)) $(HANDOFF_DIR)/
 	cp $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/
 	cp $(HANDOFF_WORK)/netlist/*.v $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS

@@ -1,0 +1,139 @@
+# Release 1.2: sign-off, timing views, hand-off and checks of the filled layouts
+
+FILL_CHECKS := $(FILL_BUILD)/checks
+FILL_HANDOFF := $(FILL_BUILD)/handoff
+FILL_HANDOFF_WORK := $(FILL_BUILD)/handoff_work
+FILL_SIGNOFF_aa_slice := build/signoff/aa_slice_fill
+FILL_SIGNOFF_sayama_aa := build/signoff/sayama_aa_fill
+FILL_SLICE_VIEWS := $(VIEWS_DIR)/aa_slice
+FILL_SLICE_LEF := $(SLICE_VIEWS)/aa_slice.lef
+
+.PHONY: fill fill-signoff-aa_slice fill-signoff-sayama_aa fill-slice-views fill-views fill-handoff fill-checks \
+    fill-checks-summary release
+
+# Sign off a filled level
+fill-signoff-aa_slice fill-signoff-sayama_aa: fill-signoff-%:
+	$(SIGNOFF) run signoff/$*_fill.toml $(SIGNOFF_FLAGS) --out $(FILL_SIGNOFF_$*)
+
+# Hand-off of both filled levels
+# Each level takes its database, DEF, GDS and parasitics from its filled layout and sign-off
+# run, and the Liberty views from make views. The top's sign-off must have read the filled
+# slice's GDS and the new slice views.
+FILL_HANDOFF_SETTINGS = HANDOFF_DIR=$(FILL_HANDOFF) HANDOFF_WORK=$(FILL_HANDOFF_WORK) \
+    HANDOFF_ODB_aa_slice=$(FILL_SLICE)/aa_slice.odb HANDOFF_ROUTED_DEF_aa_slice=$(FILL_SLICE_RESULTS)/6_final.def \
+    HANDOFF_DEF_aa_slice=$(FILL_SLICE)/aa_slice.def HANDOFF_GDS_aa_slice=$(FILL_SLICE)/aa_slice.gds \
+    HANDOFF_SIGNOFF_aa_slice=$(FILL_SIGNOFF_aa_slice) \
+    HANDOFF_ODB_sayama_aa=$(FILL_TOP)/sayama_aa.odb HANDOFF_ROUTED_DEF_sayama_aa=$(FILL_TOP_RESULTS)/6_final.def \
+    HANDOFF_DEF_sayama_aa=$(FILL_TOP)/sayama_aa.def HANDOFF_GDS_sayama_aa=$(FILL_TOP)/sayama_aa.gds \
+    HANDOFF_SIGNOFF_sayama_aa=$(FILL_SIGNOFF_sayama_aa) \
+    $(foreach mode,func shift,'HANDOFF_MORE_SDC_sayama_aa_$(mode)=$(ECO_MORE_SDC_$(mode))') \
+    HANDOFF_SLICE_VIEWS=$(FILL_SLICE_VIEWS) HANDOFF_SLICE_LEF=$(FILL_SLICE_LEF) \
+    'HANDOFF_READ_sayama_aa=$(FILL_SLICE)/aa_slice.gds $(FILL_SLICE_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(FILL_SLICE_VIEWS)/aa_slice_$(corner).lib) $(FILL_TOP)/sayama_aa.gds' \
+    'HANDOFF_PATHS_sayama_aa=$(HANDOFF_PATHS_sayama_aa) $(ECO_HANDOFF_PATHS)' \
+    HANDOFF_LIBERTY_DIR=$(VIEWS_DIR)
+
+# Views of both filled levels from the hand-off's netlists, parasitics and constraints
+FILL_VIEWS_SETTINGS = $(foreach level,$(VIEWS_LEVELS),VIEWS_NETLIST_$(level)=$(FILL_HANDOFF_WORK)/netlist/$(level).v \
+        $(foreach corner,$(VIEWS_CORNERS),VIEWS_SPEF_$(level)_$(corner)=$(FILL_HANDOFF_WORK)/spef/$(level)_$(corner).spef \
+            $(foreach mode,$(VIEWS_MODES),VIEWS_SDC_$(level)_$(mode)_$(corner)=$(FILL_HANDOFF_WORK)/sdc/$(level)_$(mode)_$(corner).sdc))) \
+    VIEWS_ODB_aa_slice=$(FILL_SLICE)/aa_slice.odb VIEWS_ODB_sayama_aa=$(FILL_TOP)/sayama_aa.odb
+
+fill_handoff_level = $(FILL_HANDOFF_WORK)/netlist/$(1).v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(FILL_HANDOFF_WORK)/spef/$(1)_$(corner).spef \
+        $(foreach mode,$(HANDOFF_MODES),$(FILL_HANDOFF_WORK)/sdc/$(1)_$(mode)_$(corner).sdc))
+fill_views_level = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_lib,$(1),$(mode),$(corner))))
+
+# Write the slice's views, which the top's sign-off reads
+fill-slice-views:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FILL_HANDOFF_SETTINGS) $(call fill_handoff_level,aa_slice)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FILL_VIEWS_SETTINGS) $(call fill_views_level,aa_slice)
+
+# Write the top's views, collect the hand-off and read every file back
+fill-handoff:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FILL_HANDOFF_SETTINGS) $(call fill_handoff_level,sayama_aa)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FILL_VIEWS_SETTINGS) $(call fill_views_level,sayama_aa)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FILL_HANDOFF_SETTINGS) handoff-views
+
+# Project checks of the filled layouts
+# Each check runs, so that one failure does not hide another, and leaves its exit status.
+FILL_CHECK_NAMES := views-check views-selftest density-slice density-top density-selftest fill-timing-slice \
+    fill-timing-top flat-timing antenna-strict
+
+define fill_check
+.PHONY: fill-check-$(1)
+fill-check-$(1):
+	@mkdir -p $(FILL_CHECKS)
+	@rm -f $(FILL_CHECKS)/$(1).status
+	$(2) > $(FILL_CHECKS)/$(1).log 2>&1; status=$$$$?; echo $$$$status > $(FILL_CHECKS)/$(1).status; \
+	    grep -h '^views\|^density\|^slack\|^flat timing\|^antenna' $(FILL_CHECKS)/$(1).log | tail -20; exit $$$$status
+endef
+
+FILL_SUBMAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
+$(foreach name,views-check views-selftest,$(eval $(call fill_check,$(name),$(FILL_SUBMAKE) $(FILL_VIEWS_SETTINGS) $(name))))
+$(foreach name,density-slice density-top density-selftest fill-timing-slice fill-timing-top,\
+    $(eval $(call fill_check,$(name),$(FILL_SUBMAKE) $(name))))
+
+# Flat timing of both filled levels, setup with the fill as grounded metal and hold without it
+# Sign-off's extraction leaves the fill out. The grounded fill bounds its capacitance from
+# above, which binds setup at the slow corner; hold binds with the least capacitance. The
+# parasitics are those of make fill-timing-slice and fill-timing-top, which run first.
+FILL_FLAT := $(FILL_CHECKS)/flat_parasitics
+
+$(FILL_FLAT)/ready: $(FILL_SLICE)/timing/summary.txt $(FILL_TOP)/timing/summary.txt
+	rm -rf $(FILL_FLAT) && mkdir -p $(FILL_FLAT)/aa_slice $(FILL_FLAT)/sayama_aa
+	cp $(FILL_SLICE)/aa_slice.v $(FILL_FLAT)/aa_slice/aa_slice.v
+	cp $(FILL_SLICE)/timing/grounded_fill_slow_1p08V_125C.spef $(FILL_FLAT)/aa_slice/slow.spef
+	cp $(FILL_SLICE)/timing/unfilled_fast_1p32V_m40C.spef $(FILL_FLAT)/aa_slice/fast.spef
+	cp $(FILL_TOP)/sayama_aa.v $(FILL_FLAT)/sayama_aa/sayama_aa.v
+	cp $(FILL_TOP)/timing/grounded_fill_slow_1p08V_125C.spef $(FILL_FLAT)/sayama_aa/slow.spef
+	cp $(FILL_TOP)/timing/unfilled_fast_1p32V_m40C.spef $(FILL_FLAT)/sayama_aa/fast.spef
+	touch $@
+
+$(eval $(call fill_check,flat-timing,\
+    $(FILL_SUBMAKE) $(FILL_FLAT)/ready && $(CHECK_ENV) FLAT_TIMING_RUN="$(FLAT_TIMING_RUN)" \
+        $(foreach mode,func shift,FLAT_SDC_$(mode)="$(abspath constraints/sayama_aa_$(mode).sdc $(ECO_MORE_SDC_$(mode)))") \
+        FLAT_OUTPUTS="$(ECO_OUTPUTS)" \
+        scripts/flat_timing.sh $(FILL_FLAT)/aa_slice $(FILL_FLAT)/sayama_aa $(FILL_CHECKS)/flat_timing))
+
+# Stricter antenna check of the filled top's merged GDS, about half an hour on one core
+$(eval $(call fill_check,antenna-strict,\
+    nice -n 10 taskset -c $(ANTENNA_CPU) scripts/antenna_strict.sh $(FILL_TOP)/sayama_aa.gds sayama_aa $(FILL_CHECKS)/antenna_strict))
+
+fill-checks:
+	-@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix fill-check-,$(FILL_CHECK_NAMES))
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) fill-checks-summary
+
+# Print each check's result from the status that it left, and fail on any failure
+fill-checks-summary:
+	@failed=0; \
+	for name in $(FILL_CHECK_NAMES); do \
+	    status=$$(cat $(FILL_CHECKS)/$$name.status 2> /dev/null || echo none); \
+	    case $$status in \
+	        0) echo "fill $$name: PASS" ;; \
+	        none) echo "fill $$name: FAIL, no result"; failed=1 ;; \
+	        *) echo "fill $$name: FAIL, exit $$status"; failed=1 ;; \
+	    esac; \
+	done; \
+	exit $$failed
+
+# Release 1.2 from the build of release 1.1, which make eco leaves
+# The stricter antenna check and the top's density need only the filled top's GDS, so they run
+# beside the top's sign-off run.
+fill:
+	$(MAKE) fill-slice
+	$(MAKE) fill-signoff-aa_slice
+	$(MAKE) fill-slice-views
+	$(MAKE) fill-top
+	@mkdir -p $(FILL_CHECKS); \
+	{ $(MAKE) -k fill-check-antenna-strict fill-check-density-top > $(FILL_CHECKS)/beside.log 2>&1; } & beside=$$!; \
+	$(MAKE) fill-signoff-sayama_aa; status=$$?; wait $$beside; exit $$status
+	$(MAKE) fill-handoff
+	-$(MAKE) -k $(addprefix fill-check-,$(filter-out antenna-strict density-top,$(FILL_CHECK_NAMES)))
+	$(MAKE) fill-checks-summary
+
+# Every release from an empty build: release 1.0, its change to release 1.1, and the fill of
+# both levels
+release:
+	$(MAKE) signoff
+	$(MAKE) eco
+	$(MAKE) fill
