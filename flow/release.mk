@@ -6,7 +6,12 @@ FILL_HANDOFF_WORK := $(FILL_BUILD)/handoff_work
 FILL_SIGNOFF_aa_slice := build/signoff/aa_slice_fill
 FILL_SIGNOFF_sayama_aa := build/signoff/sayama_aa_fill
 FILL_SLICE_VIEWS := $(VIEWS_DIR)/aa_slice
-FILL_SLICE_LEF := $(SLICE_VIEWS)/aa_slice.lef
+FILL_SLICE_LEF := build/aa_slice/views/aa_slice.lef
+
+# The hand-off finds each file among the sign-off run's inputs by the path that the
+# configuration gives, so these paths stay relative to the checkout as they are there.
+FILL_SLICE_FILES := build/fill/aa_slice
+FILL_TOP_FILES := build/fill/sayama_aa
 
 .PHONY: fill fill-signoff-aa_slice fill-signoff-sayama_aa fill-slice-views fill-views fill-handoff fill-checks \
     fill-checks-summary release
@@ -20,15 +25,15 @@ fill-signoff-aa_slice fill-signoff-sayama_aa: fill-signoff-%:
 # run, and the Liberty views from make views. The top's sign-off must have read the filled
 # slice's GDS and the new slice views.
 FILL_HANDOFF_SETTINGS = HANDOFF_DIR=$(FILL_HANDOFF) HANDOFF_WORK=$(FILL_HANDOFF_WORK) \
-    HANDOFF_ODB_aa_slice=$(FILL_SLICE)/aa_slice.odb HANDOFF_ROUTED_DEF_aa_slice=$(FILL_SLICE_RESULTS)/6_final.def \
-    HANDOFF_DEF_aa_slice=$(FILL_SLICE)/aa_slice.def HANDOFF_GDS_aa_slice=$(FILL_SLICE)/aa_slice.gds \
+    HANDOFF_ODB_aa_slice=$(FILL_SLICE_FILES)/aa_slice.odb HANDOFF_ROUTED_DEF_aa_slice=$(FILL_SLICE_FILES)/results/ihp-sg13g2/aa_slice/$(FILL_VARIANT)/6_final.def \
+    HANDOFF_DEF_aa_slice=$(FILL_SLICE_FILES)/aa_slice.def HANDOFF_GDS_aa_slice=$(FILL_SLICE_FILES)/aa_slice.gds \
     HANDOFF_SIGNOFF_aa_slice=$(FILL_SIGNOFF_aa_slice) \
-    HANDOFF_ODB_sayama_aa=$(FILL_TOP)/sayama_aa.odb HANDOFF_ROUTED_DEF_sayama_aa=$(FILL_TOP_RESULTS)/6_final.def \
-    HANDOFF_DEF_sayama_aa=$(FILL_TOP)/sayama_aa.def HANDOFF_GDS_sayama_aa=$(FILL_TOP)/sayama_aa.gds \
+    HANDOFF_ODB_sayama_aa=$(FILL_TOP_FILES)/sayama_aa.odb HANDOFF_ROUTED_DEF_sayama_aa=$(FILL_TOP_FILES)/results/ihp-sg13g2/sayama_aa/$(FILL_VARIANT)/6_final.def \
+    HANDOFF_DEF_sayama_aa=$(FILL_TOP_FILES)/sayama_aa.def HANDOFF_GDS_sayama_aa=$(FILL_TOP_FILES)/sayama_aa.gds \
     HANDOFF_SIGNOFF_sayama_aa=$(FILL_SIGNOFF_sayama_aa) \
     $(foreach mode,func shift,'HANDOFF_MORE_SDC_sayama_aa_$(mode)=$(ECO_MORE_SDC_$(mode))') \
     HANDOFF_SLICE_VIEWS=$(FILL_SLICE_VIEWS) HANDOFF_SLICE_LEF=$(FILL_SLICE_LEF) \
-    'HANDOFF_READ_sayama_aa=$(FILL_SLICE)/aa_slice.gds $(FILL_SLICE_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(FILL_SLICE_VIEWS)/aa_slice_$(corner).lib) $(FILL_TOP)/sayama_aa.gds' \
+    'HANDOFF_READ_sayama_aa=$(FILL_SLICE_FILES)/aa_slice.gds $(FILL_SLICE_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(FILL_SLICE_VIEWS)/aa_slice_$(corner).lib) $(FILL_TOP_FILES)/sayama_aa.gds' \
     'HANDOFF_PATHS_sayama_aa=$(HANDOFF_PATHS_sayama_aa) $(ECO_HANDOFF_PATHS)' \
     HANDOFF_LIBERTY_DIR=$(VIEWS_DIR)
 
@@ -57,7 +62,7 @@ fill-handoff:
 # Project checks of the filled layouts
 # Each check runs, so that one failure does not hide another, and leaves its exit status.
 FILL_CHECK_NAMES := views-check views-selftest density-slice density-top density-selftest fill-timing-slice \
-    fill-timing-top flat-timing antenna-strict
+    fill-timing-top flat-timing flat-timing-fill antenna-strict
 
 define fill_check
 .PHONY: fill-check-$(1)
@@ -73,27 +78,34 @@ $(foreach name,views-check views-selftest,$(eval $(call fill_check,$(name),$(FIL
 $(foreach name,density-slice density-top density-selftest fill-timing-slice fill-timing-top,\
     $(eval $(call fill_check,$(name),$(FILL_SUBMAKE) $(name))))
 
-# Flat timing of both filled levels, setup with the fill as grounded metal and hold without it
-# Sign-off's extraction leaves the fill out. The grounded fill bounds its capacitance from
-# above, which binds setup at the slow corner; hold binds with the least capacitance. The
-# parasitics are those of make fill-timing-slice and fill-timing-top, which run first.
+# Flat timing of both filled levels, once with sign-off's parasitics and once with the fill
+# as grounded metal
+# Sign-off's extraction leaves the fill out, and the grounded fill loads every wire more than
+# floating fill does but also delays the capture clocks, so each bounds some paths and both
+# must pass. The grounded parasitics are those of make fill-timing-slice and fill-timing-top,
+# which run first.
 FILL_FLAT := $(FILL_CHECKS)/flat_parasitics
 
 $(FILL_FLAT)/ready: $(FILL_SLICE)/timing/summary.txt $(FILL_TOP)/timing/summary.txt
 	rm -rf $(FILL_FLAT) && mkdir -p $(FILL_FLAT)/aa_slice $(FILL_FLAT)/sayama_aa
 	cp $(FILL_SLICE)/aa_slice.v $(FILL_FLAT)/aa_slice/aa_slice.v
-	cp $(FILL_SLICE)/timing/grounded_fill_slow_1p08V_125C.spef $(FILL_FLAT)/aa_slice/slow.spef
-	cp $(FILL_SLICE)/timing/unfilled_fast_1p32V_m40C.spef $(FILL_FLAT)/aa_slice/fast.spef
 	cp $(FILL_TOP)/sayama_aa.v $(FILL_FLAT)/sayama_aa/sayama_aa.v
-	cp $(FILL_TOP)/timing/grounded_fill_slow_1p08V_125C.spef $(FILL_FLAT)/sayama_aa/slow.spef
-	cp $(FILL_TOP)/timing/unfilled_fast_1p32V_m40C.spef $(FILL_FLAT)/sayama_aa/fast.spef
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    cp $(FILL_SLICE)/timing/grounded_fill_$$corner.spef $(FILL_FLAT)/aa_slice/$${corner%%_*}.spef && \
+	    cp $(FILL_TOP)/timing/grounded_fill_$$corner.spef $(FILL_FLAT)/sayama_aa/$${corner%%_*}.spef || exit 1; \
+	done
 	touch $@
 
+FILL_FLAT_ENV = $(CHECK_ENV) FLAT_TIMING_RUN="$(FLAT_TIMING_RUN)" \
+    $(foreach mode,func shift,FLAT_SDC_$(mode)="$(abspath constraints/sayama_aa_$(mode).sdc $(ECO_MORE_SDC_$(mode)))") \
+    FLAT_OUTPUTS="$(ECO_OUTPUTS)"
+
 $(eval $(call fill_check,flat-timing,\
-    $(FILL_SUBMAKE) $(FILL_FLAT)/ready && $(CHECK_ENV) FLAT_TIMING_RUN="$(FLAT_TIMING_RUN)" \
-        $(foreach mode,func shift,FLAT_SDC_$(mode)="$(abspath constraints/sayama_aa_$(mode).sdc $(ECO_MORE_SDC_$(mode)))") \
-        FLAT_OUTPUTS="$(ECO_OUTPUTS)" \
-        scripts/flat_timing.sh $(FILL_FLAT)/aa_slice $(FILL_FLAT)/sayama_aa $(FILL_CHECKS)/flat_timing))
+    $(FILL_FLAT_ENV) scripts/flat_timing.sh $(FILL_SIGNOFF_aa_slice) $(FILL_SIGNOFF_sayama_aa) $(FILL_CHECKS)/flat_timing))
+
+$(eval $(call fill_check,flat-timing-fill,\
+    $(FILL_SUBMAKE) $(FILL_FLAT)/ready && \
+    $(FILL_FLAT_ENV) scripts/flat_timing.sh $(FILL_FLAT)/aa_slice $(FILL_FLAT)/sayama_aa $(FILL_CHECKS)/flat_timing_fill))
 
 # Stricter antenna check of the filled top's merged GDS, about half an hour on one core
 $(eval $(call fill_check,antenna-strict,\
