@@ -190,7 +190,66 @@ their status bits.
 
 The testbench checks each row at the pins in the runs named, which pass on the patched RTL in
 the recorded sign-off run of release 1.1 and in the release run (run record Release 1.1).
-Two outcomes of the interface document are not seen at the pins and stay untested: the
-exact edge at which an ECC event reaches its counter (the testbench requires ``irq`` to rise
-after the damaged read, 5 ``clk`` cycles later in its runs), and events of two classes in
-one ``clk`` cycle.
+The exact edge at which an ECC event reaches its counter is not seen at the pins. The irq run
+holds the counters, the status and ``irq`` to each other within the one ``axi_clk`` cycle that
+the pins allow, and checks events of two and three classes in one ``clk`` cycle, with the
+exact rise of ``irq`` where a protocol error counted at a known edge meets the memory events.
+The interface document gives no latency from a damaged read to its count, and the testbench
+derives it (5 ``clk`` edges for head and pool reads during insertion). Memory events met by a
+status clear, a read of 0x034 or an enable write in the same cycle, and events of two classes
+from different slices, are not tested.
+
+Fill, views and density review
+==============================
+
+The fill, the timing views and the density checks of release 1.2 were reviewed from the
+requirements and the changed specification alone (sections Fill and density and Timing views,
+and the integration notes' text on the views), by cases recomputed from the fill stage's and
+the views' own outputs. A row stays open until its run exists and passes.
+
+=== ============================================ ======== ============================== ================ ===========================
+no. failing case                                 severity fix                            test or run      status
+=== ============================================ ======== ============================== ================ ===========================
+1   The views are written from sign-off's        high     The views stay on sign-off's   make views,      open. The views carry no
+    parasitics, which leave the fill out. With            parasitics, and the            make             fill. The fill's bound on
+    the fill as grounded metal the slice's clock          integration notes give the     fill-timing-slice each arc class is given in
+    to the return-lane registers grows by                 fill's bound on each arc                        the integration notes
+    131 ps at the slow corner and 54 ps at the            class. A model of floating
+    fast one, which the views do not carry.               fill is not written.
+2   Fill timing judged setup at the slow corner  high     Every check is judged with     make             open until the runs of
+    only and hold without fill. The fill delays           both extractions, unfilled     fill-timing-slice, all corners and both
+    capture clocks too, so hold can lose up to            and grounded fill, at all      fill-timing-top, modes exist
+    54 ps at the fast corner.                             three corners and in both      make
+                                                          modes, and the worse slack     fill-check-flat-
+                                                          counts.                        timing
+3   A grounded-fill run alone does not bound     medium   as row 2: the worse of the     as row 2         open, as row 2
+    setup: it delays the capture clock too                two extractions counts
+    (99 to 123 ps on the worst path).
+4   Behind other drivers and loads the slice's   medium   The bound is stated at the     make             open. The read-back judges
+    slow views read up to 13 ps optimistic,               hand-off constraints, and the  views-elsewhere  the hand-off constraints
+    past the 5 ps bound.                                  figures elsewhere are given.                    alone
+5   The read-back compares the views with the    medium   none yet                       make views-check open
+    same timing of the netlist that fitted
+    them, so an error in that timing passes.
+6   Inside the top, ``rst_n`` of the slice views medium   Flat timing stays the          make             open for ``rst_n``; the
+    reads 44 to 60 ps pessimistic against flat            reference of the top's views,  views-elsewhere  other slice pins read
+    timing, past the 25 ps bound.                         and the notes state the gap.                    within 2.2 ps
+7   The acceptance of a filled layout (DRC with  medium   Stated in the specification.   sign-off runs of open: sign-off counts the
+    the extra rules, LVS, stricter antenna                Sign-off counts the fill in    the filled       fill as one rerouted net,
+    check, frozen table) was not stated, and              the DEF as one rerouted net,   levels           listed in signoff/pending
+    sign-off's frozen goal fails on the fill.             which the table cannot name.
+8   Density is left out of the slice's sign-off  low      The run that showed it is      sign-off run of  passes at the slice (only
+    configuration although its DRC input holds            named in the run record, and   the slice with   TM2.c); the top's run is
+    the SRAMs. The top's reason names no run.             the top's is tried once.       density set      in the run record
+9   The top carries no GatPoly fill.             low      Stated, with the reason.       make density-top passes (GatPoly 24% at
+                                                                                                          the top)
+10  Slice TopMetal1 fill 1 um from the edge can  low      The edge keep-out is 1 um or   kit DRC of the   passes on the slice and
+    come 2.7 um from the top's TopMetal1 clock            the layer's fill spacing,      merged GDS       the top
+    taps, under the kit's 3.0 um.                         whichever is wider.
+=== ============================================ ======== ============================== ================ ===========================
+
+Found sound by the same review: the density bounds against the kit's deck, the TopMetal2
+density over the slices (16.7% from the straps alone, so the top must fill there), that a
+slice check without TopMetal2 hides nothing at the chip, the room that the 1 um spacing beside
+clock and list-hop nets leaves for Metal2, the keep-out boxes' sizes against the spacing in
+force, and one corner loaded per view session.

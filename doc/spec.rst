@@ -921,3 +921,130 @@ of release 1.0 may move or change size, and it may add at most 250 cells, remove
 and reroute at most 600 nets. The patched synthesis adds 46 cells net, and the bounds leave
 room for the port buffers, ties, fanout buffers and hold pads that the layout adds, and for
 the old logic of the changed read data that it removes.
+
+Fill and density (release 1.2)
+==============================
+
+Release 1.2 adds metal, Activ and GatPoly fill to the routed slice of release 1.0 and to the
+changed top of release 1.1, so that the block meets the kit's density rules. The fill adds
+shapes only. No cell, pin, placement, clock-tree net or signal wire changes, and the DEF of
+each filled level equals its start DEF outside its FILLS section. Each level is filled in its
+own top cell, and the top's GDS merge takes the filled slice, so every slice position
+carries the slice's own fill.
+
+Layers
+------
+
+Metal fill goes on every layer that a level routes on or carries its grid on, and Activ and
+GatPoly fill go in the free core, outside every cell.
+
+======= ============================== ===================================================
+level   metal fill                     layers that the level owns
+======= ============================== ===================================================
+slice   Metal1 to TopMetal1            signals on Metal1 to Metal5, grid on Metal5 and
+                                       TopMetal1
+top     Metal1 to TopMetal1 outside    signals up to TopMetal1 outside the slices, the
+        the slices, TopMetal2 across   chip's TopMetal2 straps across the whole die
+        the whole die
+======= ============================== ===================================================
+
+TopMetal2 belongs to the top. The slice's abstract blocks Metal1 to TopMetal1 only, and the
+top's TopMetal2 straps cross the slices, so the top fills TopMetal2 over the slices as well
+and the slice carries none. The straps alone would give 16.7% over the slices and about 24%
+over the die, short of the kit's 25%. Metal fill is held in each level's database and written
+into its DEF. Activ and GatPoly fill are in the GDS alone. The top's free core takes Activ fill
+only: its Activ is close to the 35% minimum, and its GatPoly, at about 24% without fill, is well
+above the 15% minimum.
+
+Fill shapes
+-----------
+
+=========================== ====================================== ===========================
+fill                        shapes                                 spacing to other fill and
+                                                                   to other shapes
+=========================== ====================================== ===========================
+Metal1 to Metal5            squares of 5, 4, 3, 2, 1.5 and 1 um,   0.45 um (kit: 0.42 um)
+                            bars of 2 x 5 and 1 x 5 um along the
+                            layer's direction, 1 x 3 um
+TopMetal1, TopMetal2        squares of 10, 7.5 and 5 um            3.2 um (kit: 3.0 um)
+Activ                       squares of 4.8, 3.0, 2.0 and 1.2 um    0.6 um to Activ fill
+GatPoly                     squares of 4, 2 and 1 um               1.0 um to GatPoly fill,
+                                                                   1.1 um to Activ fill
+=========================== ====================================== ===========================
+
+Larger shapes are placed first, and smaller ones take what is left. Every shape lies on the
+kit's 5 nm grid and within its widths of 1 to 5 um for metal, Activ and GatPoly fill and 5 to
+10 um for top-metal fill.
+
+Keep-outs
+---------
+
+================================ ============================= ===============================================
+keep-out                         size                          reason
+================================ ============================= ===============================================
+slice SRAMs, all metal fill      outline and the 10 um         The halo carries the list-hop wires and the
+                                 placement halo                SRAMs' pin access.
+slice SRAMs, Activ and GatPoly   2 um from the outline         The kit asks 1.5 um from a PWell block edge and
+                                                               1.1 um from GatPoly and contacts. The halo
+                                                               beside each SRAM takes GatPoly fill.
+slices at the top, Metal1 to     outline and 1 um              Each slice is filled at its own level.
+TopMetal1
+slices at the top, Activ and     2 um from the outline         as for the SRAMs
+GatPoly
+pins of the level and of its     2 um around each pin shape    keeps the wire ends and vias at the slices'
+blocks                           on its layer                  edge pins and at the SRAM pins free
+clock nets                       1 um beside every wire and    Fill beside a clock wire adds capacitance to
+                                 via                           a tree that was balanced without it.
+nets on the pool SRAMs' pins     1 um beside every wire and    The list hop has about 1.1 ns of margin after
+                                 via                           the SRAM read (section SRAM read path).
+die edge                         1 um, or the layer's fill     keeps the slice's fill off the top's wires
+                                 spacing where that is wider   that end at the slice's edge, such as the
+                                 (3.2 um on TopMetal1 and      clock taps on TopMetal1 1.7 um outside it
+                                 TopMetal2)
+cells, Activ and GatPoly         1.2 um from every cell        No device layer may lie over a cell. The kit
+                                 outline                       asks 1.1 um to GatPoly and contacts and 1.0 um
+                                                               to NWell.
+================================ ============================= ===============================================
+
+All other metal keeps 0.45 um from the fill. The spacing beside clock and list-hop nets is
+1 um, because at 2 um the slice's Metal2 fill fell short of the 35% minimum.
+
+Extraction and timing
+---------------------
+
+Sign-off's extraction leaves the fill out: a DEF with 705,421 fill shapes on the slice
+extracted to the same parasitics as the unfilled DEF. Sign-off's slack of a filled level is
+therefore that of the unfilled layout. The fill's effect is bounded apart by an extraction of
+the filled DEF with the same rules, in which every fill shape is a grounded wire. Grounded fill
+loads a wire more than floating fill does, but it also delays the capture clocks, so neither
+extraction bounds every path alone. Each check is therefore judged with both, the unfilled
+and the grounded-fill parasitics, and the worse slack counts: setup and hold of both levels,
+and flat timing of both levels over every bus segment.
+
+Density
+-------
+
+The kit's density rules are judged on each level's merged GDS, the slice with its SRAMs and
+the top with its four filled slices. Every global rule (Activ 35% to 55%, GatPoly at least 15%,
+Metal1 to Metal5 35% to 60%, TopMetal1 and TopMetal2 25% to 70%) and every local rule (800 x
+800 um windows, Activ 25% to 65%, Metal1 to Metal5 25% to 75%) must hold at the top. At the
+slice the same rules must hold except the TopMetal2 rule, which the top judges.
+
+Each filled level must pass DRC with the kit's extra rules, LVS and, at the top, the stricter
+antenna check of its merged GDS. Its sign-off configuration holds a frozen table whose start
+is the released DEF, with no cell added, removed, moved or resized and no signal net rerouted.
+
+Sign-off judges density only where its DRC input holds the level's whole layout. The top's
+DRC input holds no shapes of the slices, and the slice's holds no TopMetal2, so neither
+level's sign-off configuration sets the density rules. The project's density check runs the
+kit's density deck on each merged GDS instead.
+
+Timing views (release 1.2)
+==========================
+
+Each level's Liberty views carry the wires' delays, in the clock tree as well as on the data
+paths, at the three corners and in both modes (functional and scan shift). Read back in a
+wrapper with the hand-off constraints of its corner, no port arc of a view may read more than
+5 ps more slack than the netlist with its parasitics (optimistic), or more than 25 ps less
+(pessimistic). The top's reference is flat timing of both netlists. The top's sign-off times
+the slices by these views.
