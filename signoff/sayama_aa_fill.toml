@@ -15,6 +15,12 @@ gds = "build/fill/aa_slice/aa_slice.gds"
 lib = { slow = "build/views/aa_slice/aa_slice_slow.lib", typical = "build/views/aa_slice/aa_slice_typ.lib", fast = "build/views/aa_slice/aa_slice_fast.lib" }
 report = "build/signoff/aa_slice_fill/report.json"
 
+# The kit's density rules
+# Sign-off's density input is the merged GDS with the four filled slices in it, so the top
+# judges every layer over the whole die, TopMetal2 too.
+[decks]
+density = true
+
 # What the fill must leave as it was
 # The start is the changed top of release 1.1. The fill adds shapes only, so every port, pin,
 # cell, connection, placement, clock-tree sink and signal wire must be as it was.
