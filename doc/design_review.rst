@@ -238,14 +238,15 @@ no. failing case                                 severity fix                   
     the extra rules, LVS, stricter antenna                Sign-off counts the fill in    the filled       fill as one rerouted net,
     check, frozen table) was not stated, and              the DEF as one rerouted net,   levels           listed in signoff/pending
     sign-off's frozen goal fails on the fill.             which the table cannot name.
-8   Density is left out of the slice's sign-off  low      The run that showed it is      sign-off run of  passes at the slice (only
-    configuration although its DRC input holds            named in the run record, and   the slice with   TM2.c); the top's run is
-    the SRAMs. The top's reason names no run.             the top's is tried once.       density set      in the run record
+8   Density is left out of the slice's sign-off  low      The run that showed it is      sign-off runs    passes: the slice failed
+    configuration although its DRC input holds            named in the run record, and   with density set TM2.c alone; the top's
+    the SRAMs. The top's reason names no run.             the top's is tried once.                        trial passed, so its
+                                                                                                          configuration sets it
 9   The top carries no GatPoly fill.             low      Stated, with the reason.       make density-top passes (GatPoly 24% at
                                                                                                           the top)
-10  Slice TopMetal1 fill 1 um from the edge can  low      The edge keep-out is 1 um or   kit DRC of the   passes on the slice and
-    come 2.7 um from the top's TopMetal1 clock            the layer's fill spacing,      merged GDS       the top
-    taps, under the kit's 3.0 um.                         whichever is wider.
+10  Slice TopMetal1 fill 1 um from the edge can  low      The edge keep-out is 1 um or   kit's fill rules passes: 0 markers in the
+    come 2.7 um from the top's TopMetal1 clock            the layer's fill spacing,      on the merged    top-metal fill tables of
+    taps, under the kit's 3.0 um.                         whichever is wider.            top GDS          the merged top GDS
 === ============================================ ======== ============================== ================ ===========================
 
 Found sound by the same review: the density bounds against the kit's deck, the TopMetal2

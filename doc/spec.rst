@@ -1034,10 +1034,11 @@ Each filled level must pass DRC with the kit's extra rules, LVS and, at the top,
 antenna check of its merged GDS. Its sign-off configuration holds a frozen table whose start
 is the released DEF, with no cell added, removed, moved or resized and no signal net rerouted.
 
-Sign-off judges density only where its DRC input holds the level's whole layout. The top's
-DRC input holds no shapes of the slices, and the slice's holds no TopMetal2, so neither
-level's sign-off configuration sets the density rules. The project's density check runs the
-kit's density deck on each merged GDS instead.
+Sign-off judges density where its density input holds the level's whole layout. At the top
+that input is the merged GDS with the four filled slices in it, so the top's sign-off
+configuration sets the density rules. The slice's holds no TopMetal2, which the top fills, so
+the slice's configuration leaves them out, and the project's density check runs the kit's
+deck on the slice's merged GDS and judges every rule but TopMetal2's.
 
 Timing views (release 1.2)
 ==========================

@@ -47,6 +47,10 @@ release 1.1           aa_slice    sign-off,      +0.113   0       +0.052   0    
 release 1.1           sayama_aa   change,        +0.876   0       +0.083   0         0     117,279     release_1_1.rst
                                   sign-off,
                                   release
+fill 1                aa_slice    fill,          +0.113   0       +0.052   0         0     1,190,471   fill_stage.rst
+                                  sign-off
+fill 1                sayama_aa   fill,          +0.876   0       +0.083   0         0     117,279     fill_stage.rst
+                                  sign-off
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
 
 The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each

@@ -1,0 +1,247 @@
+=========================================
+Release 1.2 work: fill, views and density
+=========================================
+
+.. image:: pictures/sayama_aa_fill1.png
+   :width: 600
+
+The filled top, drawn from its merged GDS with the filled slices in it (``scripts/gds_picture.py``,
+devices and Metal2 to Metal5). The fill covers the free parts of every layer, so the
+picture shows mostly fill.
+
+These are the working runs of release 1.2 on the layouts of release 1.1's build, in the
+working checkout, on 24 and 25 December, at commits ``b965332`` (fill stage) and ``2592b59``
+(sign-off configurations and ``make fill``). None of them is a release run, and none was
+recorded with ``--record``. The release run, from a fresh clone with ``make release``, has
+not been run.
+
+Fill
+====
+
+``make fill-slice`` and ``make fill-top`` filled release 1.0's routed slice and release 1.1's
+changed top (about 2 minutes for the metal fill of both, and the flow's GDS merge). The first
+fill kept 1 um from the die edge on every layer. On the slice's TopMetal1 that left the fill
+2.38 um from the top's TopMetal1 clock taps at the slice's edge, under the kit's 3.0 um, so the
+edge keep-out became the layer's fill spacing where that is wider, and both levels were filled
+again. The figures below are those of the second fill.
+
+========== ========= ==================== ====================
+layer      kit's     slice: shapes, share top: shapes, share
+           bounds    of the die           of the die
+========== ========= ==================== ====================
+Metal1     35-60%    63,297, 17.9%        97,448, 8.5%
+Metal2     35-60%    109,437, 22.8%       94,994, 12.0%
+Metal3     35-60%    92,144, 24.1%        98,086, 11.7%
+Metal4     35-60%    70,848, 22.9%        89,890, 11.6%
+Metal5     35-60%    80,972, 32.9%        94,349, 11.8%
+TopMetal1  25-70%    6,962, 25.6%         7,208, 4.8%
+TopMetal2  25-70%    none                 40,876, 26.5%
+Activ      35-55%    4,153, 1.3%          32,314, 1.8%
+GatPoly    15% min   2,489, 0.6%          none
+========== ========= ==================== ====================
+
+Each filled DEF was compared line by line with its start (``scripts/fill_compare.py``)::
+
+    fill compare: PASS, only fill was added (423660 fill shapes)
+    fill compare: PASS, only fill was added (522851 fill shapes)
+
+Density
+=======
+
+``make density-slice`` (12 minutes for the deck), ``make density-top`` (23 minutes) and
+``make density-selftest`` on four cores::
+
+    density: PASS aa_slice: every rule of the deck holds but TM2.c, judged at the level above (Activ 35.46,
+        GatPoly 23.24, Metal1 46.04, Metal2 35.21, Metal3 37.85, Metal4 38.03, Metal5 42.67, TopMetal1 38.01,
+        TopMetal2 0.00)
+    density: PASS sayama_aa: every rule of the deck holds (Activ 35.16, GatPoly 23.96, Metal1 48.46,
+        Metal2 41.25, Metal3 43.22, Metal4 43.36, Metal5 47.41, TopMetal1 38.07, TopMetal2 43.33)
+    density: FAIL aa_slice: AFil.g, M1.j, M2.j, M2Fil.h, M3.j, M3Fil.h, M4.j, M4Fil.h, M5.j, M5Fil.h, TM1.c
+        broken; TM2.c judged at the level above (Activ 34.20, ... TopMetal1 12.40, TopMetal2 0.00)
+
+The last line is the self-test on release 1.0's unfilled slice, which must fail. The window
+figures of both levels are in the integration notes, section Density. At 2 um of spacing
+beside clock and list-hop nets, a trial fill of the slice reached only 30.4% of Metal2, so
+the spacing there is 1 um.
+
+Extraction sees no fill
+=======================
+
+A trial DEF of the slice with 705,421 fill shapes and the unfilled DEF were each timed by
+sign-off (``--only timing``). Both gave +0.113054 ns of setup and +0.052433 ns of hold, and
+their SPEF files differ only in the date line (569.741 pF of net capacitance at the typical
+corner). Sign-off's slack of a filled level is therefore that of the unfilled layout. The
+fill's effect was bounded by ``make fill-timing-slice`` and ``make fill-timing-top``, which
+extract the filled DEF with sign-off's rules, once as sign-off does and once with every fill
+shape as a grounded wire:
+
+========== ============== ================== ================== ================== ==================
+level      net cap, typ   setup slow,        setup slow,        hold fast,         hold fast,
+           (pF)           as sign-off        grounded fill      as sign-off        grounded fill
+========== ============== ================== ================== ================== ==================
+aa_slice   569.7 / 646.4  +0.1131            +0.0439            +0.0524            +0.0729
+sayama_aa  59.0 / 76.1    +0.8761            +0.5241            +0.0829            +0.0842
+========== ============== ================== ================== ================== ==================
+
+The columns without fill equal sign-off's own figures, so the extraction matches sign-off's.
+The top's run times the slices by release 1.1's views, so it leaves out the fill inside the
+slices. ``make fill-check-flat-timing-fill`` then timed both netlists flat with the grounded
+parasitics of both levels at the slow and fast corners, in both modes (about 6 minutes on
+two cores)::
+
+    flat timing: segments met in func
+    flat timing: segments met in shift
+    flat timing: PASS
+
+Its tightest segments are +0.311 ns of setup from the west strip into ``u_slice0`` (+0.775
+with sign-off's parasitics in the release 1.1 run) and +0.086 ns of hold on the scan output
+of ``u_slice2`` (+0.218). The typical corner was not timed with the grounded fill.
+
+Sign-off of the filled levels
+=============================
+
+A trial of the slice with ``[decks] density = true`` (``--only frozen,routing,drc,lvs,goals``,
+first fill) showed density failing on one rule, and nothing else in DRC, with the kit's extra
+rules::
+
+    FAIL  drc          3 of 4 items passed, 3633 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (575.04, 1141.56) in aa_slice
+
+The slice's DRC input holds no TopMetal2, which the top fills, so density is left out of
+``signoff/aa_slice_fill.toml`` and judged by ``make density-slice`` and ``make density-top``.
+
+The frozen goal of no rerouted net fails on the fill itself. The tables of the start and
+final layouts that sign-off writes were equal, and yet it gave ``nets_rerouted`` 1. The
+released DEF with a single fill rectangle added gave 1 too, and ``except`` names that match
+nothing fail, so the table cannot name the fill::
+
+    fail nets_rerouted: 1 (at most 0)
+    fail listed: 6 frozen.except names that match no change: FILLS, FILL, fill, NULL, DEF_FILL and 1 more
+
+Both filled configurations list this in ``signoff/pending`` as a tool row, so a run that
+passes the rest ends OPEN, and a release run FAILs.
+
+A whole run of ``signoff/aa_slice_fill.toml`` (second fill, without ``--release``, so with
+the kit's extra DRC rules; ``-j 6``, 23:31 to 00:53) passed every check but two. The goal
+stays open on the tool row, and the record check fails because ``runs/signoff.csv`` has no
+row of this configuration yet, which only a recorded run writes::
+
+    PASS  frozen       7 of 7 items passed, 1188 s
+    PASS  lvs          11 of 11 items passed, 1761 s
+    PASS  routing      6 of 6 items passed, 2354 s
+    PASS  drc          3 of 3 items passed, 4922 s
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 1 (at most 0) [open: tool: sign-off counts the fill in the DEF as one rerouted net, ...]
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL aa_slice_fill (not signed off): 29 passed; failed: record; open: goals; not applicable: rebuilt, levels, faults
+
+Its setup and hold slack, +0.113 and +0.052 ns, are release 1.0's, as sign-off's extraction
+leaves the fill out.
+
+The top's run of ``signoff/sayama_aa_fill.toml`` (second fill, ``-j 4``, 23:38 to 00:19)
+started while the slice's run was still going, so its checks that read the slice's report
+(DRC, LVS, power, IR drop, levels) stopped on the missing file. Every other check passed, and
+the timing checks, which read the new slice views, gave release 1.1's slack::
+
+    PASS  frozen       7 of 7 items passed, 333 s
+    PASS  slack        42 of 42 items passed, 696 s
+            note: timed by the project's Liberty views as given, not flat: aa_slice
+    PASS  clocks       16 of 16 items passed, 958 s
+    PASS  mutants      2 of 2 items passed, 2497 s
+    OPEN  goals        6 of 7 items passed, 0 s
+    SIGNOFF FAIL sayama_aa_fill (not signed off): 25 passed; failed: power, ir, drc, lvs, levels, record; open: goals; ...
+
+Its worst setup slack is +0.876 ns (slow) and its worst hold slack +0.083 ns (fast), on
+``frag_valid``, as in release 1.1. The checks that it missed ran again after the slice's run
+(``--only lvs,power,ir,levels,goals``, 00:58 to 01:20), and LVS, power and IR drop passed.
+The levels check failed, because the slice's run ends FAIL on its missing record::
+
+    PASS  power        4 of 4 items passed, 256 s
+    PASS  ir           2 of 2 items passed, 415 s
+    PASS  lvs          10 of 10 items passed, 1158 s
+            note: black boxes, not checked inside: aa_slice (passed in build/signoff/aa_slice_fill/report.json)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail aa_slice: build/signoff/aa_slice_fill/report.json says FAIL
+
+DRC of the filled top ran last, once, with a trial configuration that sets ``[decks]
+density = true`` (``--only drc``, without ``--release``, so with the kit's extra rules,
+00:58 to 01:54). Sign-off's density input turned out to be the merged GDS with the four
+filled slices in it, unlike its DRC input, and the deck gave the global figures of ``make
+density-top`` and passed::
+
+    PASS  drc          3 of 3 items passed, 3309 s
+            note: black boxes, not checked inside: aa_slice (passed in build/signoff/aa_slice_fill/report.json)
+
+    Activ      Density % = 35.16%  [Min = 35.00%,  Max = 55.00%]
+    Metal2     Density % = 41.25%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal2  Density % = 43.33%  [Min = 25.00%,  Max = 70.00%]
+
+``signoff/sayama_aa_fill.toml`` therefore sets density, and only the slice's configuration
+leaves it out. The extra-rule report of that run holds one marker, M3.d (Metal3 area) on a
+``Via3`` landing of the top at the west edge of ``u_slice0`` (472.2, 254.0 um), whose Metal3
+joins the slice's wire in the merged GDS; sign-off counted no failure from it, and the
+recorded run of release 1.1's top, without the fill, had none.
+
+Stricter antenna check
+======================
+
+``make fill-check-antenna-strict`` on the filled top's merged GDS (one core, 00:51 to 01:40)::
+
+    antenna strict: 31 rules in the report, 0 violations
+    antenna strict: PASS, no violation
+
+Timing views
+============
+
+``make views``, ``make views-check`` and ``make views-selftest`` on release 1.1's layouts
+(about two minutes on three cores for all twelve views). Sign-off's parasitics of the filled
+layouts equal those, so the views are those of the filled layouts too. The check's table is
+in the integration notes, section Timing views: every new view reads 0.0 ps of error at the
+hand-off constraints, and the self-test fails release 1.1's views at every corner (up to
++0.110 ns at the slice and +0.093 ns at the top, leaving out the reset inputs). Behind other
+drivers and loads, which the check does not judge, the slice's slow views read up to 13 ps
+optimistic. The top's sign-off run above times the slices by these views.
+
+Mutants in the interrupt logic
+==============================
+
+Sign-off's mutant check of release 1.1's configuration was drawn with ten further seeds, each
+alone on one core (``signoff run signoff/sayama_aa_eco.toml --only mutants --seed N -j 1``).
+
+===== ========= ================ =================== =============================
+seed  caught,   caught, control  mutants in the      verdict
+      all (26   (14 of 20)       interrupt logic
+      of 30)
+===== ========= ================ =================== =============================
+1     28        17               none                PARTIAL, passed
+2     25        18               1                   FAIL (all below the bar)
+3     27        18               1                   PARTIAL, passed
+4     25        15               none                FAIL (all below the bar)
+5     28        16               none                PARTIAL, passed
+6     27        18               2                   PARTIAL, passed
+7     24        18               2                   FAIL (all below the bar)
+8     29        19               1                   PARTIAL, passed
+9     28        17               2                   PARTIAL, passed
+10    26        18               3                   PARTIAL, passed
+===== ========= ================ =================== =============================
+
+Twelve mutants fell in the lines that the interrupt patch adds or changes (11 different):
+eleven were caught (by the runs irq, reset_core, ecc and latency), and one, a clock gate's
+enable stuck at 1 (seed 10, no. 91), was proved equivalent by sign-off and redrawn. None
+survived. Seeds 2, 4 and 7 fail the bar of 26 of 30 with survivors outside the interrupt
+logic, in the slices and the return egress, so the release's pass of the mutant bar depends on
+its draw.
+
+What failed or was not run
+==========================
+
+- No release run, and no recorded run of either filled level.
+- The filled levels end OPEN at best, on the tool row for ``nets_rerouted``.
+- The views carry no fill. With the fill as grounded metal the slice's clock to the
+  return-lane registers grows by up to 131 ps (slow) and 54 ps (fast).
+- Timing with the grounded fill ran at the slow and fast corners only (both modes flat,
+  the functional mode per level); the typical corner was not timed with it (design review,
+  Fill, views and density review, rows 2 and 3).
+- The hand-off of release 1.2 (``make fill-handoff``) and ``make fill`` as a whole were not
+  run; only the slice's part of it (``make fill-slice-views``) ran, and its parasitics,
+  constraints and netlist came out equal to release 1.0's hand-off files.
