@@ -232,6 +232,15 @@ survived. Seeds 2, 4 and 7 fail the bar of 26 of 30 with survivors outside the i
 logic, in the slices and the return egress, so the release's pass of the mutant bar depends on
 its draw.
 
+Continuous integration
+======================
+
+``.ci/run`` from a fresh clone of commit ``c41455b`` with an empty ``HOME``, pinned to cores 8
+to 11, passed in 1,317 s (22 minutes), while sign-off's DRC of the filled top, the kit's DRC
+decks and the stricter antenna check ran on the other cores. That is over the 20 minutes that
+continuous integration must stay under on four cores; release 1.0's commit took 1,054 s on a
+quieter machine, and the check was not repeated on a quiet one.
+
 What failed or was not run
 ==========================
 
