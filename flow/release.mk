@@ -13,7 +13,7 @@ FILL_SLICE_LEF := build/aa_slice/views/aa_slice.lef
 FILL_SLICE_FILES := build/fill/aa_slice
 FILL_TOP_FILES := build/fill/sayama_aa
 
-.PHONY: fill fill-signoff-aa_slice fill-signoff-sayama_aa fill-slice-views fill-views fill-handoff fill-checks \
+.PHONY: fill fill-slice-part fill-top-part fill-signoff-aa_slice fill-signoff-sayama_aa fill-slice-views fill-views fill-handoff fill-checks \
     fill-checks-summary release
 
 # Sign off a filled level
@@ -118,6 +118,12 @@ fill-checks:
 # Print each check's result from the status that it left, and fail on any failure
 fill-checks-summary:
 	@failed=0; \
+	for level in aa_slice sayama_aa; do \
+	    verdict=$$(grep -h '^SIGNOFF ' $(FILL_CHECKS)/signoff-$$level.log 2> /dev/null | tail -1); \
+	    status=$$(cat $(FILL_CHECKS)/signoff-$$level.status 2> /dev/null || echo none); \
+	    echo "fill sign-off $${level}_fill: exit $$status, $${verdict:-no verdict line}"; \
+	    case "$$status $$verdict" in "0 SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	done; \
 	for name in $(FILL_CHECK_NAMES); do \
 	    status=$$(cat $(FILL_CHECKS)/$$name.status 2> /dev/null || echo none); \
 	    case $$status in \
@@ -128,24 +134,49 @@ fill-checks-summary:
 	done; \
 	exit $$failed
 
-# Release 1.2 from the build of release 1.1, which make eco leaves
+# Sign off a filled level and go on
+# A sign-off run that does not pass leaves its verdict and exit status for the summary, so that
+# the views, the hand-off and the checks of both levels still run after it. Under --release the
+# filled levels end FAIL on the open item of signoff/pending, and the summary says so.
+fill-signoff-step-%:
+	@mkdir -p $(FILL_CHECKS); rm -f $(FILL_CHECKS)/signoff-$*.status $(FILL_CHECKS)/signoff-$*.log
+	{ $(MAKE) fill-signoff-$*; echo $$? > $(FILL_CHECKS)/signoff-$*.status; } 2>&1 | tee $(FILL_CHECKS)/signoff-$*.log
+
+# The slice's part: its fill, sign-off and views, which need only release 1.0's slice
+fill-slice-part:
+	$(MAKE) fill-slice
+	$(MAKE) fill-signoff-step-aa_slice
+	$(MAKE) fill-slice-views
+
+# The top's part: it needs the slice's part and release 1.1's changed top
 # The stricter antenna check and the top's density need only the filled top's GDS, so they run
 # beside the top's sign-off run.
-fill:
-	$(MAKE) fill-slice
-	$(MAKE) fill-signoff-aa_slice
-	$(MAKE) fill-slice-views
+fill-top-part:
 	$(MAKE) fill-top
 	@mkdir -p $(FILL_CHECKS); \
 	{ $(MAKE) -k fill-check-antenna-strict fill-check-density-top > $(FILL_CHECKS)/beside.log 2>&1; } & beside=$$!; \
-	$(MAKE) fill-signoff-sayama_aa; status=$$?; wait $$beside; exit $$status
+	$(MAKE) fill-signoff-step-sayama_aa; wait $$beside
 	$(MAKE) fill-handoff
 	-$(MAKE) -k $(addprefix fill-check-,$(filter-out antenna-strict density-top,$(FILL_CHECK_NAMES)))
 	$(MAKE) fill-checks-summary
 
+# Release 1.2 from the build of release 1.1, which make eco leaves
+fill:
+	$(MAKE) fill-slice-part
+	$(MAKE) fill-top-part
+
 # Every release from an empty build: release 1.0, its change to release 1.1, and the fill of
 # both levels
+# The slice's fill part needs only release 1.0, so it runs beside the change; its output goes to
+# a log that is printed when it ends.
+RELEASE_LOG := build/release
 release:
 	$(MAKE) signoff
-	$(MAKE) eco
-	$(MAKE) fill
+	@mkdir -p $(RELEASE_LOG); rm -f $(RELEASE_LOG)/fill-slice-part.status; \
+	{ $(MAKE) fill-slice-part > $(RELEASE_LOG)/fill-slice-part.log 2>&1; \
+	    echo $$? > $(RELEASE_LOG)/fill-slice-part.status; } & slice=$$!; \
+	$(MAKE) eco; status=$$?; wait $$slice; \
+	cat $(RELEASE_LOG)/fill-slice-part.log; \
+	test "$$(cat $(RELEASE_LOG)/fill-slice-part.status)" = 0 || { echo "release: the slice's fill part failed"; exit 1; }; \
+	exit $$status
+	$(MAKE) fill-top-part
