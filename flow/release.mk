@@ -61,7 +61,7 @@ fill-handoff:
 
 # Project checks of the filled layouts
 # Each check runs, so that one failure does not hide another, and leaves its exit status.
-FILL_CHECK_NAMES := views-check views-selftest density-slice density-top density-selftest fill-timing-slice \
+FILL_CHECK_NAMES := views-check views-selftest compare-selftest density-slice density-top density-selftest fill-timing-slice \
     fill-timing-top flat-timing flat-timing-fill antenna-strict
 
 define fill_check
@@ -70,12 +70,12 @@ fill-check-$(1):
 	@mkdir -p $(FILL_CHECKS)
 	@rm -f $(FILL_CHECKS)/$(1).status
 	$(2) > $(FILL_CHECKS)/$(1).log 2>&1; status=$$$$?; echo $$$$status > $(FILL_CHECKS)/$(1).status; \
-	    grep -h '^views\|^density\|^slack\|^flat timing\|^antenna' $(FILL_CHECKS)/$(1).log | tail -20; exit $$$$status
+	    grep -h '^views\|^compare\|^density\|^slack\|^flat timing\|^antenna' $(FILL_CHECKS)/$(1).log | tail -20; exit $$$$status
 endef
 
 FILL_SUBMAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 $(foreach name,views-check views-selftest,$(eval $(call fill_check,$(name),$(FILL_SUBMAKE) $(FILL_VIEWS_SETTINGS) $(name))))
-$(foreach name,density-slice density-top density-selftest fill-timing-slice fill-timing-top,\
+$(foreach name,compare-selftest density-slice density-top density-selftest fill-timing-slice fill-timing-top,\
     $(eval $(call fill_check,$(name),$(FILL_SUBMAKE) $(name))))
 
 # Flat timing of both filled levels, once with sign-off's parasitics and once with the fill
@@ -180,3 +180,28 @@ release:
 	test "$$(cat $(RELEASE_LOG)/fill-slice-part.status)" = 0 || { echo "release: the slice's fill part failed"; exit 1; }; \
 	exit $$status
 	$(MAKE) fill-top-part
+
+# Show the fill stage's DEF comparison failing on bad inputs: the filled slice with one signal
+# wire moved by one track, the unfilled slice with no fill added, and a start that already
+# holds fill
+FILL_COMPARE_TEST := $(FILL_BUILD)/compare_selftest
+.PHONY: compare-selftest
+compare-selftest: $(FILL_SLICE)/aa_slice.gds
+	@rm -rf $(FILL_COMPARE_TEST) && mkdir -p $(FILL_COMPARE_TEST)
+	awk '/^NETS /{nets=1} nets && !moved && /NEW Metal3 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/ \
+	    {x = $$4 + 480; sub(/\( [0-9]+ /, "( " x " "); moved=1} {print}' $(FILL_SLICE)/aa_slice.def > $(FILL_COMPARE_TEST)/moved.def
+	! cmp -s $(FILL_SLICE)/aa_slice.def $(FILL_COMPARE_TEST)/moved.def
+	@failed=0; \
+	for case in "moved $(FILL_SLICE_START_DEF) $(FILL_COMPARE_TEST)/moved.def" \
+	    "unfilled $(FILL_SLICE_START_DEF) $(FILL_SLICE_START_DEF)" \
+	    "filled-start $(FILL_SLICE)/aa_slice.def $(FILL_SLICE)/aa_slice.def"; do \
+	    set -- $$case; \
+	    $(PYTHON_EXE) scripts/fill_compare.py $$2 $$3 $(FILL_COMPARE_TEST)/$$1.txt > $(FILL_COMPARE_TEST)/$$1.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q '^fill compare: FAIL' $(FILL_COMPARE_TEST)/$$1.txt; then \
+	        echo "compare selftest: $$1 fails, as it must"; \
+	    else \
+	        echo "compare selftest: FAIL, $$1 was not failed (exit $$status)"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed = 0 && echo "compare selftest: PASS"
