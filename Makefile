@@ -79,8 +79,11 @@ model:
 CI_LAYOUT_THREADS ?= 2
 
 ci:
-	@$(MAKE) ci-function > >(sed -u 's/^/[function] /') 2>&1 & function=$$!; \
+	@start=$$(date +%s); \
+	{ $(MAKE) ci-function; status=$$?; echo "ci: function checks ended after $$(( $$(date +%s) - start )) s"; \
+	    exit $$status; } > >(sed -u 's/^/[function] /') 2>&1 & function=$$!; \
 	$(MAKE) ci-implementation > >(sed -u 's/^/[implementation] /') 2>&1; implementation=$$?; \
+	echo "ci: implementation checks ended after $$(( $$(date +%s) - start )) s"; \
 	wait $$function; function=$$?; \
 	echo "ci: function checks exit $$function, implementation exit $$implementation"; \
 	test $$function -eq 0 -a $$implementation -eq 0
