@@ -46,17 +46,20 @@ FILL_VIEWS_SETTINGS = $(foreach level,$(VIEWS_LEVELS),VIEWS_NETLIST_$(level)=$(F
 fill_handoff_level = $(FILL_HANDOFF_WORK)/netlist/$(1).v \
     $(foreach corner,$(HANDOFF_CORNERS),$(FILL_HANDOFF_WORK)/spef/$(1)_$(corner).spef \
         $(foreach mode,$(HANDOFF_MODES),$(FILL_HANDOFF_WORK)/sdc/$(1)_$(mode)_$(corner).sdc))
+# The views' sessions each take one thread, so as many run at once as VIEWS_CPUS has cores.
+FILL_VIEWS_JOBS ?= 3
+
 fill_views_level = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_lib,$(1),$(mode),$(corner))))
 
 # Write the slice's views, which the top's sign-off reads
 fill-slice-views:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FILL_HANDOFF_SETTINGS) $(call fill_handoff_level,aa_slice)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FILL_VIEWS_SETTINGS) $(call fill_views_level,aa_slice)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(FILL_VIEWS_JOBS) $(FILL_VIEWS_SETTINGS) $(call fill_views_level,aa_slice)
 
 # Write the top's views, collect the hand-off and read every file back
 fill-handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FILL_HANDOFF_SETTINGS) $(call fill_handoff_level,sayama_aa)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FILL_VIEWS_SETTINGS) $(call fill_views_level,sayama_aa)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(FILL_VIEWS_JOBS) $(FILL_VIEWS_SETTINGS) $(call fill_views_level,sayama_aa)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FILL_HANDOFF_SETTINGS) handoff-views
 
 # Project checks of the filled layouts
