@@ -160,41 +160,54 @@ density-selftest:
 # Timing with the fill counted
 # Sign-off's extraction skips fill, so its figures are those of the unfilled layout. This
 # extracts the filled DEF twice, once as sign-off does and once with the fill as grounded metal,
-# and times both at the slow corner for setup and the fast corner for hold.
+# and times both in both modes at the three corners, setup and hold at each. The top times its
+# slices by the views of make fill-slice-views, as its sign-off does.
 FILL_TIMER = nice -n 10 taskset -c $(FILL_CPUS) $(LAYOUT_VIEWER) -exit -no_init -no_splash -threads $(FILL_THREADS)
-FILL_CORNER_NAMES := slow_1p08V_125C fast_1p32V_m40C
+FILL_MODES := func shift
+FILL_CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FILL_CAP_slow_1p08V_125C := 1.12
+FILL_CAP_typ_1p20V_25C := 1
 FILL_CAP_fast_1p32V_m40C := 0.88
-FILL_SLICE_LIBS_slow_1p08V_125C := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach sram,$(SLICE_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
-FILL_SLICE_LIBS_fast_1p32V_m40C := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	$(foreach sram,$(SLICE_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
-FILL_TOP_LIBS_slow_1p08V_125C = $(ECO_LIBS_SLOW)
-FILL_TOP_LIBS_fast_1p32V_m40C = $(ECO_LIBS_FAST)
+FILL_SRAM_PVT_slow_1p08V_125C := slow_1p08V_125C
+FILL_SRAM_PVT_typ_1p20V_25C := typ_1p20V_25C
+FILL_SRAM_PVT_fast_1p32V_m40C := fast_1p32V_m55C
+FILL_CELLS = $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_$(1).lib
+# Libraries of a level in a mode at a corner: $(1) SLICE or TOP, $(2) mode, $(3) corner
+fill_libs = $(call FILL_CELLS,$(3)) $(if $(filter SLICE,$(1)),\
+    $(foreach sram,$(SLICE_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_$(FILL_SRAM_PVT_$(3)).lib),\
+    $(VIEWS_DIR)/aa_slice/aa_slice$(if $(filter shift,$(2)),_shift)_$(firstword $(subst _, ,$(3))).lib)
+FILL_SDC_SLICE_func = $(abspath constraints/aa_slice_func.sdc)
+FILL_SDC_SLICE_shift = $(abspath constraints/aa_slice_shift.sdc)
+FILL_SDC_TOP_func = $(abspath constraints/sayama_aa_func.sdc $(ECO_MORE_SDC_func))
+FILL_SDC_TOP_shift = $(abspath constraints/sayama_aa_shift.sdc $(ECO_MORE_SDC_shift))
 
-# Extract and time one DEF: $(1) label, $(2) DEF, $(3) LEFs, $(4) fill as ground (0 or 1), $(5) level,
-# $(6) SDC files, $(7) folder
+# Extract and time one DEF: $(1) label, $(2) DEF, $(3) LEFs, $(4) fill as ground (0 or 1), $(5) SLICE
+# or TOP, $(6) folder
 define fill_timing
-	@mkdir -p $(7)
-	set -o pipefail; FILL_LEFS='$(3)' FILL_DEF=$(2) FILL_SPEF=$(7)/$(1).spef FILL_AS_GROUND=$(4) \
+	@mkdir -p $(6)
+	set -o pipefail; FILL_LEFS='$(3)' FILL_DEF=$(2) FILL_SPEF=$(6)/$(1).spef FILL_AS_GROUND=$(4) \
 	    FILL_CUT_RESISTANCE='$(ECO_CUT_RESISTANCE)' FILL_RCX_RULES=$(ECO_RCX_RULES) \
-	    $(FILL_TIMER) $(FLOW_DIR)/fill/extract.tcl 2>&1 | tee $(7)/$(1)_extract.log | grep '^extract:'
+	    $(FILL_TIMER) $(FLOW_DIR)/fill/extract.tcl 2>&1 | tee $(6)/$(1)_extract.log | grep '^extract:'
 	$(foreach corner,$(FILL_CORNER_NAMES),sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(FILL_CAP_$(corner)) PF/' \
-	    $(7)/$(1).spef > $(7)/$(1)_$(corner).spef
-	grep -q '^\*C_UNIT $(FILL_CAP_$(corner)) PF$$' $(7)/$(1)_$(corner).spef
-	set -o pipefail; FILL_LIBS='$(FILL_$(5)_LIBS_$(corner))' FILL_LEFS='$(3)' FILL_DEF=$(2) FILL_SPEF=$(7)/$(1)_$(corner).spef \
-	    FILL_SDC='$(6)' FILL_LABEL=$(1) FILL_CORNER=$(corner) FILL_SLACK=$(7)/$(1)_$(corner).slack \
-	    $(FILL_TIMER) $(FLOW_DIR)/fill/slack.tcl 2>&1 | tee $(7)/$(1)_$(corner).log | grep '^slack:'
+	    $(6)/$(1).spef > $(6)/$(1)_$(corner).spef
+	grep -q '^\*C_UNIT $(FILL_CAP_$(corner)) PF$$' $(6)/$(1)_$(corner).spef
+	$(foreach mode,$(FILL_MODES),set -o pipefail; FILL_LIBS='$(call fill_libs,$(5),$(mode),$(corner))' FILL_LEFS='$(3)' \
+	    FILL_DEF=$(2) FILL_SPEF=$(6)/$(1)_$(corner).spef FILL_SDC='$(FILL_SDC_$(5)_$(mode))' FILL_LABEL=$(1)_$(mode) \
+	    FILL_CORNER=$(corner) FILL_SLACK=$(6)/$(1)_$(mode)_$(corner).slack \
+	    $(FILL_TIMER) $(FLOW_DIR)/fill/slack.tcl 2>&1 | tee $(6)/$(1)_$(mode)_$(corner).log | grep '^slack:'
+	)
 	)
 endef
 
 .PHONY: fill-timing-slice fill-timing-top
 fill-timing-slice: $(FILL_SLICE)/aa_slice.gds
-	$(call fill_timing,unfilled,$(FILL_SLICE)/aa_slice.def,$(SLICE_LEFS),0,SLICE,$(abspath constraints/aa_slice_func.sdc),$(FILL_SLICE)/timing)
-	$(call fill_timing,grounded_fill,$(FILL_SLICE)/aa_slice.def,$(SLICE_LEFS),1,SLICE,$(abspath constraints/aa_slice_func.sdc),$(FILL_SLICE)/timing)
+	rm -f $(FILL_SLICE)/timing/*.slack
+	$(call fill_timing,unfilled,$(FILL_SLICE)/aa_slice.def,$(SLICE_LEFS),0,SLICE,$(FILL_SLICE)/timing)
+	$(call fill_timing,grounded_fill,$(FILL_SLICE)/aa_slice.def,$(SLICE_LEFS),1,SLICE,$(FILL_SLICE)/timing)
 	cat $(FILL_SLICE)/timing/*.slack | tee $(FILL_SLICE)/timing/summary.txt
 
 fill-timing-top: $(FILL_TOP)/sayama_aa.gds
-	$(call fill_timing,unfilled,$(FILL_TOP)/sayama_aa.def,$(TOP_ROUTED_LEFS),0,TOP,$(ECO_SDC),$(FILL_TOP)/timing)
-	$(call fill_timing,grounded_fill,$(FILL_TOP)/sayama_aa.def,$(TOP_ROUTED_LEFS),1,TOP,$(ECO_SDC),$(FILL_TOP)/timing)
+	rm -f $(FILL_TOP)/timing/*.slack
+	$(call fill_timing,unfilled,$(FILL_TOP)/sayama_aa.def,$(TOP_ROUTED_LEFS),0,TOP,$(FILL_TOP)/timing)
+	$(call fill_timing,grounded_fill,$(FILL_TOP)/sayama_aa.def,$(TOP_ROUTED_LEFS),1,TOP,$(FILL_TOP)/timing)
 	cat $(FILL_TOP)/timing/*.slack | tee $(FILL_TOP)/timing/summary.txt
