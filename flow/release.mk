@@ -152,15 +152,29 @@ fill-slice-part:
 	$(MAKE) fill-slice-views
 
 # The top's part: it needs the slice's part and release 1.1's changed top
-# The stricter antenna check and the top's density need only the filled top's GDS, so they run
-# beside the top's sign-off run.
+# The checks that need only the filled GDS files, DEFs and the slice's views run beside the
+# top's sign-off run, in three groups on their own cores: the stricter antenna check and the
+# DEF comparison's self-test on ANTENNA_CPU, the density checks on FILL_CPUS, and the timing
+# with the fill counted on FILL_TIMING_CPUS (by default the views' cores, which are idle
+# then). The checks that read the sign-off run or the top's views follow the hand-off.
+FILL_TIMING_CPUS ?= $(VIEWS_CPUS)
+FILL_BESIDE_ANTENNA := antenna-strict compare-selftest
+FILL_BESIDE_DENSITY := density-top density-slice density-selftest
+FILL_BESIDE_TIMING := fill-timing-slice fill-timing-top
+FILL_AFTER := $(filter-out $(FILL_BESIDE_ANTENNA) $(FILL_BESIDE_DENSITY) $(FILL_BESIDE_TIMING),$(FILL_CHECK_NAMES))
+
 fill-top-part:
 	$(MAKE) fill-top
 	@mkdir -p $(FILL_CHECKS); \
-	{ $(MAKE) -k fill-check-antenna-strict fill-check-density-top > $(FILL_CHECKS)/beside.log 2>&1; } & beside=$$!; \
-	$(MAKE) fill-signoff-step-sayama_aa; wait $$beside
+	{ $(MAKE) -k $(addprefix fill-check-,$(FILL_BESIDE_ANTENNA)) > $(FILL_CHECKS)/beside_antenna.log 2>&1; } & antenna=$$!; \
+	{ $(MAKE) -k $(addprefix fill-check-,$(FILL_BESIDE_DENSITY)) > $(FILL_CHECKS)/beside_density.log 2>&1; } & density=$$!; \
+	{ $(MAKE) -k FILL_CPUS=$(FILL_TIMING_CPUS) $(addprefix fill-check-,$(FILL_BESIDE_TIMING)) \
+	    > $(FILL_CHECKS)/beside_timing.log 2>&1; } & timing=$$!; \
+	$(MAKE) fill-signoff-step-sayama_aa; wait $$antenna $$density $$timing; \
+	cat $(FILL_CHECKS)/beside_antenna.log $(FILL_CHECKS)/beside_density.log $(FILL_CHECKS)/beside_timing.log | \
+	    grep -h '^views\|^compare\|^density\|^slack\|^flat timing\|^antenna' || true
 	$(MAKE) fill-handoff
-	-$(MAKE) -k $(addprefix fill-check-,$(filter-out antenna-strict density-top,$(FILL_CHECK_NAMES)))
+	-$(MAKE) -k $(addprefix fill-check-,$(FILL_AFTER))
 	$(MAKE) fill-checks-summary
 
 # Release 1.2 from the build of release 1.1, which make eco leaves
