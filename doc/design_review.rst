@@ -207,47 +207,53 @@ requirements and the changed specification alone (sections Fill and density and 
 and the integration notes' text on the views), by cases recomputed from the fill stage's and
 the views' own outputs. A row stays open until its run exists and passes.
 
-=== ============================================ ======== ============================== ================ ===========================
-no. failing case                                 severity fix                            test or run      status
-=== ============================================ ======== ============================== ================ ===========================
-1   The views are written from sign-off's        high     The views stay on sign-off's   make views,      open. The views carry no
-    parasitics, which leave the fill out. With            parasitics, and the            make             fill. The fill's bound on
-    the fill as grounded metal the slice's clock          integration notes give the     fill-timing-slice each arc class is given in
-    to the return-lane registers grows by                 fill's bound on each arc                        the integration notes
+=== ============================================ ======== ============================== ================== ===========================
+no. failing case                                 severity fix                            test or run        status
+=== ============================================ ======== ============================== ================== ===========================
+1   The views are written from sign-off's        high     The views stay on sign-off's   make views,        open. The views carry no
+    parasitics, which leave the fill out. With            parasitics, and the            make               fill. The fill's bound on
+    the fill as grounded metal the slice's clock          integration notes give the     fill-timing-slice  each arc class is given in
+    to the return-lane registers grows by                 fill's bound on each arc                          the integration notes
     131 ps at the slow corner and 54 ps at the            class. A model of floating
     fast one, which the views do not carry.               fill is not written.
-2   Fill timing judged setup at the slow corner  high     Every check is judged with     make             open until the runs of
-    only and hold without fill. The fill delays           both extractions, unfilled     fill-timing-slice, all corners and both
-    capture clocks too, so hold can lose up to            and grounded fill, at all      fill-timing-top, modes exist
-    54 ps at the fast corner.                             three corners and in both      make
-                                                          modes, and the worse slack     fill-check-flat-
-                                                          counts.                        timing
-3   A grounded-fill run alone does not bound     medium   as row 2: the worse of the     as row 2         open, as row 2
+2   Fill timing judged setup at the slow corner  high     Every check is judged with     make               passes: both extractions,
+    only and hold without fill. The fill delays           both extractions, unfilled     fill-timing-slice, both modes, three corners;
+    capture clocks too, so hold can lose up to            and grounded fill, at all      fill-timing-top,   worst slice +0.044 setup,
+    54 ps at the fast corner.                             three corners and in both      make               +0.052 hold, top +0.094,
+                                                          modes, and the worse slack     fill-check-flat-   +0.083 (integration notes,
+                                                          counts.                        timing             section Fill). Flat timing
+                                                                                                            runs the slow and fast
+                                                                                                            corners only
+3   A grounded-fill run alone does not bound     medium   as row 2: the worse of the     as row 2           passes, as row 2
     setup: it delays the capture clock too                two extractions counts
     (99 to 123 ps on the worst path).
-4   Behind other drivers and loads the slice's   medium   The bound is stated at the     make             open. The read-back judges
-    slow views read up to 13 ps optimistic,               hand-off constraints, and the  views-elsewhere  the hand-off constraints
-    past the 5 ps bound.                                  figures elsewhere are given.                    alone
-5   The read-back compares the views with the    medium   none yet                       make views-check open
-    same timing of the netlist that fitted
-    them, so an error in that timing passes.
-6   Inside the top, ``rst_n`` of the slice views medium   Flat timing stays the          make             open for ``rst_n``; the
-    reads 44 to 60 ps pessimistic against flat            reference of the top's views,  views-elsewhere  other slice pins read
-    timing, past the 25 ps bound.                         and the notes state the gap.                    within 2.2 ps
-7   The acceptance of a filled layout (DRC with  medium   Stated in the specification.   sign-off runs of open: sign-off counts the
-    the extra rules, LVS, stricter antenna                Sign-off counts the fill in    the filled       fill as one rerouted net,
-    check, frozen table) was not stated, and              the DEF as one rerouted net,   levels           listed in signoff/pending
+4   Behind other drivers and loads the slice's   medium   The bound is stated at the     make               open. The read-back judges
+    slow views read up to 13 ps optimistic,               hand-off constraints, and the  views-elsewhere    the hand-off constraints
+    past the 5 ps bound.                                  figures elsewhere are given.                      alone
+5   The read-back compares the views with the    medium   The hand-off read-back times   make               open for the input paths.
+    same timing of the netlist that fitted                the views in a wrapper, and    fill-handoff,      The views' worst output
+    them, so an error in that timing passes.              their worst output paths are   sign-off's         paths are within 0.4 ps of
+                                                          set against sign-off's own     timing tables      sign-off's at both levels
+                                                          timing tables.                                    and three corners; sign-off
+                                                                                                            reports no input paths on
+                                                                                                            their own
+6   Inside the top, ``rst_n`` of the slice views medium   Flat timing stays the          make               open for ``rst_n``; the
+    reads 44 to 60 ps pessimistic against flat            reference of the top's views,  views-elsewhere    other slice pins read
+    timing, past the 25 ps bound.                         and the notes state the gap.                      within 2.2 ps
+7   The acceptance of a filled layout (DRC with  medium   Stated in the specification.   sign-off runs of   open: sign-off counts the
+    the extra rules, LVS, stricter antenna                Sign-off counts the fill in    the filled         fill as one rerouted net,
+    check, frozen table) was not stated, and              the DEF as one rerouted net,   levels             listed in signoff/pending
     sign-off's frozen goal fails on the fill.             which the table cannot name.
-8   Density is left out of the slice's sign-off  low      The run that showed it is      sign-off runs    passes: the slice failed
-    configuration although its DRC input holds            named in the run record, and   with density set TM2.c alone; the top's
-    the SRAMs. The top's reason names no run.             the top's is tried once.                        trial passed, so its
-                                                                                                          configuration sets it
-9   The top carries no GatPoly fill.             low      Stated, with the reason.       make density-top passes (GatPoly 24% at
-                                                                                                          the top)
-10  Slice TopMetal1 fill 1 um from the edge can  low      The edge keep-out is 1 um or   kit's fill rules passes: 0 markers in the
-    come 2.7 um from the top's TopMetal1 clock            the layer's fill spacing,      on the merged    top-metal fill tables of
-    taps, under the kit's 3.0 um.                         whichever is wider.            top GDS          the merged top GDS
-=== ============================================ ======== ============================== ================ ===========================
+8   Density is left out of the slice's sign-off  low      The run that showed it is      sign-off runs      passes: the slice failed
+    configuration although its DRC input holds            named in the run record, and   with density set   TM2.c alone; the top's
+    the SRAMs. The top's reason names no run.             the top's is tried once.                          trial passed, so its
+                                                                                                            configuration sets it
+9   The top carries no GatPoly fill.             low      Stated, with the reason.       make density-top   passes (GatPoly 24% at
+                                                                                                            the top)
+10  Slice TopMetal1 fill 1 um from the edge can  low      The edge keep-out is 1 um or   kit's fill rules   passes: 0 markers in the
+    come 2.7 um from the top's TopMetal1 clock            the layer's fill spacing,      on the merged      top-metal fill tables of
+    taps, under the kit's 3.0 um.                         whichever is wider.            top GDS            the merged top GDS
+=== ============================================ ======== ============================== ================== ===========================
 
 Found sound by the same review: the density bounds against the kit's deck, the TopMetal2
 density over the slices (16.7% from the straps alone, so the top must fill there), that a

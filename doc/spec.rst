@@ -1018,8 +1018,9 @@ therefore that of the unfilled layout. The fill's effect is bounded apart by an 
 the filled DEF with the same rules, in which every fill shape is a grounded wire. Grounded fill
 loads a wire more than floating fill does, but it also delays the capture clocks, so neither
 extraction bounds every path alone. Each check is therefore judged with both, the unfilled
-and the grounded-fill parasitics, and the worse slack counts: setup and hold of both levels,
-and flat timing of both levels over every bus segment.
+and the grounded-fill parasitics, and the worse slack counts: setup and hold of both levels
+in both modes at the three corners, and flat timing of both levels over every bus segment at
+the slow and fast corners.
 
 Density
 -------

@@ -11,9 +11,9 @@ picture shows mostly fill.
 
 These are the working runs of release 1.2 on the layouts of release 1.1's build, in the
 working checkout, on 24 and 25 December, at commits ``b965332`` (fill stage) and ``2592b59``
-(sign-off configurations and ``make fill``). None of them is a release run, and none was
-recorded with ``--record``. The release run, from a fresh clone with ``make release``, has
-not been run.
+(sign-off configurations and ``make fill``), and the recorded run of ``make fill`` from commit
+``7b3341a`` on 25 December (section Recorded run of make fill). None of them is a release
+run. The release run, from a fresh clone with ``make release``, has not been run.
 
 Fill
 ====
@@ -241,16 +241,105 @@ decks and the stricter antenna check ran on the other cores. That is over the 20
 continuous integration must stay under on four cores; release 1.0's commit took 1,054 s on a
 quieter machine, and the check was not repeated on a quiet one.
 
+Recorded run of make fill
+=========================
+
+``make fill SIGNOFF_FLAGS="--record -j 9" FILL_CPUS=10-13 VIEWS_CPUS=10-13 HANDOFF_CPUS=13
+ANTENNA_CPU=14``, pinned to cores 0 to 9, in the working checkout at commit ``7b3341a`` on the
+build above, on 25 December from 02:28 to 05:38. The fill stage found its layouts up to date,
+so the run signed off both filled levels, wrote the views and the hand-off, and ran every fill
+check. Commit ``d035e4e`` carries the 56 figures of each level that it wrote to
+``runs/signoff.csv``. While it ran, three commits changed only steps that had not started
+yet: the DEF comparison's self-test (``399df2a``), three view sessions at a time
+(``85e0b37``) and the timing with the fill in both modes at three corners (``1bf4ca6``), which
+the run's own check steps then took. The slice's sign-off (02:28 to 03:29)::
+
+    PASS  frozen       7 of 7 items passed, 510 s
+    PASS  lvs          11 of 11 items passed, 1635 s
+    PASS  drc          3 of 3 items passed, 3644 s
+    OPEN  goals        5 of 6 items passed, 0 s
+    N/A   record       56 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN aa_slice_fill (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+The top's sign-off (03:32 to 04:33), with the stricter antenna check and the top's density
+check beside it::
+
+    PASS  frozen       7 of 7 items passed, 315 s
+    PASS  lvs          10 of 10 items passed, 1564 s
+    PASS  drc          3 of 3 items passed, 3653 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail aa_slice: build/signoff/aa_slice_fill/report.json says OPEN [open: listed at the block's level]
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail nets_rerouted: 1 (at most 0) [open: tool: sign-off counts the fill in the DEF as one rerouted net, ...]
+    N/A   record       56 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN sayama_aa_fill (not signed off): 29 passed; open: levels, goals; not applicable: rebuilt, faults, record
+
+Both runs passed DRC with the kit's extra rules (they run without ``--release``), LVS and the
+frozen table (ports, netlist, clock tree, placement, pins, pin order and outline), and ended
+OPEN only on the tool row of ``signoff/pending`` and, at the top, on the slice's OPEN report
+through it. The slack figures are those of the unfilled layouts: slice +0.113 ns setup and
++0.052 ns hold, top +0.876 and +0.083 ns. The summary of the fill checks::
+
+    fill sign-off aa_slice_fill: exit 0, SIGNOFF OPEN aa_slice_fill (not signed off): 29 passed; ...
+    fill views-check: PASS
+    fill views-selftest: PASS
+    fill compare-selftest: PASS
+    fill density-slice: PASS
+    fill density-top: PASS
+    fill density-selftest: PASS
+    fill fill-timing-slice: PASS
+    fill fill-timing-top: PASS
+    fill flat-timing: PASS
+    fill flat-timing-fill: PASS
+    fill antenna-strict: PASS
+
+It gave "no verdict line" for ``sayama_aa_fill``, because a ``make -n`` of the changed
+``fill-top-part`` at 04:51 ran the recursive step and overwrote that step's log; the sign-off
+run's own report says OPEN, as quoted above. The summary fails on the two OPEN verdicts, as it
+must. The density and antenna figures equal those of the sections above. The views read back
+0.0 ps of error at every level, mode and corner, and the self-test failed release 1.1's views
+(at the slow corner +1.360 ns optimistic on the slice's ``rst_n`` setup and -0.097 ns
+pessimistic on its output hold, +2.254 and -0.077 ns at the top). The hand-off read every
+file back. Timed as a black box in a wrapper with the functional hand-off constraints, the
+new views give the worst output paths within 0.4 ps of sign-off's own timing tables of the
+same runs, at both levels and all three corners (slice +0.1128 against +0.1131 ns of setup at
+the slow corner; release 1.1's slice view gave +0.1780).
+
+The timing with the fill counted, in both modes at three corners, worst slack in ns (as
+sign-off extracts / with the fill grounded; the full table is in the integration notes,
+section Fill):
+
+========== =========================== ===========================
+level      setup                       hold
+========== =========================== ===========================
+aa_slice   +0.113 / +0.044 (slow)      +0.052 / +0.073 (fast)
+sayama_aa  +0.876 / +0.094 (slow)      +0.083 / +0.084 (fast)
+========== =========================== ===========================
+
+The top's +0.094 ns with the fill grounded is the reset budget from ``rst_n`` into
+``u_slice3``, timed through release 1.2's slice views; the earlier run above, through release
+1.1's views, gave +0.524 ns. Flat timing with the grounded fill of both levels met every
+segment (bus plan, section Slack per segment), and with sign-off's parasitics it equals
+release 1.1's.
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a fresh clone of commit ``344201c`` with an empty ``HOME``, pinned to cores 0
+to 3, passed in 1,166 s (19.4 minutes), the function half ending after 1,022 s and the
+implementation half after 1,166 s, while the top's sign-off run of the recorded run above
+(``-j 9`` on cores 0 to 9) shared its cores for the whole time. Commit ``7b3341a`` had taken
+1,283 s on cores 10 to 13 beside the slice's sign-off run. Continuous integration was not
+timed on a machine that ran nothing else.
+
 What failed or was not run
 ==========================
 
-- No release run, and no recorded run of either filled level.
+- No release run.
 - The filled levels end OPEN at best, on the tool row for ``nets_rerouted``.
 - The views carry no fill. With the fill as grounded metal the slice's clock to the
   return-lane registers grows by up to 131 ps (slow) and 54 ps (fast).
-- Timing with the grounded fill ran at the slow and fast corners only (both modes flat,
-  the functional mode per level); the typical corner was not timed with it (design review,
-  Fill, views and density review, rows 2 and 3).
-- The hand-off of release 1.2 (``make fill-handoff``) and ``make fill`` as a whole were not
-  run; only the slice's part of it (``make fill-slice-views``) ran, and its parasitics,
-  constraints and netlist came out equal to release 1.0's hand-off files.
+- Flat timing with the grounded fill runs at the slow and fast corners only; each level's
+  own timing with it runs at all three corners in both modes.
+- The input paths of the views are compared with the netlist's timing only; sign-off reports
+  no input paths on their own.

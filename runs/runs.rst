@@ -51,6 +51,12 @@ fill 1                aa_slice    fill,          +0.113   0       +0.052   0    
                                   sign-off
 fill 1                sayama_aa   fill,          +0.876   0       +0.083   0         0     117,279     fill_stage.rst
                                   sign-off
+fill 2 (recorded)     aa_slice    fill,          +0.113   0       +0.052   0         0     1,190,471   fill_stage.rst
+                                  sign-off,
+                                  recorded
+fill 2 (recorded)     sayama_aa   fill,          +0.876   0       +0.083   0         0     117,279     fill_stage.rst
+                                  sign-off,
+                                  recorded
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
 
 The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each
