@@ -322,6 +322,15 @@ The top's +0.094 ns with the fill grounded is the reset budget from ``rst_n`` in
 segment (bus plan, section Slack per segment), and with sign-off's parasitics it equals
 release 1.1's.
 
+The changed top's part of ``make fill`` (``b69a755``), with its checks in three groups beside
+the top's sign-off, was then run once with the sign-off command replaced by ``echo``
+(``make fill-top-part SIGNOFF="echo stub-signoff"``, 05:38 to 06:30), so that only the
+structure and the checks ran. The groups took 24 minutes (timing with the fill), 35 minutes
+(antenna check and the comparison's self-test) and 44 minutes (the three density checks),
+every check passed again, and the summary failed, as it must, on the stub's missing verdict
+line and the slice's OPEN verdict. A real sign-off of the top takes about an hour, so the
+groups end inside it.
+
 Continuous integration
 ----------------------
 
@@ -329,8 +338,9 @@ Continuous integration
 to 3, passed in 1,166 s (19.4 minutes), the function half ending after 1,022 s and the
 implementation half after 1,166 s, while the top's sign-off run of the recorded run above
 (``-j 9`` on cores 0 to 9) shared its cores for the whole time. Commit ``7b3341a`` had taken
-1,283 s on cores 10 to 13 beside the slice's sign-off run. Continuous integration was not
-timed on a machine that ran nothing else.
+1,283 s on cores 10 to 13 beside the slice's sign-off run. On a machine that ran nothing else,
+``.ci/run`` from a fresh clone of commit ``8edef76`` with an empty ``HOME``, pinned to cores
+0 to 3, passed in 1,061 s (17.7 minutes; function half 882 s, implementation half 1,061 s).
 
 What failed or was not run
 ==========================
