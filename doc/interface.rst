@@ -253,8 +253,9 @@ A status bit is set in the ``clk`` cycle in which a counter of its class takes a
 also when that counter stays at 0xFFFF. It stays set until software clears it. A write to
 0x034 with ``wstrb[0]`` set clears each status bit whose write data bit is 1 and leaves
 the others. A write to 0x038 with ``wstrb[0]`` set loads bits 2:0 of the write data into
-the enable. Writes to either address with ``wstrb[0]`` low change nothing, and neither
-address clears a counter. Both registers are cleared by ``rst_n``, as the counters are,
+the enable. An event in the ``clk`` cycle in which a write clears its status bit leaves the
+bit set, so that no event is lost. Writes to either address with ``wstrb[0]`` low change
+nothing, and neither address clears a counter. Both registers are cleared by ``rst_n``, as the counters are,
 and keep their values through ``axi_rst_n``.
 
 ``irq`` is the OR of the status bits whose enable is 1. It comes from a register on
