@@ -31,11 +31,6 @@ FORCE:
 # bus tables from the routed layouts of both levels
 -include flow/bus.mk
 
-# release 1.1: the error interrupt as a change of the routed top, its layout stage and checks
--include flow/eco.mk
--include flow/eco_layout.mk
--include flow/eco_checks.mk
-
 SIGNOFF ?= signoff
 LEVELS := aa_slice sayama_aa
 
@@ -58,11 +53,6 @@ bench-coverage:
 
 bench-mutants:
 	$(SIGNOFF) run signoff/sayama_aa.toml --only mutants --out build/signoff/sayama_aa.mutants
-
-# run the patched testbench of release 1.1 on the patched RTL
-.PHONY: bench-eco
-bench-eco: eco-sources
-	$(SIGNOFF) run signoff/sayama_aa_eco.toml --only lock,design,bench --out build/signoff/sayama_aa_eco.bench
 
 # hold each level's constraints and taps to the limits before routing
 early: place-slice synth-top
@@ -94,7 +84,7 @@ ci-function:
 	$(MAKE) -j 2 bench-mutants ci-function-rest
 
 .PHONY: ci-function-rest
-ci-function-rest: bench-levels bench-coverage bench-eco latency-split reset-xcheck
+ci-function-rest: bench-levels bench-coverage latency-split reset-xcheck
 
 ci-implementation:
 	$(MAKE) LAYOUT_THREADS=$(CI_LAYOUT_THREADS) synth-slice synth-top eq-slice eq-top place-slice \
@@ -103,10 +93,6 @@ ci-implementation:
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF at each corner and stand-alone SDC
 # They are taken from the routed layouts and their sign-off runs, so make signoff comes first.
 -include flow/handoff.mk
-
-# Release 1.2: fill of both levels, their sign-off, timing views, hand-off and checks
--include flow/fill.mk
--include flow/release.mk
 
 handoff:
 	$(MAKE) handoff-views

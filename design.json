@@ -70,7 +70,8 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=irq"
     ]
   },
   "spec": "doc/spec.rst",

@@ -56,6 +56,11 @@ set_input_delay {*}$axi_outside -min 0.00 $register_in
 set_output_delay {*}$axi_outside -max 8.40 $register_out
 set_output_delay {*}$axi_outside -min 0.00 $register_out
 
+# Interrupt output
+# irq is a register port's output on axi_clk and takes that port's budget.
+set_output_delay {*}$axi_outside -max 8.40 [get_ports irq]
+set_output_delay {*}$axi_outside -min 0.00 [get_ports irq]
+
 # Scan ports
 # Chains carry no functional data while scan_en is low, but the ports stay timed. A slice keeps
 # 3.95 ns inside its own scan pins and the wires to the top's pins take 2.2 ns, which leaves

@@ -48,6 +48,11 @@ set_input_delay {*}$axi_outside -min 0.00 $register_in
 set_output_delay {*}$axi_outside -max 10.00 $register_out
 set_output_delay {*}$axi_outside -min 0.00 $register_out
 
+# Interrupt output
+# Like every other port in shift, irq takes a quarter of the shift period outside.
+set_output_delay {*}$axi_outside -max 10.00 [get_ports irq]
+set_output_delay {*}$axi_outside -min 0.00 [get_ports irq]
+
 # Asynchronous resets
 # Both resets stay asynchronous at the pins and are bounded at one shift period, as in functional
 # mode. The input delays only give the pins a clock.

@@ -204,6 +204,3 @@ handoff-check: $(HANDOFF_CHECKS)
 # The read-back runs in a make of its own, which sees the collected files.
 handoff-views: handoff-collect
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff-check
-
-# Liberty views with the wires' delays, and their read-back
--include flow/views.mk

@@ -7,8 +7,9 @@ module err_counters (
     input  wire [23:0]  error_events,
     input  wire         protocol_error,
     input  wire         clear_request,
-    input  wire [24:0]  clear_mask,
-    output wire [399:0] counts
+    input  wire [27:0]  clear_mask,
+    output wire [399:0] counts,
+    output reg  [2:0]   irq_status
 );
 
     // Detect the rising edge of the clear request
@@ -23,14 +24,14 @@ module err_counters (
     end
 
     wire        clear_pulse = clear_request && !clear_seen;
-    wire [24:0] clears = clear_pulse ? clear_mask : 25'd0;
+    wire [27:0] clears = clear_pulse ? clear_mask : 28'd0;
     wire [24:0] increments = {protocol_error, error_events};
 
     // Gate each pair of counters on its own activity, and open the gates during reset
     // The reset of these registers is asynchronous, but a simulator applies it only at an edge;
     // with the gates closed and the reset held from power-up, no edge would ever come.
     wire [12:0] pair_clk;
-    wire [25:0] pair_active = {1'b0, clears | increments};
+    wire [25:0] pair_active = {1'b0, clears[24:0] | increments};
 
     genvar pair;
     generate
@@ -63,5 +64,41 @@ module err_counters (
             assign counts[counter*16 +: 16] = value;
         end
     endgenerate
+
+    // Interrupt status: corrected, uncorrectable and protocol events
+    // A bit is set in the cycle in which any counter of its class takes an event, saturated or
+    // not, and an event wins over a clear of the same bit in the same cycle.
+    wire [2:0] status_set;
+    wire [2:0] status_clear = clears[27:25];
+    wire       status_clk;
+    integer    event_bit;
+    reg        corrected_any;
+    reg        uncorrectable_any;
+
+    always @* begin
+        corrected_any = 1'b0;
+        uncorrectable_any = 1'b0;
+        for (event_bit = 0; event_bit < 24; event_bit = event_bit + 2) begin
+            corrected_any = corrected_any | error_events[event_bit];
+            uncorrectable_any = uncorrectable_any | error_events[event_bit+1];
+        end
+    end
+
+    assign status_set = {protocol_error, uncorrectable_any, corrected_any};
+
+    clock_gate u_status_gate (
+        .clk(clk),
+        .enable((|status_set) || (|status_clear) || !rst_n),
+        .test_mode(test_mode),
+        .gclk(status_clk)
+    );
+
+    always @(posedge status_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq_status <= 3'd0;
+        end else begin
+            irq_status <= (irq_status & ~status_clear) | status_set;
+        end
+    end
 
 endmodule

@@ -28,6 +28,7 @@ module sayama_aa (
     output wire [1:0]   s_axi_rresp,
     output wire         s_axi_rvalid,
     input  wire         s_axi_rready,
+    output wire         irq,
     input  wire         scan_en,
     input  wire         test_mode,
     input  wire [19:0]  scan_in,
@@ -82,7 +83,8 @@ module sayama_aa (
     wire [27:0]  slice0_ret;
     wire [399:0] counts;
     wire         clear_request;
-    wire [24:0]  clear_mask;
+    wire [27:0]  clear_mask;
+    wire [2:0]   irq_status;
 
     frag_ingress u_frag_ingress (
         .clk(clk),
@@ -117,10 +119,12 @@ module sayama_aa (
         .protocol_error(protocol_error),
         .clear_request(clear_request),
         .clear_mask(clear_mask),
-        .counts(counts)
+        .counts(counts),
+        .irq_status(irq_status)
     );
 
-    // Write data is not used, because any write clears the selected counters.
+    // A write clears the counters that its byte strobes select, whatever its data. Only the
+    // interrupt registers read write data, bits 2:0.
     axi_regs u_axi_regs (
         .axi_clk(axi_clk),
         .axi_rst_n(axi_side_rst_n),
@@ -129,6 +133,7 @@ module sayama_aa (
         .s_axi_awaddr(s_axi_awaddr),
         .s_axi_awvalid(s_axi_awvalid),
         .s_axi_awready(s_axi_awready),
+        .s_axi_wdata(s_axi_wdata[2:0]),
         .s_axi_wstrb(s_axi_wstrb),
         .s_axi_wvalid(s_axi_wvalid),
         .s_axi_wready(s_axi_wready),
@@ -143,8 +148,10 @@ module sayama_aa (
         .s_axi_rvalid(s_axi_rvalid),
         .s_axi_rready(s_axi_rready),
         .counts(counts),
+        .irq_status(irq_status),
         .clear_request(clear_request),
-        .clear_mask(clear_mask)
+        .clear_mask(clear_mask),
+        .irq(irq)
     );
 
     // Slices, west to east

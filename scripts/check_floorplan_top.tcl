@@ -93,6 +93,7 @@ if {[llength $slices] == 4} {
 check_side frag_* west {Metal3 Metal5}
 check_side pix_* east {Metal3 Metal5}
 check_side s_axi_* north *
+check_side irq north *
 check_side clk north *
 check_side axi_clk north *
 check_side rst_n north *
@@ -103,7 +104,7 @@ set west_end [expr {$die_x1 + 0.15 * $width}]
 set bad {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[string match s_axi_* $name] || $name in {axi_clk rst_n axi_rst_n}} {
+    if {[string match s_axi_* $name] || $name in {irq axi_clk rst_n axi_rst_n}} {
         lassign [port_pin $name] side layer y x
         if {$x > $west_end} {
             lappend bad $name

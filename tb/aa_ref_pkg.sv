@@ -345,6 +345,70 @@ package aa_ref_pkg;
     endfunction
   endclass
 
+  // Interrupt registers
+  localparam logic [9:0] STATUS_WORD = 10'h00D;
+  localparam logic [9:0] ENABLE_WORD = 10'h00E;
+  localparam logic [2:0] CORRECTED = 3'b001;
+  localparam logic [2:0] UNCORRECTABLE = 3'b010;
+  localparam logic [2:0] PROTOCOL = 3'b100;
+
+  class irq_model;
+    logic [2:0] status;
+    logic [2:0] enable;
+    logic       irq;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      status = '0;
+      enable = '0;
+      irq = 1'b0;
+    endfunction
+
+    function bit line();
+      return |(status & enable);
+    endfunction
+
+    // Load irq at an axi_clk edge
+    function void clock_irq();
+      irq = line();
+    endfunction
+
+    // Step one clk edge. An event wins over a clear of the same bit.
+    function void update(logic [2:0] events, logic [2:0] clears);
+      status = (status & ~clears) | events;
+    endfunction
+
+    // Apply a completed write
+    function void write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+      if (!strobe[0])
+        return;
+      if (address[11:2] == STATUS_WORD)
+        update('0, data[2:0]);
+      else if (address[11:2] == ENABLE_WORD)
+        enable = data[2:0];
+    endfunction
+
+    function logic [31:0] read(logic [11:0] address);
+      if (address[11:2] == STATUS_WORD)
+        return {29'd0, status};
+      if (address[11:2] == ENABLE_WORD)
+        return {29'd0, enable};
+      return '0;
+    endfunction
+  endclass
+
+  // Status classes of one slice's counter events
+  function automatic logic [2:0] event_classes(int events [6]);
+    logic [2:0] classes = '0;
+    for (int k = 0; k < 6; k++)
+      if (events[k] > 0)
+        classes |= (k % 2 == 0) ? CORRECTED : UNCORRECTABLE;
+    return classes;
+  endfunction
+
   // Attached to a fragment: arm an injection slot as the fragment is sent
   class arm_t;
     int slot;

@@ -62,12 +62,12 @@ for {set bit 0} {$bit < 128} {incr bit} {
     ::edge_pin "pix_data\[$bit\]" "pix_out_data\[$bit\]" $die_width
 }
 
-# Register port, clocks and resets on the north edge
-# The register port and its clock and reset sit at the west end, over the west strip.
+# Register port, interrupt, clocks and resets on the north edge
+# The register port, its interrupt and its clock and reset sit at the west end, over the west strip.
 set x [expr {$core_left + 10.0}]
 set index 0
 foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
-    if {![string match s_axi_* $bterm]} {
+    if {![string match s_axi_* $bterm] && $bterm ne "irq"} {
         continue
     }
     set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
