@@ -12,6 +12,10 @@ LAYOUT_EXE := $(shell command -v $(LAYOUT_TOOL))
 # Simulation
 SIM_RUN := $(SIM_TOOL) sim
 
+# Run a testbench top from a file list on one thread, with one top parameter set:
+# $(call SIM_TOP,file list,top,parameter=value)
+SIM_TOP = $(SIM_RUN) --threads 1 -f $(1) --top $(2) -G$(3)
+
 # Slow-corner views for synthesis and equivalence
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
