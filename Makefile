@@ -39,7 +39,7 @@ LEVELS := aa_slice sayama_aa
 # run the function checks of both levels, and the mutants and coverage at the top
 # The slices are tested where they stand, so the top's mutant draw and coverage reach the slice
 # RTL too. Coverage joined at the RTL freeze.
-bench: bench-levels bench-coverage bench-mutants
+bench: bench-levels bench-coverage bench-mutants bench-samples
 
 .PHONY: bench-levels bench-coverage bench-mutants
 bench-levels:
@@ -53,6 +53,42 @@ bench-coverage:
 
 bench-mutants:
 	$(SIGNOFF) run signoff/sayama_aa.toml --only mutants --out build/signoff/sayama_aa.mutants
+
+# Run the insertion cases with the slices at 8 and 12 samples per cycle
+# Sign-off's bench builds the planned 16 and overrides no parameter, so these runs build the top's
+# testbench under a wrapper whose parameter sets every slice's width, given on the simulator's
+# command line. A run passes only when the wrapper saw the width reach the slices and the testbench's
+# last line is its pass line. Any accepted width N runs as bench-samplesN.
+SAMPLES_RUNS := insert pool ecc
+SAMPLES_WORK := build/bench_samples
+SAMPLES_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SAMPLES_FILES = tb/tb_fault_pkg.sv tb/aa_ref_pkg.sv $(wildcard rtl/*.v) tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.v -v $(SAMPLES_CELLS)/sg13g2_udp.v -v $(SAMPLES_CELLS)/sg13g2_stdcell.v \
+	tb/sayama_aa_tb.sv tb/sayama_aa_samples_tb.sv
+
+.PHONY: bench-samples
+bench-samples: bench-samples8 bench-samples12
+
+bench-samples%: FORCE
+	@rm -rf $(SAMPLES_WORK)/$*
+	@mkdir -p $(SAMPLES_WORK)/$*
+	@printf '%s\n' $(SAMPLES_FILES) > $(SAMPLES_WORK)/$*/files.f
+	@failed=0; \
+	for run in $(SAMPLES_RUNS); do \
+	  log=$(SAMPLES_WORK)/$*/$$run.log; \
+	  echo "bench at $* samples per cycle: test=$$run"; \
+	  timeout 600 $(call SIM_TOP,$(SAMPLES_WORK)/$*/files.f,sayama_aa_samples_tb,SAMPLES_PER_CYCLE=$*) \
+	      +test=$$run > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx '\[0\] slices built with SAMPLES_PER_CYCLE $*' $$log \
+	      && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "bench at $* samples per cycle: test=$$run PASS"; \
+	  else \
+	    grep -m 1 ' ERROR ' $$log; tail -n 2 $$log; \
+	    echo "bench at $* samples per cycle: test=$$run FAIL (exit $$status, log $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # hold each level's constraints and taps to the limits before routing
 early: place-slice synth-top
@@ -84,11 +120,11 @@ ci-function:
 	$(MAKE) -j 2 bench-mutants ci-function-rest
 
 .PHONY: ci-function-rest
-ci-function-rest: bench-levels bench-coverage latency-split reset-xcheck
+ci-function-rest: bench-levels bench-coverage latency-split reset-xcheck bench-samples
 
 ci-implementation:
-	$(MAKE) LAYOUT_THREADS=$(CI_LAYOUT_THREADS) synth-slice synth-top eq-slice eq-top place-slice \
-	    eq-placed-slice check-floorplan scan-shift-slice early
+	$(MAKE) LAYOUT_THREADS=$(CI_LAYOUT_THREADS) synth-slice synth-top \
+	    eq-slice eq-top place-slice eq-placed-slice check-floorplan scan-shift-slice early
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF at each corner and stand-alone SDC
 # They are taken from the routed layouts and their sign-off runs, so make signoff comes first.

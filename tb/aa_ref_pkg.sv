@@ -454,6 +454,7 @@ package aa_ref_pkg;
     int           unused_faults;
     int           sent;
     longint       open_cycle;
+    int           draw;
   endclass
 
   function automatic fault_t fault_of(arm_t arm);

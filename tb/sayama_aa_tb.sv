@@ -440,6 +440,19 @@ module sayama_aa_tb;
     return -1;
   endfunction
 
+  // Link counts at the first fragment of each workload draw, taken before that fragment counts
+  longint draw_start_cycle [int];
+  longint draw_start_sent [int];
+  longint draw_start_idle_tile [int];
+  longint draw_start_idle_credit [int];
+
+  function automatic void mark_draw(int draw);
+    draw_start_cycle[draw] = cycle;
+    draw_start_sent[draw] = fragments_sent;
+    draw_start_idle_tile[draw] = idle_no_tile;
+    draw_start_idle_credit[draw] = idle_no_credit;
+  endfunction
+
   // A new tile waits until every open tile has sent its first fragment, so firsts leave in queue order
   function automatic bit firsts_sent();
     foreach (open_tiles[t])
@@ -579,6 +592,8 @@ module sayama_aa_tb;
           data.first = (plan.sent == 0);
           data.last = (plan.sent == plan.items.size() - 1) && !item.clear_last;
           data.slice = 2'(named);
+          if (data.first && plan.draw > 0)
+            mark_draw(plan.draw);
           arm_item(item, plan.slice);
           send_fragment(data);
           no_credit_wait = 0;
@@ -1212,14 +1227,16 @@ module sayama_aa_tb;
 
   // ------------------------------------------------------------------
   // Sustained workload
-  // The mix is 60% tiles of 400 fragments, 25% of 150 and 15% heavy tiles of 1,100, 48 tiles in all.
+  // Each draw holds 29 tiles of 400 fragments, 12 of 150 and 7 heavy tiles of 1,100, in random order.
   // Each tile spreads its fragments over about a quarter as many pixels (one per 4.5 fragments), in
   // random pixel order, with edge and corner masks, half of them back to front, and twelve surfaces,
   // so insertions walk about 1.5 entries. Heavy tiles carry 45% full masks to stay within the pool.
   // A heavy tile is drawn again while any of its allocation decisions lies within 24 entries of the
   // pool limit, because the outcome there would depend on insertion timing.
-  // The run sends several independent draws of the mix, draining the block after each, and reports
-  // the slowest draw as its figure, so one favourable draw cannot carry the limit.
+  // The draws follow each other on the link without a drain. A draw's window runs from its first
+  // fragment to the first fragment of the next draw, so the draw's own drain counts against it, and
+  // one more draw behind the last measured one closes that draw's window. The slowest draw is the
+  // figure, so one favourable draw cannot carry the limit.
   localparam int WORKLOAD_DRAWS = 6;
 
   // Walk-length band of each draw and the least mean of the run, in thousandths of an entry
@@ -1247,12 +1264,10 @@ module sayama_aa_tb;
     end
   endtask
 
-  task automatic workload_draw(int draw, output int rate, output longint walked, output longint insertions);
+  task automatic queue_draw(int draw, output longint walked, output longint insertions);
     int sizes [$];
     int counts [3] = '{0, 0, 0};
     int redrawn = 0;
-    int resolved_before = tiles_completed;
-    longint window;
     walked = 0;
     insertions = 0;
     for (int k = 0; k < 29; k++)
@@ -1282,6 +1297,8 @@ module sayama_aa_tb;
       if (plan.min_margin < 24)
         fail($sformatf("bench: no heavy tile of %0d fragments stays clear of the pool limit", sizes[k]));
       plan.name = $sformatf("workload draw %0d tile %0d, %0d fragments", draw, k, sizes[k]);
+      if (k == 0)
+        plan.draw = draw;
       counts[sizes[k] == 400 ? 0 : sizes[k] == 150 ? 1 : 2]++;
       walked += plan.walked;
       insertions += plan.insertions;
@@ -1297,38 +1314,6 @@ module sayama_aa_tb;
       fail($sformatf("workload draw %0d: mean walk length %s entries, outside %s to %s", draw,
                      decimal_text(walked * 1000 / insertions), decimal_text(WALK_DRAW_MIN_MILLI),
                      decimal_text(WALK_DRAW_MAX_MILLI)));
-
-    // Watch the protocol counter while the link is busy, since a valid workload must never raise it
-    fork
-      workload_protocol_watch();
-    join_none
-
-    // Send the draw and measure its rate
-    fragments_sent = 0;
-    first_send_cycle = -1;
-    idle_no_tile = 0;
-    idle_no_credit = 0;
-    ready_mode = 0;
-    while (!rasterizer_idle())
-      @(posedge clk);
-    window = last_send_cycle - first_send_cycle + 1;
-    rate = int'(fragments_sent * 1000 / window);
-    $display("[%0d] workload draw %0d sent %0d fragments in %0d cycles; link idle %0d cycles with no open tile, %0d with no credit",
-             cycle, draw, fragments_sent, window, idle_no_tile, idle_no_credit);
-    $display("FIGURE workload_start_ns_draw%0d %0d", draw, longint'(real'(first_send_cycle) * period_ns));
-    $display("FIGURE workload_end_ns_draw%0d %0d", draw, longint'(real'(last_send_cycle) * period_ns));
-    $display("FIGURE fragments_per_kcycle_draw%0d %0d", draw, rate);
-    $display("FIGURE walk_length_milli_draw%0d %0d", draw, walked * 1000 / insertions);
-    $display("FIGURE idle_no_tile_draw%0d %0d", draw, idle_no_tile);
-    $display("FIGURE idle_no_credit_draw%0d %0d", draw, idle_no_credit);
-
-    // Drain the block before the next draw
-    wait_idle($sformatf("workload draw %0d", draw));
-    $display("[%0d] workload draw %0d resolved %0d tiles", cycle, draw, tiles_completed - resolved_before);
-    if (tiles_completed - resolved_before != sizes.size())
-      fail($sformatf("workload draw %0d: %0d tiles resolved of %0d", draw, tiles_completed - resolved_before,
-                     sizes.size()));
-    check_registers($sformatf("workload draw %0d", draw));
   endtask
 
   task automatic test_workload();
@@ -1337,18 +1322,56 @@ module sayama_aa_tb;
     int rate_sum = 0;
     longint walked_total = 0;
     longint insertions_total = 0;
-    watchdog_cycles = 10000 + 35000 * WORKLOAD_DRAWS;
+    int resolved_before = tiles_completed;
+    watchdog_cycles = 10000 + 35000 * (WORKLOAD_DRAWS + 1);
 
-    // Run the draws one after another
-    for (int draw = 1; draw <= WORKLOAD_DRAWS; draw++) begin
-      int rate;
+    // Queue the measured draws and the closing draw behind them
+    for (int draw = 1; draw <= WORKLOAD_DRAWS + 1; draw++) begin
       longint walked;
       longint insertions;
-      workload_draw(draw, rate, walked, insertions);
-      rates[draw - 1] = rate;
-      walked_total += walked;
-      insertions_total += insertions;
+      queue_draw(draw, walked, insertions);
+      if (draw <= WORKLOAD_DRAWS) begin
+        walked_total += walked;
+        insertions_total += insertions;
+        $display("FIGURE walk_length_milli_draw%0d %0d", draw, walked * 1000 / insertions);
+      end
     end
+
+    // Watch the protocol counter while the link is busy, since a valid workload must never raise it
+    ready_mode = 0;
+    fork
+      workload_protocol_watch();
+    join_none
+
+    // Measure each draw once the next draw has sent its first fragment
+    for (int draw = 1; draw <= WORKLOAD_DRAWS; draw++) begin
+      longint window;
+      longint sent;
+      longint idle_tile;
+      longint idle_credit;
+      while (!draw_start_cycle.exists(draw + 1))
+        @(posedge clk);
+      window = draw_start_cycle[draw + 1] - draw_start_cycle[draw];
+      sent = draw_start_sent[draw + 1] - draw_start_sent[draw];
+      idle_tile = draw_start_idle_tile[draw + 1] - draw_start_idle_tile[draw];
+      idle_credit = draw_start_idle_credit[draw + 1] - draw_start_idle_credit[draw];
+      rates[draw - 1] = int'(sent * 1000 / window);
+      $display("[%0d] workload draw %0d: %0d fragments sent in %0d cycles up to the next draw; link idle %0d cycles with no open tile, %0d with no credit",
+               cycle, draw, sent, window, idle_tile, idle_credit);
+      $display("FIGURE workload_start_ns_draw%0d %0d", draw, longint'(real'(draw_start_cycle[draw]) * period_ns));
+      $display("FIGURE workload_end_ns_draw%0d %0d", draw, longint'(real'(draw_start_cycle[draw + 1]) * period_ns));
+      $display("FIGURE fragments_per_kcycle_draw%0d %0d", draw, rates[draw - 1]);
+      $display("FIGURE idle_no_tile_draw%0d %0d", draw, idle_tile);
+      $display("FIGURE idle_no_credit_draw%0d %0d", draw, idle_credit);
+    end
+
+    // Drain the block and check that every tile of every draw resolved
+    wait_idle("workload");
+    $display("[%0d] workload resolved %0d tiles", cycle, tiles_completed - resolved_before);
+    if (tiles_completed - resolved_before != 48 * (WORKLOAD_DRAWS + 1))
+      fail($sformatf("workload: %0d tiles resolved of %0d", tiles_completed - resolved_before,
+                     48 * (WORKLOAD_DRAWS + 1)));
+    check_registers("workload");
 
     // Judge the run by its slowest draw
     foreach (rates[k]) begin
@@ -1360,7 +1383,7 @@ module sayama_aa_tb;
              cycle, WORKLOAD_DRAWS, rates[lowest], lowest + 1, decimal_text(rate_sum * 1000 / WORKLOAD_DRAWS),
              decimal_text(walked_total * 1000 / insertions_total), insertions_total);
     if (walked_total * 1000 < WALK_MEAN_MIN_MILLI * insertions_total)
-      fail($sformatf("workload: mean walk length %s entries over all draws, below %s",
+      fail($sformatf("workload: mean walk length %s entries over the measured draws, below %s",
                      decimal_text(walked_total * 1000 / insertions_total), decimal_text(WALK_MEAN_MIN_MILLI)));
     $display("FIGURE walk_length_milli_mean %0d", walked_total * 1000 / insertions_total);
     $display("FIGURE fragments_per_kcycle_mean %0d", (rate_sum + WORKLOAD_DRAWS / 2) / WORKLOAD_DRAWS);
@@ -1498,9 +1521,100 @@ module sayama_aa_tb;
     return plan;
   endfunction
 
+  function automatic void check_model_pixel(tile_plan plan, int x, int y, logic [23:0] color);
+    logic [23:0] resolved = plan.beats[4 * y + x / 4][24 * (x % 4) +: 24];
+    if (resolved !== color)
+      fail($sformatf("bench: model resolves pixel (%0d,%0d) of %s to %h, not %h", x, y, plan.name, resolved, color));
+  endfunction
+
+  // Older entries that own samples 8 to 15, which a slice of fewer than 16 evaluators tests in an entry's
+  // second cycle, each on a pixel of its own
+  function automatic tile_plan upper_samples_plan(string name);
+    tile_plan plan = new_plan(name);
+
+    // Cut masks of 0xFF00 by nearer newcomers of other surfaces
+    void'(add(plan, 0, 1, 16'hFF00, 100, 1, 24'hFF0000));
+    void'(add(plan, 0, 1, 16'hFFFF, 50, 2, 24'h0000FF));
+    void'(add(plan, 1, 1, 16'hFF00, 100, 1, 24'hFF0000));
+    void'(add(plan, 1, 1, 16'hF000, 50, 2, 24'h0000FF));
+    void'(add(plan, 2, 1, 16'hFF00, 100, 1, 24'hFF0000));
+    void'(add(plan, 2, 1, 16'h00FF, 200, 3, 24'h00FF00));
+    void'(add(plan, 2, 1, 16'hFFFF, 50, 2, 24'h0000FF));
+    void'(add(plan, 3, 1, 16'hFF00, 100, 1, 24'hFF0000));
+    void'(add(plan, 3, 1, 16'hFF00, 99, 2, 24'h0000FF));
+    void'(add(plan, 4, 1, 16'hFF00, 100, 1, 24'hFF0000));
+    void'(add(plan, 4, 1, 16'hFF00, 100, 2, 24'h0000FF));
+    void'(add(plan, 5, 1, 16'h00FF, 100, 1, 24'hFF0000));
+    void'(add(plan, 5, 1, 16'hFF00, 300, 3, 24'h00FF00));
+    void'(add(plan, 5, 1, 16'hFFFF, 200, 2, 24'h0000FF));
+    for (int k = 0; k < 8; k++)
+      void'(add(plan, 6, 1, 16'h0003 << (2 * k), 1000 + 100 * k, k + 1, 24'h101010 * (k + 1)));
+    void'(add(plan, 6, 1, 16'hFFFF, 10, 20, 24'h0000FF));
+
+    // Take rows 2 and 3 by slope alone, against flat and tilted entries
+    void'(add(plan, 0, 2, 16'hFFFF, 1000, 1, 24'hFF0000));
+    void'(add(plan, 0, 2, 16'hFFFF, 1000, 2, 24'h0000FF, 0, -400));
+    void'(add(plan, 1, 2, 16'hFFFF, 1000, 1, 24'hFF0000, 0, 400));
+    void'(add(plan, 1, 2, 16'hFFFF, 1000, 2, 24'h0000FF));
+    void'(add(plan, 2, 2, 16'hFFFF, 1000, 1, 24'hFF0000));
+    void'(add(plan, 2, 2, 16'hFFFF, 1000, 2, 24'h0000FF, -200, -200));
+    void'(add(plan, 3, 2, 16'hFF00, 5000, 1, 24'hFF0000, 300, 0));
+    void'(add(plan, 3, 2, 16'hFFFF, 5000, 2, 24'h0000FF, -300, -1200));
+    void'(add(plan, 4, 2, 16'hFFFF, 24'h000100, 1, 24'hFF0000, 0, 2047));
+    void'(add(plan, 4, 2, 16'hFFFF, 24'h000180, 2, 24'h0000FF, 0, -2048));
+    void'(add(plan, 5, 2, 16'hFFFF, 24'hFFFF00, 1, 24'hFF0000, 0, 2047));
+    void'(add(plan, 5, 2, 16'hFFFF, 24'hFFFE00, 2, 24'h0000FF, 0, -100));
+
+    // Merge into an entry, cut the merged samples 8 to 15, and bring an unlinked surface back
+    void'(add(plan, 0, 3, 16'h00FF, 100, 1, 24'hFF0000));
+    void'(add(plan, 0, 3, 16'hFF00, 300, 1, 24'hFF0000));
+    void'(add(plan, 0, 3, 16'hFFFF, 50, 2, 24'h0000FF));
+    void'(add(plan, 1, 3, 16'h0F0F, 100, 1, 24'hFF0000));
+    void'(add(plan, 1, 3, 16'hF0F0, 100, 1, 24'hFF0000));
+    void'(add(plan, 1, 3, 16'hFF00, 50, 2, 24'h0000FF));
+    void'(add(plan, 2, 3, 16'h00FF, 100, 1, 24'hFF0000));
+    void'(add(plan, 2, 3, 16'hFF00, 100, 1, 24'hFF0000));
+    void'(add(plan, 2, 3, 16'hFFFF, 150, 2, 24'h0000FF, 0, -800));
+    void'(add(plan, 3, 3, 16'h000F, 900, 3, 24'h00FF00));
+    void'(add(plan, 3, 3, 16'h00F0, 100, 1, 24'hFF0000));
+    void'(add(plan, 3, 3, 16'hFF00, 400, 1, 24'hFF0000));
+    void'(add(plan, 3, 3, 16'hFFF0, 50, 2, 24'h0000FF));
+    void'(add(plan, 4, 3, 16'hFF00, 100, 1, 24'hFF0000));
+    void'(add(plan, 4, 3, 16'hFFFF, 50, 2, 24'h0000FF));
+    void'(add(plan, 4, 3, 16'h0F00, 20, 1, 24'hFFFFFF));
+    return plan;
+  endfunction
+
   task automatic test_insert();
     tile_plan plan;
     watchdog_cycles = 150000;
+
+    // Send one tile of two full fragments on one slice, first after the credits: the nearer fragment of
+    // another surface takes all 16 samples and the older one is unlinked
+    plan = new_plan("nearer full fragment over a full fragment");
+    void'(add(plan, 2, 0, 16'hFFFF, 100, 1, 24'hFF0000));
+    void'(add(plan, 2, 0, 16'hFFFF, 50, 2, 24'h0000FF));
+    evaluate(plan, model, 0, 0);
+    check_model_pixel(plan, 2, 0, 24'h0000FF);
+    run_plan(plan, "nearer full fragment");
+
+    // Cut, tie and merge the upper samples
+    plan = upper_samples_plan("samples 8 to 15 of older entries");
+    evaluate(plan, model, 0, 0);
+    check_model_pixel(plan, 0, 1, 24'h0000FF);
+    check_model_pixel(plan, 1, 1, 24'h3F003F);
+    check_model_pixel(plan, 2, 1, 24'h0000FF);
+    check_model_pixel(plan, 3, 1, 24'h00007F);
+    check_model_pixel(plan, 4, 1, 24'h7F0000);
+    check_model_pixel(plan, 6, 1, 24'h0000FF);
+    check_model_pixel(plan, 0, 2, 24'h7F007F);
+    check_model_pixel(plan, 1, 2, 24'h7F007F);
+    check_model_pixel(plan, 4, 2, 24'h7F007F);
+    check_model_pixel(plan, 5, 2, 24'h7F007F);
+    check_model_pixel(plan, 0, 3, 24'h0000FF);
+    check_model_pixel(plan, 1, 3, 24'h7F007F);
+    check_model_pixel(plan, 2, 3, 24'h7F007F);
+    run_plan(plan, "samples 8 to 15");
 
     // Send fragments of one pixel back to back
     plan = new_plan("back-to-back fragments on one pixel");
