@@ -427,6 +427,13 @@ one walk can be in flight, and the block is planned at 0.45 fragments per cycle
 instead of 0.9. Every value below 16 therefore needs a written reason. Values from
 9 to 15 cost more evaluators than 8 and gain nothing.
 
+Below 16 a walk starts only while the other slot is idle, so its entries reach the depth
+test every second cycle at most. An entry stays two cycles in token stage one and in the
+depth stage. The first cycle tests samples 0 to ``SAMPLES_PER_CYCLE - 1`` and keeps their
+results, the second tests the samples above them, and stage three takes the results of
+all 16 samples. The newcomer's depths are evaluated in the same two steps and stored for
+all 16 samples of its slot.
+
 Throughput
 ==========
 

@@ -30,7 +30,7 @@ module insert_ctrl #(
     input  wire [15:0]  head_read_data,
 
     output reg          resolve_start,
-    output reg  [12:0]  tile_tag,
+    output wire [12:0]  tile_tag,
     input  wire         resolve_done,
     input  wire         resolve_idle,
     input  wire         resolve_walk_valid,
@@ -86,8 +86,8 @@ module insert_ctrl #(
 
     reg [3:0]  slot_state;
     reg [1:0]  slot_resolve;
-    reg [5:0]  slot_context;
-    reg [15:0] slot_pixel;
+    wire [5:0]  slot_context;
+    wire [15:0] slot_pixel;
     reg [17:0] slot_address;
     reg [7:0]  slot_count;
 
@@ -148,8 +148,8 @@ module insert_ctrl #(
     reg [1:0]  prefetch_valid;
     reg [1:0]  prefetch_pending;
     reg [1:0]  prefetch_present;
-    reg [17:0] prefetch_pointer;
-    reg [15:0] prefetch_pixel;
+    wire [17:0] prefetch_pointer;
+    wire [15:0] prefetch_pixel;
     wire       in_resolve = mode == MODE_RESOLVE;
     wire       owner_prefetch_valid = prefetch_valid[owner];
     wire       owner_prefetch_present = prefetch_present[owner];
@@ -181,7 +181,7 @@ module insert_ctrl #(
     reg [CONTEXTS-1:0] finish_done;
 
     reg [PENDING-1:0]  pending_valid;
-    reg [PENDING*8-1:0] pending_pixel;
+    wire [PENDING*8-1:0] pending_pixel;
     reg [3:0]          pending_tail;
     reg [3:0]          pending_head;
 
@@ -257,14 +257,26 @@ module insert_ctrl #(
     wire       early_ready = early_age[1];
 
     // Issue a listed fragment with its head read ahead, or with the head read in the issue cycle
+    wire walk_room;
     wire issue_common = frag_ready && !context_busy[context_tail] && !pending_valid[pending_tail];
-    wire issue_early = issue_common && frag_listed && early_ready && head_present && owner_free;
-    wire issue_late = issue_common && frag_listed && (early_age == 2'd0) && owner_free;
+    wire issue_early = issue_common && frag_listed && early_ready && head_present && owner_free && walk_room;
+    wire issue_late = issue_common && frag_listed && (early_age == 2'd0) && owner_free && walk_room;
     wire issue_walk = issue_early || issue_late;
     wire issue_fresh = issue_common && (!frag_listed || (early_ready && !head_present));
     wire issue = issue_walk || issue_fresh;
     wire early_read = frag_ready && frag_listed && (early_age == 2'd0) && !issue_late;
     assign fifo_pop = issue || frag_drop;
+
+    // Start a walk below 16 samples a cycle only while the other slot is idle. Each entry then
+    // spends two cycles in each depth stage, and one walk gives a token every second cycle at most.
+    generate
+        if (SAMPLES_PER_CYCLE < 16) begin : single_walk
+            wire [1:0] other_state = owner ? slot_state[1:0] : slot_state[3:2];
+            assign walk_room = other_state == SLOT_IDLE;
+        end else begin : dual_walk
+            assign walk_room = 1'b1;
+        end
+    endgenerate
 
     // Read the next fragment's head in the cycle its predecessor issues. No insertion issued before
     // it can write that head, because its pixel is neither pending nor the issuing fragment's.
@@ -367,15 +379,26 @@ module insert_ctrl #(
     reg  [1:0] slot_first;
     wire owner_first = slot_first[owner];
 
+    wire t1_load = emit_start || emit_entry;
+    wire t1_clock;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             t1_valid <= 1'b0;
         end else begin
-            t1_valid <= emit_start || emit_entry;
+            t1_valid <= t1_load;
         end
     end
 
-    always @(posedge clk) begin
+    // Load the fields only with a token
+    clock_gate t1_gate (
+        .clk       (clk),
+        .enable    (t1_load),
+        .test_mode (test_mode),
+        .gclk      (t1_clock)
+    );
+
+    always @(posedge t1_clock) begin
         t1_slot <= owner;
         t1_resolve <= owner_resolve || prefetch_empty;
         t1_context <= owner_context;
@@ -403,12 +426,14 @@ module insert_ctrl #(
     // Token stage two, sample depths
 
     // Evaluate each entry's sample depths
+    localparam DEPTH_BITS = 16 * 24;
     wire [23:0]  evaluate_depth = t1_word0[23:0];
     wire [11:0]  evaluate_slope_x = t1_word0[35:24];
     wire [11:0]  evaluate_slope_y = t1_word0[47:36];
+    wire         entry_group;
     wire [SAMPLES_PER_CYCLE*24-1:0] evaluated_depth;
     wire [SAMPLES_PER_CYCLE*24-1:0] newcomer_depth;
-    wire [2*SAMPLES_PER_CYCLE*24-1:0] newcomer_store;
+    wire [2*DEPTH_BITS-1:0] newcomer_store;
     wire [SAMPLES_PER_CYCLE-1:0] newcomer_nearer;
 
     reg        t2_valid;
@@ -424,15 +449,16 @@ module insert_ctrl #(
     reg        t2_word1_bad;
     reg        t2_head_present;
     reg        t2_head_bad;
-    reg [SAMPLES_PER_CYCLE*24-1:0] t2_depth;
+    wire [SAMPLES_PER_CYCLE*24-1:0] t2_depth;
 
-    assign newcomer_depth = newcomer_store[t2_slot*SAMPLES_PER_CYCLE*24 +: SAMPLES_PER_CYCLE*24];
+    wire [DEPTH_BITS-1:0] newcomer_slot_depths = newcomer_store[t2_slot*DEPTH_BITS +: DEPTH_BITS];
 
     // Evaluate the newcomer's sample depths in its slot's next turn after issue. Writing them any earlier
     // would change the depths that the slot's previous walk still tests in this stage.
     reg  [1:0] evaluate_delay;
     wire [47:0] evaluate_issued;
     wire [47:0] evaluate_fields;
+    wire        newcomer_group;
     wire [SAMPLES_PER_CYCLE*24-1:0] newcomer_evaluated;
 
     // Carry depth and slopes from issue to the evaluation in two registers, one for each slot turn
@@ -455,7 +481,7 @@ module insert_ctrl #(
     wire [SAMPLES_PER_CYCLE-1:0] newcomer_unused;
 
     depth_test #(.SAMPLES_PER_CYCLE(SAMPLES_PER_CYCLE)) newcomer_test (
-        .group_select    (1'b0),
+        .group_select    (newcomer_group),
         .depth           (evaluate_fields[23:0]),
         .slope_x         (evaluate_fields[35:24]),
         .slope_y         (evaluate_fields[47:36]),
@@ -466,7 +492,7 @@ module insert_ctrl #(
     );
 
     depth_test #(.SAMPLES_PER_CYCLE(SAMPLES_PER_CYCLE)) sample_test (
-        .group_select    (1'b0),
+        .group_select    (entry_group),
         .depth           (evaluate_depth),
         .slope_x         (evaluate_slope_x),
         .slope_y         (evaluate_slope_y),
@@ -476,27 +502,121 @@ module insert_ctrl #(
         .newcomer_nearer (newcomer_nearer)
     );
 
+    wire        t2_load = t1_valid && !t1_resolve;
+    wire        depth_load;
+    wire        t3_load;
+    wire [15:0] nearer_all;
+    wire        split_busy;
+
+    // Test all 16 samples of an entry in one cycle, or in two groups below 16 samples a cycle
     generate
-        for (i = 0; i < 2; i = i + 1) begin : newcomer_slot
-            gated_register #(.WIDTH(SAMPLES_PER_CYCLE*24)) depths (
+        if (SAMPLES_PER_CYCLE < 16) begin : split_test
+            localparam LOW_BITS = SAMPLES_PER_CYCLE * 24;
+            localparam HIGH_BITS = DEPTH_BITS - LOW_BITS;
+            localparam HIGH_SAMPLES = 16 - SAMPLES_PER_CYCLE;
+            reg t1_second;
+            reg t2_second;
+            reg evaluate_late;
+            wire [SAMPLES_PER_CYCLE-1:0] nearer_low;
+
+            // Test the second group one cycle after the first. Stage one and the newcomer's depth and
+            // slopes hold in that cycle, because a single walk gives no token then.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    t1_second <= 1'b0;
+                    t2_second <= 1'b0;
+                    evaluate_late <= 1'b0;
+                end else begin
+                    t1_second <= t2_load;
+                    t2_second <= t1_second;
+                    evaluate_late <= evaluate_delay[1];
+                end
+            end
+
+            assign entry_group = t1_second;
+            assign newcomer_group = evaluate_late;
+            assign depth_load = t2_load || t1_second;
+            assign t3_load = t2_second;
+            assign split_busy = t2_second;
+
+            // Store the newcomer's first group as its low samples and the start of the second group
+            // as its high samples. The owner has turned between the two, so the high samples go to the
+            // slot that does not own the cycle.
+            for (i = 0; i < 2; i = i + 1) begin : newcomer_slot
+                gated_register #(.WIDTH(LOW_BITS)) low_depths (
+                    .clk       (clk),
+                    .test_mode (test_mode),
+                    .enable    (evaluate_delay[1] && (owner == i)),
+                    .d         (newcomer_evaluated),
+                    .q         (newcomer_store[i*DEPTH_BITS +: LOW_BITS])
+                );
+
+                gated_register #(.WIDTH(HIGH_BITS)) high_depths (
+                    .clk       (clk),
+                    .test_mode (test_mode),
+                    .enable    (evaluate_late && (owner != i)),
+                    .d         (newcomer_evaluated[HIGH_BITS-1:0]),
+                    .q         (newcomer_store[i*DEPTH_BITS+LOW_BITS +: HIGH_BITS])
+                );
+            end
+
+            // Give each comparator the newcomer's depth of the sample that it tests
+            for (i = 0; i < SAMPLES_PER_CYCLE; i = i + 1) begin : newcomer_lane
+                localparam integer SECOND = (i + SAMPLES_PER_CYCLE) % 16;
+                assign newcomer_depth[i*24 +: 24] = t2_second ? newcomer_slot_depths[SECOND*24 +: 24]
+                                                              : newcomer_slot_depths[i*24 +: 24];
+            end
+
+            // Keep the first group's result for the second
+            gated_register #(.WIDTH(SAMPLES_PER_CYCLE)) nearer_first (
                 .clk       (clk),
                 .test_mode (test_mode),
-                .enable    (evaluate_delay[1] && (owner == i)),
-                .d         (newcomer_evaluated),
-                .q         (newcomer_store[i*SAMPLES_PER_CYCLE*24 +: SAMPLES_PER_CYCLE*24])
+                .enable    (t2_valid),
+                .d         (newcomer_nearer),
+                .q         (nearer_low)
             );
+
+            assign nearer_all = {newcomer_nearer[HIGH_SAMPLES-1:0], nearer_low};
+        end else begin : full_test
+            assign entry_group = 1'b0;
+            assign newcomer_group = 1'b0;
+            assign depth_load = t2_load;
+            assign t3_load = t2_valid;
+            assign split_busy = 1'b0;
+            assign newcomer_depth = newcomer_slot_depths;
+            assign nearer_all = newcomer_nearer;
+
+            for (i = 0; i < 2; i = i + 1) begin : newcomer_slot
+                gated_register #(.WIDTH(DEPTH_BITS)) depths (
+                    .clk       (clk),
+                    .test_mode (test_mode),
+                    .enable    (evaluate_delay[1] && (owner == i)),
+                    .d         (newcomer_evaluated),
+                    .q         (newcomer_store[i*DEPTH_BITS +: DEPTH_BITS])
+                );
+            end
         end
     endgenerate
+
+    wire t2_clock;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             t2_valid <= 1'b0;
         end else begin
-            t2_valid <= t1_valid && !t1_resolve;
+            t2_valid <= t2_load;
         end
     end
 
-    always @(posedge clk) begin
+    // Load the fields only with an insertion token
+    clock_gate t2_gate (
+        .clk       (clk),
+        .enable    (t2_load),
+        .test_mode (test_mode),
+        .gclk      (t2_clock)
+    );
+
+    always @(posedge t2_clock) begin
         t2_slot <= t1_slot;
         t2_context <= t1_context;
         t2_start <= t1_start;
@@ -509,8 +629,15 @@ module insert_ctrl #(
         t2_word1_bad <= t1_word1_bad;
         t2_head_present <= t1_head_present;
         t2_head_bad <= t1_head_bad;
-        t2_depth <= evaluated_depth;
     end
+
+    gated_register #(.WIDTH(SAMPLES_PER_CYCLE*24)) entry_depths (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .enable    (depth_load),
+        .d         (evaluated_depth),
+        .q         (t2_depth)
+    );
 
     // Token stage three, mask update and list bookkeeping
 
@@ -528,16 +655,24 @@ module insert_ctrl #(
     reg        t3_head_present;
     reg        t3_head_bad;
     reg [15:0] t3_nearer;
+    wire       t3_clock;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             t3_valid <= 1'b0;
         end else begin
-            t3_valid <= t2_valid;
+            t3_valid <= t3_load;
         end
     end
 
-    always @(posedge clk) begin
+    clock_gate t3_gate (
+        .clk       (clk),
+        .enable    (t3_load),
+        .test_mode (test_mode),
+        .gclk      (t3_clock)
+    );
+
+    always @(posedge t3_clock) begin
         t3_slot <= t2_slot;
         t3_context <= t2_context;
         t3_start <= t2_start;
@@ -550,32 +685,32 @@ module insert_ctrl #(
         t3_word1_bad <= t2_word1_bad;
         t3_head_present <= t2_head_present;
         t3_head_bad <= t2_head_bad;
-        t3_nearer <= newcomer_nearer;
+        t3_nearer <= nearer_all;
     end
 
     // Working state of each slot's insertion
-    reg [31:0]  work_remaining;
-    reg [1:0]   work_head_present;
-    reg [17:0]  work_head_pointer;
-    reg [1:0]   work_head_bad;
-    reg [7:0]   work_survivors;
-    reg [7:0]   work_unlinks;
-    reg [1:0]   work_cut;
-    reg [1:0]   work_first_valid;
-    reg [17:0]  work_first_address;
-    reg [1:0]   work_last_valid;
-    reg [17:0]  work_last_address;
-    reg [17:0]  work_last_next;
-    reg [95:0]  work_last_word0;
-    reg [103:0] work_last_word1;
-    reg [1:0]   work_last_changed;
-    reg [1:0]   work_merge_valid;
-    reg [17:0]  work_merge_address;
-    reg [79:0]  work_merge_word1;
-    reg [1:0]   work_far_valid;
-    reg [17:0]  work_far_address;
-    reg [47:0]  work_far_depth;
-    reg [103:0] work_far_word1;
+    wire [31:0]  work_remaining;
+    wire [1:0]   work_head_present;
+    wire [17:0]  work_head_pointer;
+    wire [1:0]   work_head_bad;
+    wire [7:0]   work_survivors;
+    wire [7:0]   work_unlinks;
+    wire [1:0]   work_cut;
+    wire [1:0]   work_first_valid;
+    wire [17:0]  work_first_address;
+    wire [1:0]   work_last_valid;
+    wire [17:0]  work_last_address;
+    wire [17:0]  work_last_next;
+    wire [95:0]  work_last_word0;
+    wire [103:0] work_last_word1;
+    wire [1:0]   work_last_changed;
+    wire [1:0]   work_merge_valid;
+    wire [17:0]  work_merge_address;
+    wire [79:0]  work_merge_word1;
+    wire [1:0]   work_far_valid;
+    wire [17:0]  work_far_address;
+    wire [47:0]  work_far_depth;
+    wire [103:0] work_far_word1;
 
     wire        work_slot = t3_slot;
     wire [107:0] t3_fields = context_store[t3_context*108 +: 108];
@@ -648,37 +783,89 @@ module insert_ctrl #(
     wire [23:0] new_far_depth = take_far ? entry_depth : old_far_depth;
     wire [51:0] new_far_word1 = take_far ? entry_word1 : old_far_word1;
 
-    // Write the slot's fields through a loop so that every part-select index is a constant. A variable
-    // index on the left reads as a negative shift in netlists written from the RTL, which some simulators misplace.
-    integer w;
-    always @(posedge clk) begin
-        for (w = 0; w < 2; w = w + 1) begin
-            if (t3_valid && (work_slot == w)) begin
-                work_remaining[w*16 +: 16] <= new_remaining;
-                work_head_present[w] <= old_head_present;
-                work_head_pointer[w*9 +: 9] <= old_head_pointer;
-                work_head_bad[w] <= old_head_bad;
-                work_survivors[w*4 +: 4] <= new_survivors;
-                work_unlinks[w*4 +: 4] <= new_unlinks;
-                work_cut[w] <= new_cut;
-                work_first_valid[w] <= new_first_valid;
-                work_first_address[w*9 +: 9] <= new_first_address;
-                work_last_valid[w] <= new_last_valid;
-                work_last_address[w*9 +: 9] <= new_last_address;
-                work_last_next[w*9 +: 9] <= new_last_next;
-                work_last_word0[w*48 +: 48] <= new_last_word0;
-                work_last_word1[w*52 +: 52] <= new_last_word1;
-                work_last_changed[w] <= new_last_changed;
-                work_merge_valid[w] <= new_merge_valid;
-                work_merge_address[w*9 +: 9] <= new_merge_address;
-                work_merge_word1[w*40 +: 40] <= new_merge_word1;
-                work_far_valid[w] <= new_far_valid;
-                work_far_address[w*9 +: 9] <= new_far_address;
-                work_far_depth[w*24 +: 24] <= new_far_depth;
-                work_far_word1[w*52 +: 52] <= new_far_word1;
+    // Hold each slot's working state on its own gated clock
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : work_state
+            reg [15:0]  stored_remaining;
+            reg         stored_head_present;
+            reg [8:0]   stored_head_pointer;
+            reg         stored_head_bad;
+            reg [3:0]   stored_survivors;
+            reg [3:0]   stored_unlinks;
+            reg         stored_cut;
+            reg         stored_first_valid;
+            reg [8:0]   stored_first_address;
+            reg         stored_last_valid;
+            reg [8:0]   stored_last_address;
+            reg [8:0]   stored_last_next;
+            reg [47:0]  stored_last_word0;
+            reg [51:0]  stored_last_word1;
+            reg         stored_last_changed;
+            reg         stored_merge_valid;
+            reg [8:0]   stored_merge_address;
+            reg [39:0]  stored_merge_word1;
+            reg         stored_far_valid;
+            reg [8:0]   stored_far_address;
+            reg [23:0]  stored_far_depth;
+            reg [51:0]  stored_far_word1;
+            wire        work_clock;
+
+            clock_gate work_gate (
+                .clk       (clk),
+                .enable    (t3_valid && (work_slot == i)),
+                .test_mode (test_mode),
+                .gclk      (work_clock)
+            );
+
+            always @(posedge work_clock) begin
+                stored_remaining <= new_remaining;
+                stored_head_present <= old_head_present;
+                stored_head_pointer <= old_head_pointer;
+                stored_head_bad <= old_head_bad;
+                stored_survivors <= new_survivors;
+                stored_unlinks <= new_unlinks;
+                stored_cut <= new_cut;
+                stored_first_valid <= new_first_valid;
+                stored_first_address <= new_first_address;
+                stored_last_valid <= new_last_valid;
+                stored_last_address <= new_last_address;
+                stored_last_next <= new_last_next;
+                stored_last_word0 <= new_last_word0;
+                stored_last_word1 <= new_last_word1;
+                stored_last_changed <= new_last_changed;
+                stored_merge_valid <= new_merge_valid;
+                stored_merge_address <= new_merge_address;
+                stored_merge_word1 <= new_merge_word1;
+                stored_far_valid <= new_far_valid;
+                stored_far_address <= new_far_address;
+                stored_far_depth <= new_far_depth;
+                stored_far_word1 <= new_far_word1;
             end
+
+            assign work_remaining[i*16 +: 16] = stored_remaining;
+            assign work_head_present[i] = stored_head_present;
+            assign work_head_pointer[i*9 +: 9] = stored_head_pointer;
+            assign work_head_bad[i] = stored_head_bad;
+            assign work_survivors[i*4 +: 4] = stored_survivors;
+            assign work_unlinks[i*4 +: 4] = stored_unlinks;
+            assign work_cut[i] = stored_cut;
+            assign work_first_valid[i] = stored_first_valid;
+            assign work_first_address[i*9 +: 9] = stored_first_address;
+            assign work_last_valid[i] = stored_last_valid;
+            assign work_last_address[i*9 +: 9] = stored_last_address;
+            assign work_last_next[i*9 +: 9] = stored_last_next;
+            assign work_last_word0[i*48 +: 48] = stored_last_word0;
+            assign work_last_word1[i*52 +: 52] = stored_last_word1;
+            assign work_last_changed[i] = stored_last_changed;
+            assign work_merge_valid[i] = stored_merge_valid;
+            assign work_merge_address[i*9 +: 9] = stored_merge_address;
+            assign work_merge_word1[i*40 +: 40] = stored_merge_word1;
+            assign work_far_valid[i] = stored_far_valid;
+            assign work_far_address[i*9 +: 9] = stored_far_address;
+            assign work_far_depth[i*24 +: 24] = stored_far_depth;
+            assign work_far_word1[i*52 +: 52] = stored_far_word1;
         end
-    end
+    endgenerate
 
     // Return unlinked entries to the free map at once
     wire release_entry = t3_valid && entry_unlinked;
@@ -821,10 +1008,121 @@ module insert_ctrl #(
         end
     end
 
+    // Tile tag, pending pixels, slot fields and prefetched heads, each on its own gated clock
+    // The gates also open during reset: a simulator applies the asynchronous reset only at an edge,
+    // and with the reset held from power-up a closed gate would give it none.
+    wire tag_clock;
+
+    clock_gate tag_gate (
+        .clk       (clk),
+        .enable    ((issue && frag_first) || !rst_n),
+        .test_mode (test_mode),
+        .gclk      (tag_clock)
+    );
+
+    reg [12:0] tag_stored;
+
+    always @(posedge tag_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_stored <= 13'd0;
+        end else begin
+            tag_stored <= frag_tag;
+        end
+    end
+
+    assign tile_tag = tag_stored;
+
+    generate
+        for (i = 0; i < PENDING; i = i + 1) begin : pending_entry
+            wire entry_clock;
+            reg [7:0] entry_pixel;
+
+            clock_gate entry_gate (
+                .clk       (clk),
+                .enable    ((issue && (pending_tail == i)) || !rst_n),
+                .test_mode (test_mode),
+                .gclk      (entry_clock)
+            );
+
+            always @(posedge entry_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    entry_pixel <= 8'd0;
+                end else begin
+                    entry_pixel <= frag_pixel;
+                end
+            end
+
+            assign pending_pixel[i*8 +: 8] = entry_pixel;
+        end
+
+        for (i = 0; i < 2; i = i + 1) begin : slot_fields
+            wire slot_owned = owner == i;
+            wire pixel_load = slot_owned && (issue_walk || (!in_head && (prefetch_walk || prefetch_direct)));
+            wire context_load = slot_owned && issue_walk;
+            wire pointer_load = slot_owned && prefetch_capture;
+            wire request_load = slot_owned && resolve_issue;
+            wire walk_clock;
+            wire head_clock;
+            reg [7:0] walk_pixel;
+            reg [2:0] walk_context;
+            reg [8:0] head_pointer_stored;
+            reg [7:0] head_pixel_stored;
+
+            // Take the walk's pixel and context at its start
+            clock_gate walk_gate (
+                .clk       (clk),
+                .enable    (pixel_load || context_load || !rst_n),
+                .test_mode (test_mode),
+                .gclk      (walk_clock)
+            );
+
+            always @(posedge walk_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    walk_pixel <= 8'd0;
+                    walk_context <= 3'd0;
+                end else begin
+                    if (pixel_load) begin
+                        walk_pixel <= issue_walk ? frag_pixel : owner_prefetch_pixel;
+                    end
+                    if (context_load) begin
+                        walk_context <= context_tail;
+                    end
+                end
+            end
+
+            // Take the resolve head's pixel at its read and its pointer at its capture
+            clock_gate head_gate (
+                .clk       (clk),
+                .enable    (pointer_load || request_load || !rst_n),
+                .test_mode (test_mode),
+                .gclk      (head_clock)
+            );
+
+            always @(posedge head_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    head_pointer_stored <= 9'd0;
+                    head_pixel_stored <= 8'd0;
+                end else begin
+                    if (pointer_load) begin
+                        head_pointer_stored <= head_pointer;
+                    end
+                    if (request_load) begin
+                        head_pixel_stored <= resolve_walk_pixel;
+                    end
+                end
+            end
+
+            assign slot_pixel[i*8 +: 8] = walk_pixel;
+            assign slot_context[i*3 +: 3] = walk_context;
+            assign prefetch_pointer[i*9 +: 9] = head_pointer_stored;
+            assign prefetch_pixel[i*8 +: 8] = head_pixel_stored;
+        end
+    endgenerate
+
     // Control registers
 
-    wire all_idle = (slot_state == 4'd0) && !t1_valid && !t2_valid && !t3_valid && (context_busy == {CONTEXTS{1'b0}})
-                    && (queue_count == 4'd0) && (pending_valid == {PENDING{1'b0}});
+    wire all_idle = (slot_state == 4'd0) && !t1_valid && !t2_valid && !split_busy && !t3_valid
+                    && (context_busy == {CONTEXTS{1'b0}}) && (queue_count == 4'd0) && (pending_valid == {PENDING{1'b0}});
 
     wire counted_read = (walk_continue && !owner_resolve) || walk_start;
     wire counted_token = t3_valid && (t3_entry || t3_cut);
@@ -836,7 +1134,6 @@ module insert_ctrl #(
             credits_left <= CREDITS;
             tile_open <= 1'b0;
             closing <= 1'b0;
-            tile_tag <= 13'd0;
             resolve_start <= 1'b0;
             phase <= 1'b0;
             slot_first <= 2'd0;
@@ -844,8 +1141,6 @@ module insert_ctrl #(
             early_age <= 2'd0;
             slot_state <= 4'd0;
             slot_resolve <= 2'd0;
-            slot_context <= 6'd0;
-            slot_pixel <= 16'd0;
             slot_address <= 18'd0;
             slot_count <= 8'd0;
             context_busy <= {CONTEXTS{1'b0}};
@@ -856,7 +1151,6 @@ module insert_ctrl #(
             finish_done <= {CONTEXTS{1'b0}};
             finish_second <= 1'b0;
             pending_valid <= {PENDING{1'b0}};
-            pending_pixel <= {PENDING*8{1'b0}};
             pending_tail <= 4'd0;
             pending_head <= 4'd0;
             queue_count <= 4'd0;
@@ -867,12 +1161,9 @@ module insert_ctrl #(
             prefetch_valid <= 2'd0;
             prefetch_pending <= 2'd0;
             prefetch_present <= 2'd0;
-            prefetch_pointer <= 18'd0;
-            prefetch_pixel <= 16'd0;
         end else begin : advance
-            // Loop over the slots and pending entries for constant part-select indices, as in the working state
+            // Loop over the slots for constant part-select indices, as in the working state
             integer s;
-            integer e;
 
             phase <= !phase;
             resolve_start <= 1'b0;
@@ -917,7 +1208,6 @@ module insert_ctrl #(
             // Open and close tiles at issue
             if (issue && frag_first) begin
                 tile_open <= 1'b1;
-                tile_tag <= frag_tag;
             end
             if (issue && frag_last) begin
                 closing <= 1'b1;
@@ -929,8 +1219,6 @@ module insert_ctrl #(
                     if (issue_walk) begin
                         slot_state[s*2 +: 2] <= issue_late ? SLOT_HEAD : (hold ? SLOT_HELD : SLOT_WALK);
                         slot_resolve[s] <= 1'b0;
-                        slot_context[s*3 +: 3] <= context_tail;
-                        slot_pixel[s*8 +: 8] <= frag_pixel;
                         slot_address[s*9 +: 9] <= head_pointer;
                         slot_count[s*4 +: 4] <= (issue_late || hold) ? 4'd0 : 4'd1;
                     end else if (in_head) begin
@@ -946,7 +1234,6 @@ module insert_ctrl #(
                     end else if (prefetch_walk || prefetch_direct) begin
                         slot_state[s*2 +: 2] <= SLOT_WALK;
                         slot_resolve[s] <= 1'b1;
-                        slot_pixel[s*8 +: 8] <= owner_prefetch_pixel;
                         slot_address[s*9 +: 9] <= prefetch_direct ? head_pointer : owner_prefetch_pointer;
                         slot_count[s*4 +: 4] <= 4'd1;
                     end else if (in_walk) begin
@@ -992,11 +1279,9 @@ module insert_ctrl #(
                             prefetch_valid[s] <= 1'b1;
                         end
                         prefetch_present[s] <= head_present;
-                        prefetch_pointer[s*9 +: 9] <= head_pointer;
                     end
                     if (resolve_issue) begin
                         prefetch_pending[s] <= 1'b1;
-                        prefetch_pixel[s*8 +: 8] <= resolve_walk_pixel;
                     end
                 end
             end
@@ -1009,11 +1294,6 @@ module insert_ctrl #(
                 finish_done[context_tail] <= issue_fresh;
                 context_tail <= (context_tail == LAST_CONTEXT[2:0]) ? 3'd0 : (context_tail + 3'd1);
                 pending_valid[pending_tail] <= 1'b1;
-                for (e = 0; e < PENDING; e = e + 1) begin
-                    if (pending_tail == e) begin
-                        pending_pixel[e*8 +: 8] <= frag_pixel;
-                    end
-                end
                 pending_tail <= pending_tail + 4'd1;
             end
 
