@@ -123,7 +123,7 @@ ci-function:
 ci-function-rest: bench-levels bench-coverage latency-split reset-xcheck bench-samples
 
 ci-implementation:
-	$(MAKE) LAYOUT_THREADS=$(CI_LAYOUT_THREADS) synth-slice synth-top \
+	$(MAKE) LAYOUT_THREADS=$(CI_LAYOUT_THREADS) synth-slice synth-top check-clock-gates-selftest check-clock-gates \
 	    eq-slice eq-top place-slice eq-placed-slice check-floorplan scan-shift-slice early
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF at each corner and stand-alone SDC
@@ -159,7 +159,7 @@ signoff: synth-slice synth-top
 	wait $$antenna; exit $$status
 	$(MAKE) handoff-views
 	$(MAKE) -k scan-shift flat-timing latency-split latency-split-routed reset-xcheck check-floorplan check-floorplan-top \
-	    antenna-strict-result
+	    check-clock-gates antenna-strict-result
 
 # Show the antenna check that ran beside the sign-off runs, and fail with it
 .PHONY: antenna-strict-result

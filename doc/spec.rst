@@ -669,8 +669,83 @@ so that the slice's LEF and RTL agree, and their outputs are tied low until scan
 insertion connects them. The scan shift simulation will shift a pattern through
 every chain at 25 MHz.
 
-Every register group is clock-gated through ``clock_gate``. Its test enable (``SCE``)
-is ``test_mode``, which holds every gate open during scan test.
+Every register group is clock-gated through ``clock_gate``, with the group's load condition
+as the gate's enable. Its test enable (``SCE``) is ``test_mode``, which holds every gate open
+during scan test. Synthesis adds no clock gates of its own, so a register that the RTL clocks
+from ``clk`` or ``axi_clk`` directly stays on the ungated clock, with a hold multiplexer in
+front of each flop where it has a load condition.
+
+Only the groups in the table below stay on the ungated clock. They are control state with a
+reset, the reset synchronizers and registers that load in every cycle. An instance path begins
+with the level's module, and ``*`` stands for any part of one name.
+
+==================================== ====================================== ==============================================
+instance                             registers                              reason
+==================================== ====================================== ==============================================
+``aa_slice.reset_synchronizer``      ``stage_first``, ``stage_second``      reset synchronizer
+``aa_slice.fragment_station``        ``sel``                                select with reset, loads in every cycle
+``aa_slice.fragment_fifo``           ``write_slot``, ``read_slot``,         pointers and occupancy with reset
+                                     ``occupied``
+``aa_slice.insertion``               ``t1_valid``, ``t2_valid``,            valid bits with reset, load in every cycle
+                                     ``t3_valid``
+``aa_slice.insertion``               ``mode``, ``init_count``,              sequencing state with reset
+                                     ``credits_left``, ``tile_open``,
+                                     ``closing``, ``resolve_start``,
+                                     ``phase``
+``aa_slice.insertion``               ``slot_state``, ``slot_resolve``,      walk slot state with reset, the address loads
+                                     ``slot_first``, ``slot_count``,        in each turn of a walk
+                                     ``slot_address``
+``aa_slice.insertion``               ``evaluate_delay``, ``early_age``      short delay and age counters with reset
+``aa_slice.insertion``               ``context_busy``, ``context_fresh``,   context bookkeeping with reset
+                                     ``context_bad``, ``context_tail``,
+                                     ``finish_pointer``, ``finish_done``,
+                                     ``finish_second``
+``aa_slice.insertion``               ``pending_valid``, ``pending_tail``,   pending table pointers and valid bits with
+                                     ``pending_head``                       reset
+``aa_slice.insertion``               ``prefetch_valid``,                    resolve prefetch flags with reset
+                                     ``prefetch_pending``,
+                                     ``prefetch_present``
+``aa_slice.insertion``               ``queue_count``, ``inflight``,         counters with reset
+                                     ``free_count``, ``empty_lists``
+``aa_slice.insertion``               ``own_events``                         one-cycle events, load in every cycle
+``aa_slice.insertion``               ``listed``                             head-valid flag of each pixel, with reset
+``aa_slice.insertion.pool_free``     ``free_bits``                          free map, one flag an entry, with reset
+``aa_slice.insertion.command_queue`` ``write_slot``, ``read_slot``,         pointers and occupancy with reset
+                                     ``occupied``
+``aa_slice.pool_word*``              ``read_last``                          read in flight, with reset
+``aa_slice.heads``                   ``read_last``                          read in flight, with reset
+``aa_slice.tile_resolve``            ``r1_valid``, ``r2_valid``,            valid bits, scan and send state, beat counters
+                                     ``running``, ``done``, ``scan_beat``,  and per-pixel flags, with reset
+                                     ``scan_taken``, ``ahead_taken``,
+                                     ``walks_open``, ``send_beat``,
+                                     ``pixel_done``, ``pixel_black``
+``aa_slice.pixel_station``           ``out_valid``, ``skid_valid``,         valid and ready bits with reset
+                                     ``up_ready``
+``aa_slice.lanes``                   ``own_lane``                           one-cycle events, load in every cycle
+``sayama_aa.u_*_reset``              ``stage_first``, ``stage_second``      reset synchronizers of the strips
+``sayama_aa.u_frag_ingress``         ``pin_valid``, ``open_valid``,         valid bits, free-slice order and credit counts
+                                     ``ahead_*``, ``g_credit[*].count``,    with reset
+                                     ``drop_valid``, ``protocol_error``
+``sayama_aa.u_frag_ingress``         ``drop_slice``                         two bits that load in every cycle
+``sayama_aa.u_return_egress``        ``lanes``, ``frag_credit``             one-cycle events, load in every cycle
+``sayama_aa.u_return_egress``        ``g_owed[*].owed``                     owed-credit counters with reset
+``sayama_aa.u_err_counters``         ``clear_seen``                         edge detector of the clear request
+``sayama_aa.u_axi_regs``             ``state``, ``awready_held``,           transaction state, ready and valid bits with
+                                     ``wready_held``, ``arready_held``,     reset
+                                     ``address_held``, ``data_held``,
+                                     ``s_axi_bvalid``, ``s_axi_rvalid``,
+                                     ``clear_request``
+``sayama_aa.u_pix_egress``           ``pix_valid``, ``skid_valid``,         valid and ready bits with reset
+                                     ``in_ready``
+==================================== ====================================== ==============================================
+
+You can check the netlists against this table with ``make check-clock-gates`` after ``make
+synth-slice synth-top``. It follows the clock pin of every flop in both synthesized netlists
+back through buffers and inverters. A flop whose clock comes from ``clk`` or ``axi_clk``
+instead of a clock gate must belong to a group of the table, and every name in the table must
+still match such a group. The check fails on either miss and on a netlist that it cannot read.
+``make check-clock-gates-selftest`` runs it on a small netlist with an ungated data register,
+on which it must fail.
 
 Floorplan
 =========

@@ -75,3 +75,26 @@ antenna-strict-selftest:
 	if [ $$status -ne 0 ] && grep -q '^antenna strict: Ant.b_Metal1 [1-9]' $(ANTENNA_WORK)/plate/check.log; then \
 	    echo "antenna strict selftest: PASS, the check fails on the plate's Metal1 ratio"; \
 	else echo "antenna strict selftest: FAIL the check did not report the plate"; exit 1; fi
+
+.PHONY: check-clock-gates check-clock-gates-selftest
+
+# Hold every flop on an ungated clock to the table of the specification's section Scan and clock
+# gating, in the netlists that make synth-slice synth-top wrote
+CLOCK_GATE_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CLOCK_GATE_CHECK = $(PYTHON_EXE) scripts/check_clock_gates.py --liberty $(CLOCK_GATE_LIBERTY)
+CLOCK_GATE_WORK := build/clock_gates
+
+check-clock-gates:
+	$(CLOCK_GATE_CHECK) --spec doc/spec.rst $(SYNTH_DIR)/aa_slice/aa_slice.v $(SYNTH_DIR)/sayama_aa/sayama_aa.v
+
+# The check must fail on the case's data register on the bare clock and on its listed gated register
+check-clock-gates-selftest:
+	@mkdir -p $(CLOCK_GATE_WORK)
+	@$(CLOCK_GATE_CHECK) --spec tests/cases/clock_gates_case.rst tests/cases/clock_gates_case.v \
+	    > $(CLOCK_GATE_WORK)/selftest.log 2>&1; status=$$?; cat $(CLOCK_GATE_WORK)/selftest.log; \
+	log=$(CLOCK_GATE_WORK)/selftest.log; \
+	if [ $$status -ne 0 ] && grep -q '^clock gates: FAIL 1 unlisted, 1 stale, 0 untraced' $$log \
+	    && grep -q '^clock gates: not in the specification: clock_gates_case.u_unit.held$$' $$log \
+	    && grep -q '^clock gates: stale name: clock_gates_case.u_unit.stored .*: gated$$' $$log; then \
+	    echo "clock gates selftest: PASS, the check fails on the held register and the gated name"; \
+	else echo "clock gates selftest: FAIL, the check did not report the case as expected"; exit 1; fi

@@ -50,6 +50,7 @@ module aa_slice #(
     frag_station fragment_station (
         .clk        (clk),
         .rst_n      (reset_n),
+        .test_mode  (test_mode),
         .in_data    (frag_in_data),
         .in_sel     (frag_in_sel),
         .out_data   (frag_out_data),
@@ -215,6 +216,7 @@ module aa_slice #(
     pix_station pixel_station (
         .clk       (clk),
         .rst_n     (reset_n),
+        .test_mode (test_mode),
         .own_valid (own_valid),
         .own_data  (own_data),
         .own_ready (own_ready),

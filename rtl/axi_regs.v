@@ -176,19 +176,35 @@ module axi_regs (
     end
 
     // Hold a write half that arrives alone
-    always @(posedge axi_clk) begin
-        if (address_take) begin
-            write_word <= s_axi_awaddr[11:2];
-        end
-        if (data_take) begin
-            write_strobe <= s_axi_wstrb;
-        end
+    wire address_clk;
+    wire data_clk;
+
+    clock_gate u_address_gate (
+        .clk(axi_clk),
+        .enable(address_take),
+        .test_mode(test_mode),
+        .gclk(address_clk)
+    );
+
+    clock_gate u_data_gate (
+        .clk(axi_clk),
+        .enable(data_take),
+        .test_mode(test_mode),
+        .gclk(data_clk)
+    );
+
+    always @(posedge address_clk) begin
+        write_word <= s_axi_awaddr[11:2];
     end
 
-    // Gate the read data, clear mask, write data and interrupt registers
+    always @(posedge data_clk) begin
+        write_strobe <= s_axi_wstrb;
+        write_data <= s_axi_wdata;
+    end
+
+    // Gate the read data, clear mask and interrupt registers
     wire read_clk;
     wire mask_clk;
-    wire data_clk;
     wire enable_clk;
     wire irq_clk;
     wire enable_write = write_done && (word == 10'd14) && strobe[0];
@@ -218,18 +234,6 @@ module axi_regs (
 
     always @(posedge mask_clk) begin
         clear_mask <= mask_next;
-    end
-
-    // Hold the write data's interrupt bits that arrive ahead of the address
-    clock_gate u_data_gate (
-        .clk(axi_clk),
-        .enable(data_take),
-        .test_mode(test_mode),
-        .gclk(data_clk)
-    );
-
-    always @(posedge data_clk) begin
-        write_data <= s_axi_wdata;
     end
 
     // Interrupt enable at 0x038 and the interrupt output

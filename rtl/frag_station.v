@@ -3,6 +3,7 @@
 module frag_station (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire [127:0] in_data,
     input  wire [3:0]   in_sel,
     output wire [127:0] out_data,
@@ -13,12 +14,18 @@ module frag_station (
 
     reg [127:0] data;
     reg [3:0]   sel;
+    wire        data_clk;
 
     // Load data only with a fragment on the bus
-    always @(posedge clk) begin
-        if (|in_sel) begin
-            data <= in_data;
-        end
+    clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (|in_sel),
+        .test_mode (test_mode),
+        .gclk      (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        data <= in_data;
     end
 
     always @(posedge clk or negedge rst_n) begin

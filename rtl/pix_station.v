@@ -3,6 +3,7 @@
 module pix_station (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         own_valid,
     input  wire [127:0] own_data,
     output wire         own_ready,
@@ -17,7 +18,7 @@ module pix_station (
     reg         skid_valid;
     reg [127:0] skid_data;
 
-    // Take at most one beat a cycle, upstream first
+    // Take at most one beat a cycle, alternating with upstream
     wire up_take = up_valid && up_ready;
     wire drain = out_valid && out_ready;
     wire load_out = !out_valid || out_ready;
@@ -51,13 +52,30 @@ module pix_station (
         end
     end
 
-    always @(posedge clk) begin
-        if (out_write) begin
-            out_data <= skid_valid ? skid_data : in_data;
-        end
-        if (skid_write) begin
-            skid_data <= in_data;
-        end
+    // Gate the two data entries
+    wire out_clk;
+    wire skid_clk;
+
+    clock_gate u_out_gate (
+        .clk       (clk),
+        .enable    (out_write),
+        .test_mode (test_mode),
+        .gclk      (out_clk)
+    );
+
+    clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (skid_write),
+        .test_mode (test_mode),
+        .gclk      (skid_clk)
+    );
+
+    always @(posedge out_clk) begin
+        out_data <= skid_valid ? skid_data : in_data;
+    end
+
+    always @(posedge skid_clk) begin
+        skid_data <= in_data;
     end
 
 endmodule

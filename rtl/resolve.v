@@ -97,7 +97,17 @@ module resolve (
         end
     end
 
-    always @(posedge clk) begin
+    // Load the stage only with a token
+    wire token_clk;
+
+    clock_gate u_token_gate (
+        .clk       (clk),
+        .enable    (token_valid),
+        .test_mode (test_mode),
+        .gclk      (token_clk)
+    );
+
+    always @(posedge token_clk) begin
         r1_end <= token_end;
         r1_pixel <= token_pixel;
         r1_red <= red_part;
@@ -134,7 +144,7 @@ module resolve (
 
     // Register each finished pixel before it fans out to the beat registers
     reg         r2_valid;
-    reg  [4:0]  r2_slot;
+    wire [4:0]  r2_slot;
     wire [23:0] r2_color;
 
     always @(posedge clk or negedge rst_n) begin
@@ -145,16 +155,12 @@ module resolve (
         end
     end
 
-    always @(posedge clk) begin
-        r2_slot <= r1_pixel[4:0];
-    end
-
-    gated_register #(.WIDTH(24)) finished_color (
+    gated_register #(.WIDTH(29)) finished_pixel (
         .clk       (clk),
         .test_mode (test_mode),
         .enable    (pixel_write),
-        .d         ({red_out, green_out, blue_out}),
-        .q         (r2_color)
+        .d         ({r1_pixel[4:0], red_out, green_out, blue_out}),
+        .q         ({r2_slot, r2_color})
     );
 
     // Hold eight beats of pixels
@@ -206,6 +212,25 @@ module resolve (
 
     assign idle = !running && send_beat[6];
 
+    // Take the tile tag at the start
+    // The gate opens during reset, so that the reset reaches the tag also when it is held from power-up.
+    wire tag_clk;
+
+    clock_gate u_tag_gate (
+        .clk       (clk),
+        .enable    (start || !rst_n),
+        .test_mode (test_mode),
+        .gclk      (tag_clk)
+    );
+
+    always @(posedge tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_tag <= 13'd0;
+        end else begin
+            beat_tag <= tile_tag;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
@@ -216,7 +241,6 @@ module resolve (
             send_beat <= 7'd64;
             pixel_done <= {BEATS*4{1'b0}};
             pixel_black <= {BEATS*4{1'b0}};
-            beat_tag <= 13'd0;
             done <= 1'b0;
         end else begin : advance
             integer j;
@@ -229,7 +253,6 @@ module resolve (
                 scan_taken <= 4'd0;
                 ahead_taken <= 4'd0;
                 send_beat <= 7'd0;
-                beat_tag <= tile_tag;
             end
 
             // Step through the beats
