@@ -111,9 +111,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ROUTE_OVERFLOW_LIMIT = 0
 export ROUTE_SETUP_FLOOR = -0.10
 # After detailed routing, the slice is extracted, its wires priced at sign-off's factors (1.12
-# slow, 0.88 fast), and cells on paths under 0.05 ns of setup slack are sized and routed again.
+# slow, 0.88 fast), cells on paths under 0.05 ns of setup slack are sized, paths under 0.03 ns
+# of hold slack are padded, and the changed cells are routed again.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/aa_slice/post_detail_route.tcl
 export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03
 export ECO_FAST_CAP_SCALE = 0.88
 
 # Fill

@@ -4,11 +4,13 @@
 # for 52%, sign-off then found the free map's priority logic 0.12 ns short, where the flow's
 # global-route estimate had read +0.02 ns: the routed wires of its weak gates came out longer
 # than their estimates. This step extracts the routed slice, prices the wires as sign-off does
-# at each corner, sizes the cells of the paths that miss the margin, places and routes the
-# changed cells again, and fails if the result is worse or not clean.
+# at each corner, sizes the cells of the paths that miss the setup margin, pads the hold paths
+# that miss the hold margin, places and routes the changed cells again, and fails if the result
+# misses hold, loses setup or is not clean.
 
 set block [ord::get_db_block]
 set eco_margin $::env(ECO_SETUP_MARGIN)
+set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 set eco_factors [dict create slow $::env(WIRE_CAP_SCALE) fast $::env(ECO_FAST_CAP_SCALE)]
 
 # Extract the routed wires and read them at each corner with sign-off's capacitance factor
@@ -52,11 +54,11 @@ set_propagated_clock [all_clocks]
 ::eco_extract before
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts [format "eco: extracted wires before, setup WNS %.3f ns, hold WNS %.3f ns (margin %.3f ns)" \
-    $setup_before $hold_before $eco_margin]
+puts [format "eco: extracted wires before, setup WNS %.3f ns, hold WNS %.3f ns (margins %.3f and %.3f ns)" \
+    $setup_before $hold_before $eco_margin $eco_hold_margin]
 
-if {$setup_before >= $eco_margin} {
-    puts "eco: setup meets the margin, nothing changed"
+if {$setup_before >= $eco_margin && $hold_before >= $eco_hold_margin} {
+    puts "eco: setup and hold meet the margins, nothing changed"
 } else {
     # Note each cell's master and place
     set before [dict create]
@@ -70,7 +72,16 @@ if {$setup_before >= $eco_margin} {
     # cost little area here, so the repair may spend more of it.
     set_opt_config -area_per_period 20
     global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_margin -sequence size,swap -verbose
+    if {$setup_before < $eco_margin} {
+        repair_timing -setup -setup_margin $eco_margin -sequence size,swap -verbose
+    }
+
+    # Pad hold on the extracted wires
+    # The SRAMs' data pins need about 0.37 ns of hold at the fast corner, and the routed wires
+    # can leave a path a few picoseconds short of what the estimate before routing gave.
+    if {[worst_slack -min] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    }
     detailed_placement
 
     # Take the wires off every net of a cell that was added, resized or moved
@@ -118,7 +129,8 @@ if {$setup_before >= $eco_margin} {
     if {$violations > 0} {
         error "eco: detailed routing left $violations violations"
     }
-    if {$setup_after < $setup_before} {
+    # Hold pads may take a few picoseconds from setup paths that share their nets
+    if {$setup_after < 0 || $setup_after < $setup_before - 0.010} {
         error [format "eco: setup got worse (%.3f to %.3f ns)" $setup_before $setup_after]
     }
     if {$hold_after < 0} {
