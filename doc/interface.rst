@@ -142,8 +142,9 @@ can already be at the queue's head while it still resolves its previous tile. Th
 tile's fragments then wait in its FIFO.
 
 The throughput figure of the specification assumes this send order. The rasterizer
-opens a new tile whenever the queue has a slice. In every cycle it sends a fragment of
-the oldest open tile whose slice has a credit.
+opens a new tile when the queue has a slice and every open tile has sent its ``first``
+fragment, so firsts leave in queue order. In every cycle it sends a fragment of the
+oldest open tile whose slice has a credit.
 
 Protocol errors
 ===============
@@ -174,8 +175,9 @@ dispatcher realign, and counts as one protocol error:
 * The ``first`` fragment is delivered and opens its tag on the named slice.
 
 A ``first`` that finds no free slice names a slice that holds an open tile, so it is
-realigned in the same way. One lost ``last`` therefore costs no more than its own tile
-and a few counted realigns.
+realigned in the same way. A ``last`` whose flag is lost, or which is dropped and
+refunded, therefore costs no more than its own tile and a few counted realigns. A
+fragment that never reaches the pins keeps its credit spent until ``rst_n``.
 
 Pixel link
 ==========
@@ -183,8 +185,9 @@ Pixel link
 A beat is transferred at every ``clk`` edge at which ``pix_valid`` and ``pix_ready``
 are both high. ``pix_valid`` does not depend on ``pix_ready``, and once raised it stays
 high with ``pix_data`` unchanged until the beat is transferred. The frame buffer writer
-may raise ``pix_ready`` only after it sees ``pix_valid``. It may also hold
-``pix_ready`` low for any time. The writer must place each beat by its tag and index.
+may drive ``pix_ready`` high or low in any cycle. It may wait for ``pix_valid`` before
+raising it, and may hold it low for any time. The writer must place each beat by its tag
+and index.
 
 Register port
 =============
@@ -221,8 +224,8 @@ address   bits 15:0                              bits 31:16
 other     0                                      0
 ========= ====================================== ======================================
 
-A write to 0x000 to 0x030 clears the halves whose byte strobes are set (``wstrb[1:0]``
-for bits 15:0, ``wstrb[3:2]`` for bits 31:16), and its data is ignored. Writes to 0x034
+A write to 0x000 to 0x030 clears each half of which at least one byte strobe is set
+(``wstrb[1:0]`` for bits 15:0, ``wstrb[3:2]`` for bits 31:16), and its data is ignored. Writes to 0x034
 and 0x038 are described under Interrupt. A write to any other address does nothing.
 ``rst_n`` clears every counter.
 
@@ -415,7 +418,7 @@ the outline, pins, power straps, clock figures, scan chains and hand-off views.
   ``axi_rst_n``.
 * ``test_mode`` is held at 1 for the whole scan test and at 0 in functional use.
   ``scan_en``, ``scan_in`` and ``scan_out`` connect to the chip's scan controller.
-* The frame buffer writer can drive ``pix_ready`` as it likes.
+* The frame buffer writer may drive ``pix_ready`` high or low in any cycle.
 * The rasterizer needs a credit count of 0 to 32 per slice.
 
 The count of 32 is set by throughput, not by the credit loop. A slice inserts nothing

@@ -85,8 +85,9 @@ after one without a select bit, so that the 128 data wires of every feedthrough 
 channel toggle only with fragments. A fragment whose bit 0 is set enters the slice's FIFO
 as well.
 
-The pixel station takes at most one beat a cycle, upstream beats first, and a beat moves
-when valid and ready are both high at the edge. ``pix_out_data`` changes only when a new
+The pixel station takes at most one beat a cycle, and alternates between its own and the
+upstream beats when both are waiting. A beat moves when valid and ready are both high at
+the edge. ``pix_out_data`` changes only when a new
 beat is loaded into the output register, and holds its value while ``pix_out_valid`` is
 high and ``pix_out_ready`` low. Upstream beats leave in the order in which they arrived,
 never sooner than one cycle after they were taken. ``pix_in_ready`` is a register, so a
@@ -469,43 +470,51 @@ therefore gives a new tile to the slice that has been free longest, and the rast
 sends the oldest open tile whose slice has a credit (the send order in the interface
 document).
 
-The throughput workload has this mix of tiles, with insertions walking 1.5 entries on
-average:
+Each draw of the throughput workload holds 48 tiles, 29 of 400, 12 of 150 and 7 of 1,100
+fragments, in random order, with insertions walking 1.5 entries on average. The tiles' pixels,
+masks, depths, surfaces and fragment order are free within the walk bounds below.
 
 ============ ================= ==============
-share        fragments a tile  role
+tiles a draw fragments a tile  role
 ============ ================= ==============
-60%          400               typical
-25%          150               sparse
-15%          1,100             heavy
+29           400               typical
+12           150               sparse
+7            1,100             heavy
 ============ ================= ==============
 
-The mean tile has 442.5 fragments, above the 300 at which the formula reaches the
+The mean tile has 439.6 fragments, above the 300 at which the formula reaches the
 link's limit. The cycle-level model was to show at least 0.95 on this workload before
 ``insert_ctrl`` was written. It gave 0.822 with the costs of the slice before the
 head-valid register, in which a walk held its slot for ``2 + 2L`` cycles and resolve
 took about 520 cycles. The head-valid register, the head read-ahead and the resolve
 that skips empty pixels were added for that reason.
 
-The testbench's workload run sends six draws of this mix, one after another, each drawn
-afresh from the run's seed (``+seed=N``, 1 by default). The block is drained between
-draws, so every tile is resolved and every credit is back before the next draw starts.
-Each draw is measured from its first to its last fragment sent. The run prints these
-figures, with N the draw from 1 to 6:
+The testbench's workload run draws each draw afresh from the run's seed (``+seed=N``, 1 by
+default) and keeps the interface document's send order. The six draws are sent back to back
+without a drain, and a seventh draw, which is not measured, follows the sixth. Each draw's
+figure is the number of fragments sent from its first fragment to the first fragment of the
+next draw, per 1,000 cycles. That window also counts the last fragments of tiles of the draw
+before that are still open. The run prints these figures, with N the draw from 1 to 6:
 
 ================================ ==========================================================
 figure                           value
 ================================ ==========================================================
-``fragments_per_kcycle_drawN``   fragments per 1,000 cycles in draw N
+``fragments_per_kcycle_drawN``   fragments sent on the link per 1,000 cycles in the window
+                                 of draw N, from its first fragment up to the first
+                                 fragment of draw N+1
 ``walk_length_milli_drawN``      mean walk length of draw N in the reference model, in
                                  thousandths of an entry
-``idle_no_tile_drawN``           cycles of draw N in which the link idled with no tile open
-``idle_no_credit_drawN``         cycles of draw N in which the link idled with tiles open
-                                 but no credit for their slices
-``workload_start_ns_drawN``      time of the first fragment of draw N
-``workload_end_ns_drawN``        time of the last fragment of draw N
+``idle_no_tile_drawN``           cycles of the window of draw N in which the link idled
+                                 with no tile open
+``idle_no_credit_drawN``         cycles of the window of draw N in which the link idled
+                                 with tiles open but no credit for their slices
+``workload_start_ns_drawN``      time of the first fragment of draw N, where its window
+                                 starts
+``workload_end_ns_drawN``        time of the first fragment of draw N+1, where the window
+                                 of draw N ends
 ``fragments_per_kcycle_mean``    mean of the six draws' rates
-``walk_length_milli_mean``       mean walk length over all insertions of the run
+``walk_length_milli_mean``       mean walk length over all insertions of the six measured
+                                 draws
 ``fragments_per_kcycle``         rate of the slowest draw
 ================================ ==========================================================
 
@@ -519,27 +528,26 @@ bound, so a lighter workload cannot raise the figure. The 72 draws of seeds 1 to
 
 Power is taken from the first draw alone, between ``workload_start_ns_draw1`` and
 ``workload_end_ns_draw1``. That window holds the sustained rate and leaves out reset, the
-head initialization and the drains between draws.
+head initialization and the drain at the end of the run.
 
 The workload run with seed 1 gives:
 
-===== ========================== ================= ======================
-draw  fragments per 1,000 cycles mean walk length  link idle, no credit
-                                 (entries)         (cycles)
-===== ========================== ================= ======================
-1     930                        1.523             1,586
-2     965                        1.515             756
-3     916                        1.524             1,930
-4     947                        1.506             1,167
-5     926                        1.525             1,669
-6     919                        1.498             1,838
-===== ========================== ================= ======================
+===== ========== ========== ========================== ================= ======================
+draw  window     fragments  fragments per 1,000 cycles mean walk length  link idle, no credit
+      (cycles)   sent                                  (entries)         (cycles)
+===== ========== ========== ========================== ================= ======================
+1     21,359     20,518     960                        1.523             841
+2     21,776     21,259     976                        1.515             517
+3     21,400     20,772     970                        1.524             628
+4     21,692     21,369     985                        1.506             323
+5     22,112     20,977     948                        1.525             1,135
+6     20,972     20,461     975                        1.498             511
+===== ========== ========== ========================== ================= ======================
 
-The run's figure is therefore 916, and the mean of its draws is 935. Over seeds 1 to 12 the
-slowest draw of a run lies between 904 and 946. The link never idles for want of an open
+The run's figure is therefore 948, and the mean of its draws is 969. Over seeds 1 to 12 the
+slowest draw of a run lies between 948 and 965. The link never idles for want of an open
 tile, only because the open tiles' slices are out of credits, so the slices set the rate
-and not the dispatcher. Before the throughput change (next-head read, write queue of ten,
-FIFO and credits of 32) the same run gave 868, and 859 to 899 over seeds 1 to 12.
+and not the dispatcher.
 
 With ``SAMPLES_PER_CYCLE`` at 8 only one walk can be in flight. The block is then
 planned at the requirement's conservative figure of 0.45.
@@ -909,10 +917,14 @@ Its runs are:
 =============== =======================================================================
 bench run       covers
 =============== =======================================================================
-workload        the tile mix above, throughput figure, activity for power
+workload        seven draws of the tile mix above back to back, throughput figure,
+                activity for power
 latency         fragment-to-credit loop of every slice, measured at the pins
 pixel           ``pix_ready`` held low, toggled, and raised only after ``pix_valid``
-insert          back-to-back fragments on one pixel, merge, equal depth, absorb, the
+insert          a nearer fragment over a full one, old masks of 0xFF00, slopes that
+                favour rows 2 and 3 with clamping at both ends, a surface that returns
+                after its entry was unlinked, back-to-back fragments on one pixel,
+                merge, equal depth, absorb, the
                 eight-entry limit, ties and one-unit depth differences at single
                 samples over full-range slopes, and the next-head read: three
                 fragments on one listed pixel, a pending pixel behind the FIFO head,
@@ -935,7 +947,13 @@ reset_core      ``rst_n`` alone at its minimum length, mid-traffic, with every p
                 first cycle after release
 reset_axi       the same for ``axi_rst_n``
 reset_both      the same for both resets together, and from random states
+irq             the interrupt status, enable and output at the pins, events of two and
+                three classes in one ``clk`` cycle, clears and resets
 =============== =======================================================================
+
+The insert, pool and ecc runs also run with every slice built at 8 and at 12 samples per
+cycle (``make bench-samples``), under a wrapper that sets the width and checks that it
+reached each slice's depth test. Sign-off's bench builds the planned 16.
 
 A second testbench (``aa_slice_feed_tb``) drives one slice alone at its own pins, since the
 top's pins cannot show a slice's fragment output after ``u_slice3`` or a pixel output that
@@ -951,21 +969,28 @@ split, and the floorplan, utilization, skew and insertion-delay figures.
 RTL freeze
 ==========
 
-The RTL is frozen at the commit that opened the error counters' clock gates during reset
-(``712b121``), from which both levels were last synthesized and routed.
-A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given
-in its commit message and in the run record that follows it. From the freeze on,
-continuous integration also runs the coverage check.
+The RTL was frozen at the commit that opened the error counters' clock gates during reset
+(``712b121``). A later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, given in its commit message and in the run record that follows it. From the freeze
+on, continuous integration also runs the coverage check.
 
-The one change since the freeze is the throughput change (next-head read, write queue of
-ten, FIFO and credits of 32, owed-credit counters of 6 bits). Its reason is the workload
-run's slowest draw of 868 against the limit of 900, and its record is the run record
-Throughput over six workload draws.
+These changes followed the freeze:
 
-Error interrupt (release 1.1)
-=============================
+* The throughput change (next-head read, write queue of ten, FIFO and credits of 32,
+  owed-credit counters of 6 bits). Its reason is the workload run's slowest draw of 868
+  against the limit of 900 under the drained measure of that time, and its record is the
+  run record Throughput over six workload draws.
+* The error interrupt (section Error interrupt).
+* The depth test of every sample below 16 samples per cycle (section Insertion pipeline)
+  and a clock gate on every data register group (section Scan and clock gating). Their
+  reasons are the insert run with the slices at 8 and 12 samples per cycle, which got
+  pixel 2 of its first case wrong, and the clock-gate check, which found data registers on
+  the bare clock. Their record is the run record Sixth routing.
 
-Release 1.1 adds one level-sensitive interrupt output, ``irq``, for error events, with an
+Error interrupt
+===============
+
+The block has one level-sensitive interrupt output, ``irq``, for error events, with an
 interrupt status register at 0x034 and an interrupt enable register at 0x038. Their
 function, timing at the pins and behaviour at resets are given in the interface
 document, section Interrupt.
@@ -993,19 +1018,13 @@ register group has its own ``clock_gate``, and the gates of the status, enable a
 and join the top's chains in the west strip, with lockup latches where a chain changes
 clock.
 
-The patch is applied as a functional change of the routed top of release 1.0. The
-released RTL, scripts and layouts stay as they are, so that the build still reproduces
-release 1.0, and the slices are not touched. The RTL and testbench changes are kept as
-patches that the build applies to a copy of the released sources, and the routed top
-takes only the registers that change and their input logic. Sign-off of the patched top
-uses the same limits and adds a table of what must not change. The change is bounded: no cell
-of release 1.0 may move or change size, and it may add at most 250 cells, remove at most 60
-and reroute at most 600 nets. The patched synthesis adds 46 cells net, and the bounds leave
-room for the port buffers, ties, fanout buffers and hold pads that the layout adds, and for
-the old logic of the changed read data that it removes.
-
 Fill and density (release 1.2)
 ==============================
+
+The fill and the timing views of release 1.2 were designed and built on release 1.1's
+layouts, and ``make fill`` runs them at commit ``674beee``. They are not part of the build
+of the present layouts, which carry no fill and hand off the timing views that the layout
+flow writes.
 
 Release 1.2 adds metal, Activ and GatPoly fill to the routed slice of release 1.0 and to the
 changed top of release 1.1, so that the block meets the kit's density rules. The fill adds

@@ -97,9 +97,9 @@ reason = "registers are 32-bit words, so the byte address bits within a word are
 # these straps cross its TopMetal1 straps, and adds to the top's.
 
 # Power window
-# The workload run sends six draws of the tile mix and drains the block after each. Power is taken
-# over the first draw alone, from its first to its last fragment sent, so reset, the head
-# initialization and the drains stay out of the activity.
+# The workload run sends seven draws of the tile mix back to back. Power is taken over the first
+# draw alone, from its first fragment to the first fragment of the second draw, so reset, the head
+# initialization and the final drain stay out of the activity.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns_draw1"
