@@ -3,20 +3,20 @@ aa_slice,bench_credit_loop_cycles_slice0,7
 aa_slice,bench_credit_loop_cycles_slice1,8
 aa_slice,bench_credit_loop_cycles_slice2,9
 aa_slice,bench_credit_loop_cycles_slice3,10
-aa_slice,bench_fragments_per_kcycle,916
-aa_slice,bench_fragments_per_kcycle_draw1,932
-aa_slice,bench_fragments_per_kcycle_draw2,964
-aa_slice,bench_fragments_per_kcycle_draw3,916
-aa_slice,bench_fragments_per_kcycle_draw4,947
-aa_slice,bench_fragments_per_kcycle_draw5,928
-aa_slice,bench_fragments_per_kcycle_draw6,920
-aa_slice,bench_fragments_per_kcycle_mean,935
-aa_slice,bench_idle_no_credit_draw1,1518
-aa_slice,bench_idle_no_credit_draw2,773
-aa_slice,bench_idle_no_credit_draw3,1928
-aa_slice,bench_idle_no_credit_draw4,1180
-aa_slice,bench_idle_no_credit_draw5,1622
-aa_slice,bench_idle_no_credit_draw6,1821
+aa_slice,bench_fragments_per_kcycle,948
+aa_slice,bench_fragments_per_kcycle_draw1,960
+aa_slice,bench_fragments_per_kcycle_draw2,976
+aa_slice,bench_fragments_per_kcycle_draw3,970
+aa_slice,bench_fragments_per_kcycle_draw4,985
+aa_slice,bench_fragments_per_kcycle_draw5,948
+aa_slice,bench_fragments_per_kcycle_draw6,975
+aa_slice,bench_fragments_per_kcycle_mean,969
+aa_slice,bench_idle_no_credit_draw1,841
+aa_slice,bench_idle_no_credit_draw2,517
+aa_slice,bench_idle_no_credit_draw3,628
+aa_slice,bench_idle_no_credit_draw4,323
+aa_slice,bench_idle_no_credit_draw5,1135
+aa_slice,bench_idle_no_credit_draw6,511
 aa_slice,bench_idle_no_tile_draw1,0
 aa_slice,bench_idle_no_tile_draw2,0
 aa_slice,bench_idle_no_tile_draw3,0
@@ -30,31 +30,31 @@ aa_slice,bench_walk_length_milli_draw4,1506
 aa_slice,bench_walk_length_milli_draw5,1525
 aa_slice,bench_walk_length_milli_draw6,1498
 aa_slice,bench_walk_length_milli_mean,1515
-aa_slice,bench_workload_end_ns_draw1,192604
-aa_slice,bench_workload_end_ns_draw2,381394
-aa_slice,bench_workload_end_ns_draw3,579894
-aa_slice,bench_workload_end_ns_draw4,772892
-aa_slice,bench_workload_end_ns_draw5,968780
-aa_slice,bench_workload_end_ns_draw6,1.16701e+06
+aa_slice,bench_workload_end_ns_draw1,182036
+aa_slice,bench_workload_end_ns_draw2,364955
+aa_slice,bench_workload_end_ns_draw3,544715
+aa_slice,bench_workload_end_ns_draw4,726928
+aa_slice,bench_workload_end_ns_draw5,912668
+aa_slice,bench_workload_end_ns_draw6,1.08883e+06
 aa_slice,bench_workload_start_ns_draw1,2621
-aa_slice,bench_workload_start_ns_draw2,197669
-aa_slice,bench_workload_start_ns_draw3,386467
-aa_slice,bench_workload_start_ns_draw4,585749
-aa_slice,bench_workload_start_ns_draw5,777924
-aa_slice,bench_workload_start_ns_draw6,974484
-aa_slice,cell_area_um2,1.19047e+06
+aa_slice,bench_workload_start_ns_draw2,182036
+aa_slice,bench_workload_start_ns_draw3,364955
+aa_slice,bench_workload_start_ns_draw4,544715
+aa_slice,bench_workload_start_ns_draw5,726928
+aa_slice,bench_workload_start_ns_draw6,912668
+aa_slice,cell_area_um2,1.17372e+06
 aa_slice,core_area_um2,2.55412e+06
 aa_slice,die_area_um2,2.62577e+06
-aa_slice,excepted_endpoints,8
+aa_slice,excepted_endpoints,4
 aa_slice,exceptions,8
-aa_slice,hold_slack_ns,0.052433
+aa_slice,hold_slack_ns,0.072567
 aa_slice,max_delays_ns,24.2
 aa_slice,period_ns,8.4
-aa_slice,power_mw,60.4746
-aa_slice,setup_slack_ns,0.113054
-aa_slice,synth_cells,41928
-aa_slice,timed_endpoints,52232
-aa_slice,wire_length_um,4.02332e+06
+aa_slice,power_mw,48.5466
+aa_slice,setup_slack_ns,0.228529
+aa_slice,synth_cells,38708
+aa_slice,timed_endpoints,52294
+aa_slice,wire_length_um,3.78548e+06
 aa_slice_fill,bench_credit_loop_cycles_slice0,7
 aa_slice_fill,bench_credit_loop_cycles_slice1,8
 aa_slice_fill,bench_credit_loop_cycles_slice2,9
@@ -115,20 +115,20 @@ sayama_aa,bench_credit_loop_cycles_slice0,7
 sayama_aa,bench_credit_loop_cycles_slice1,8
 sayama_aa,bench_credit_loop_cycles_slice2,9
 sayama_aa,bench_credit_loop_cycles_slice3,10
-sayama_aa,bench_fragments_per_kcycle,916
-sayama_aa,bench_fragments_per_kcycle_draw1,932
-sayama_aa,bench_fragments_per_kcycle_draw2,964
-sayama_aa,bench_fragments_per_kcycle_draw3,916
-sayama_aa,bench_fragments_per_kcycle_draw4,947
-sayama_aa,bench_fragments_per_kcycle_draw5,928
-sayama_aa,bench_fragments_per_kcycle_draw6,920
-sayama_aa,bench_fragments_per_kcycle_mean,935
-sayama_aa,bench_idle_no_credit_draw1,1518
-sayama_aa,bench_idle_no_credit_draw2,773
-sayama_aa,bench_idle_no_credit_draw3,1928
-sayama_aa,bench_idle_no_credit_draw4,1180
-sayama_aa,bench_idle_no_credit_draw5,1622
-sayama_aa,bench_idle_no_credit_draw6,1821
+sayama_aa,bench_fragments_per_kcycle,948
+sayama_aa,bench_fragments_per_kcycle_draw1,960
+sayama_aa,bench_fragments_per_kcycle_draw2,976
+sayama_aa,bench_fragments_per_kcycle_draw3,970
+sayama_aa,bench_fragments_per_kcycle_draw4,985
+sayama_aa,bench_fragments_per_kcycle_draw5,948
+sayama_aa,bench_fragments_per_kcycle_draw6,975
+sayama_aa,bench_fragments_per_kcycle_mean,969
+sayama_aa,bench_idle_no_credit_draw1,841
+sayama_aa,bench_idle_no_credit_draw2,517
+sayama_aa,bench_idle_no_credit_draw3,628
+sayama_aa,bench_idle_no_credit_draw4,323
+sayama_aa,bench_idle_no_credit_draw5,1135
+sayama_aa,bench_idle_no_credit_draw6,511
 sayama_aa,bench_idle_no_tile_draw1,0
 sayama_aa,bench_idle_no_tile_draw2,0
 sayama_aa,bench_idle_no_tile_draw3,0
@@ -142,31 +142,31 @@ sayama_aa,bench_walk_length_milli_draw4,1506
 sayama_aa,bench_walk_length_milli_draw5,1525
 sayama_aa,bench_walk_length_milli_draw6,1498
 sayama_aa,bench_walk_length_milli_mean,1515
-sayama_aa,bench_workload_end_ns_draw1,192604
-sayama_aa,bench_workload_end_ns_draw2,381394
-sayama_aa,bench_workload_end_ns_draw3,579894
-sayama_aa,bench_workload_end_ns_draw4,772892
-sayama_aa,bench_workload_end_ns_draw5,968780
-sayama_aa,bench_workload_end_ns_draw6,1.16701e+06
+sayama_aa,bench_workload_end_ns_draw1,182036
+sayama_aa,bench_workload_end_ns_draw2,364955
+sayama_aa,bench_workload_end_ns_draw3,544715
+sayama_aa,bench_workload_end_ns_draw4,726928
+sayama_aa,bench_workload_end_ns_draw5,912668
+sayama_aa,bench_workload_end_ns_draw6,1.08883e+06
 sayama_aa,bench_workload_start_ns_draw1,2621
-sayama_aa,bench_workload_start_ns_draw2,197669
-sayama_aa,bench_workload_start_ns_draw3,386467
-sayama_aa,bench_workload_start_ns_draw4,585749
-sayama_aa,bench_workload_start_ns_draw5,777924
-sayama_aa,bench_workload_start_ns_draw6,974484
-sayama_aa,cell_area_um2,115340
+sayama_aa,bench_workload_start_ns_draw2,182036
+sayama_aa,bench_workload_start_ns_draw3,364955
+sayama_aa,bench_workload_start_ns_draw4,544715
+sayama_aa,bench_workload_start_ns_draw5,726928
+sayama_aa,bench_workload_start_ns_draw6,912668
+sayama_aa,cell_area_um2,115503
 sayama_aa,core_area_um2,1.25418e+07
 sayama_aa,die_area_um2,1.27109e+07
 sayama_aa,excepted_endpoints,48
 sayama_aa,exceptions,8
-sayama_aa,hold_slack_ns,0.081757
+sayama_aa,hold_slack_ns,0.079174
 sayama_aa,max_delays_ns,48.4
 sayama_aa,period_ns,8.4
-sayama_aa,power_mw,246.075
-sayama_aa,setup_slack_ns,0.877028
-sayama_aa,synth_cells,3780
-sayama_aa,timed_endpoints,6950
-sayama_aa,wire_length_um,466696
+sayama_aa,power_mw,198.28
+sayama_aa,setup_slack_ns,1.51983
+sayama_aa,synth_cells,3816
+sayama_aa,timed_endpoints,7021
+sayama_aa,wire_length_um,447830
 sayama_aa_eco,bench_credit_loop_cycles_slice0,7
 sayama_aa_eco,bench_credit_loop_cycles_slice1,8
 sayama_aa_eco,bench_credit_loop_cycles_slice2,9
