@@ -26,9 +26,9 @@ scan-shift-top:
 	$(CHECK_ENV) SCAN_TRACE="$(SCAN_TRACE)" SCAN_SIM="$(SCAN_SIM)" SCAN_SLICE_LEF=$(abspath $(SCAN_SLICE_LEF)) \
 	    scripts/scan_shift.sh sayama_aa $(SCAN_TOP_LAYOUT)
 
-# Time the bus segments across the hierarchy, on extracted parasitics
+# Time the bus segments across the hierarchy, on extracted parasitics, and the interrupt output
 flat-timing:
-	$(CHECK_ENV) FLAT_TIMING_RUN="$(FLAT_TIMING_RUN)" \
+	$(CHECK_ENV) FLAT_TIMING_RUN="$(FLAT_TIMING_RUN)" FLAT_OUTPUTS=irq \
 	    scripts/flat_timing.sh $(FLAT_SLICE_DIR) $(FLAT_TOP_DIR)
 
 # The same on the placed layouts with estimated wires, before routing

@@ -154,7 +154,7 @@ handoff-collect: $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_TOP_VIEWS) $(foreach l
 # unconstrained port.
 HANDOFF_CHECK := $(HANDOFF_WORK)/check
 HANDOFF_PATHS_aa_slice := max frag_in_data[0] min frag_in_data[0] max ret_out[2] min ret_out[10]
-HANDOFF_PATHS_sayama_aa := max frag_data[0] min frag_data[0] max frag_credit[3] min pix_valid
+HANDOFF_PATHS_sayama_aa := max frag_data[0] min frag_data[0] max frag_credit[3] min pix_valid max irq min irq
 
 define handoff_check_level
 $(HANDOFF_CHECK)/gds_$(1).log: $(HANDOFF_DIR)/$(1).gds $(HANDOFF_DIR)/$(1).lef scripts/handoff_check_gds.py

@@ -11,6 +11,7 @@ GROUPS = [
     ("pix_valid, pix_ready", r"pix_(valid|ready)"),
     ("pix_data[127:0]", r"pix_data\[\d+\]"),
     ("s_axi_*", r"s_axi_\w+(\[\d+\])?"),
+    ("irq", r"irq"),
     ("axi_clk, axi_rst_n, rst_n", r"(axi_clk|axi_rst_n|rst_n)"),
     ("clk", r"clk"),
     ("scan_in, scan_out [3:0]", r"scan_(in|out)\[[0-3]\]"),
