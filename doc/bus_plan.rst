@@ -357,114 +357,53 @@ Slack per segment
 
 Flat timing reads both levels' routed netlists and each slice instance's extracted parasitics
 (``make flat-timing``). The table gives the worst slack in ns of each segment in mode func, on
-the layouts of the fifth routing run (commit ``58ae76b``: the slice's sign-off run and the
-top's sign-off parasitics, 227,915 cells linked). Every segment also meets in mode shift (worst
-hold +0.102 ns at the fast corner). The SRAM read and the list hop are timed inside each slice
-position.
+the layouts of the sixth routing run (commit ``4e02cf1``: the slice's and the top's sign-off
+parasitics, 218,036 cells linked), with the row of ``irq`` from the same layouts timed again at
+commit ``16b9a99``. Every segment also meets in mode shift (worst hold +0.205 ns at the fast
+corner). The SRAM read and the list hop are timed inside each slice position.
 
 ====================================== ========== ========== ========== ==========
 segment                                slow setup slow hold  fast setup fast hold
 ====================================== ========== ========== ========== ==========
-fragment west strip to u_slice0        0.776      0.865      5.380      0.230
-fragment u_slice0 to u_slice1          2.496      1.103      5.984      0.345
-fragment u_slice1 to u_slice2          2.596      1.010      6.043      0.291
-fragment u_slice2 to u_slice3          2.667      0.927      6.080      0.245
-pixel u_slice0 to u_slice1             3.046      1.594      6.150      0.508
-pixel ready u_slice1 to u_slice0       3.488      1.713      6.373      0.503
-pixel u_slice1 to u_slice2             3.146      1.501      6.209      0.454
-pixel ready u_slice2 to u_slice1       3.395      1.813      6.319      0.563
-pixel u_slice2 to u_slice3             3.216      1.418      6.246      0.408
-pixel ready u_slice3 to u_slice2       3.313      1.883      6.274      0.599
-pixel u_slice3 to east strip           4.789      0.930      6.850      0.338
-pixel ready east strip to u_slice3     4.356      1.030      6.694      0.266
-return lane u_slice3 to frag_credit    2.625      3.376      6.070      1.232
-return lane u_slice2 to frag_credit    3.918      2.148      6.542      0.784
-return lane u_slice1 to frag_credit    5.404      1.043      7.070      0.396
-return lane u_slice0 to frag_credit    6.620      0.656      7.470      0.235
-SRAM read u_slice0                     1.017      4.548      5.513      1.634
-list hop u_slice0                      0.750      1.011      5.155      0.327
-SRAM read u_slice1                     1.017      4.548      5.513      1.634
-list hop u_slice1                      0.750      1.011      5.155      0.327
-SRAM read u_slice2                     1.017      4.548      5.513      1.634
-list hop u_slice2                      0.750      1.011      5.155      0.327
-SRAM read u_slice3                     1.017      4.548      5.513      1.634
-list hop u_slice3                      0.750      1.011      5.155      0.327
-scan in from the top to u_slice0       4.225      0.662      5.314      0.198
-scan out u_slice0 to the top           4.436      0.430      5.397      0.105
-scan in from the top to u_slice1       3.980      0.693      5.211      0.230
-scan out u_slice1 to the top           4.522      0.444      5.444      0.102
-scan in from the top to u_slice2       4.128      0.600      5.276      0.182
-scan out u_slice2 to the top           4.883      0.654      5.630      0.218
-scan in from the top to u_slice3       4.328      0.500      5.360      0.131
-scan out u_slice3 to the top           4.675      0.429      5.490      0.103
+fragment west strip to u_slice0        2.349      0.820      5.898      0.259
+fragment u_slice0 to u_slice1          3.996      1.507      6.571      0.493
+fragment u_slice1 to u_slice2          4.095      1.415      6.630      0.440
+fragment u_slice2 to u_slice3          4.166      1.334      6.666      0.395
+pixel u_slice0 to u_slice1             2.830      1.345      6.096      0.416
+pixel ready u_slice1 to u_slice0       4.296      1.527      6.695      0.477
+pixel u_slice1 to u_slice2             2.930      1.253      6.154      0.363
+pixel ready u_slice2 to u_slice1       4.195      1.628      6.639      0.536
+pixel u_slice2 to u_slice3             3.000      1.172      6.191      0.319
+pixel ready u_slice3 to u_slice2       4.114      1.698      6.595      0.572
+pixel u_slice3 to east strip           4.893      0.858      6.869      0.314
+pixel ready east strip to u_slice3     4.876      1.031      6.941      0.276
+return lane u_slice3 to frag_credit    2.635      3.632      6.110      1.302
+return lane u_slice2 to frag_credit    4.173      2.417      6.670      0.857
+return lane u_slice1 to frag_credit    5.328      1.300      7.077      0.462
+return lane u_slice0 to frag_credit    6.560      0.713      7.470      0.242
+SRAM read u_slice0                     1.080      4.566      5.557      1.598
+list hop u_slice0                      0.741      1.411      5.207      0.484
+SRAM read u_slice1                     1.080      4.566      5.557      1.598
+list hop u_slice1                      0.741      1.411      5.207      0.484
+SRAM read u_slice2                     1.080      4.566      5.557      1.598
+list hop u_slice2                      0.741      1.411      5.207      0.484
+SRAM read u_slice3                     1.080      4.566      5.557      1.598
+list hop u_slice3                      0.741      1.411      5.207      0.484
+scan in from the top to u_slice0       4.117      0.686      5.301      0.240
+scan out u_slice0 to the top           4.425      0.854      5.431      0.292
+scan in from the top to u_slice1       4.239      0.605      5.322      0.212
+scan out u_slice1 to the top           4.433      0.747      5.439      0.244
+scan in from the top to u_slice2       4.251      0.601      5.330      0.205
+scan out u_slice2 to the top           4.420      0.758      5.430      0.252
+scan in from the top to u_slice3       4.338      0.655      5.391      0.226
+scan out u_slice3 to the top           4.279      0.700      5.360      0.226
+output irq                             7.454      0.365      7.862      0.109
 ====================================== ========== ========== ========== ==========
 
-The tightest segments are the list hop (0.75 ns) and the dispatch from the west strip into
-``u_slice0`` (0.78 ns), then the SRAM read (1.02 ns). The fragment and pixel hops between slices
-keep 2.5 to 3.2 ns, and the credit from ``u_slice3`` 2.6 ns. Scan out of ``u_slice1`` has the
-least hold slack at the fast corner (0.102 ns), and scan into ``u_slice3`` 0.131 ns, after the
-top's layout pads the slices' scan inputs (integration notes, Scan test).
-
-Release 1.1 changes no bus. Flat timing of its changed top with the same slices
-(``make eco-checks``) gives the table above with one change, the dispatch from the west strip
-into ``u_slice0`` at 0.775 ns slow setup instead of 0.776, and adds a row for the new output:
-
-====================================== ========== ========== ========== ==========
-segment                                slow setup slow hold  fast setup fast hold
-====================================== ========== ========== ========== ==========
-output irq                             7.032      0.712      7.728      0.220
-====================================== ========== ========== ========== ==========
-
-The row takes its clock reference from every ``axi_clk`` register of the flat design and reads
-about 0.1 ns less than sign-off, which times ``irq`` against its budget (+7.141 ns at the slow
-corner, release 1.1 run).
-
-Release 1.2 fills both levels and changes no wire. Flat timing with sign-off's parasitics of
-the filled levels (``make fill-check-flat-timing``) gives release 1.1's table above, figure
-for figure, since sign-off's extraction leaves the fill out. With every fill shape of both
-levels extracted as grounded metal (``make fill-check-flat-timing-fill``, the working run of
-release 1.2 on 25 December, run record Release 1.2 work), every segment still meets in both
-modes:
-
-====================================== ========== ========== ========== ==========
-segment                                slow setup slow hold  fast setup fast hold
-====================================== ========== ========== ========== ==========
-fragment west strip to u_slice0        0.311      1.029      5.231      0.289
-fragment u_slice0 to u_slice1          2.013      1.158      5.818      0.365
-fragment u_slice1 to u_slice2          2.151      1.032      5.897      0.292
-fragment u_slice2 to u_slice3          2.239      0.927      5.942      0.236
-pixel u_slice0 to u_slice1             2.732      1.697      6.036      0.559
-pixel ready u_slice1 to u_slice0       3.317      1.769      6.320      0.513
-pixel u_slice1 to u_slice2             2.871      1.570      6.116      0.486
-pixel ready u_slice2 to u_slice1       3.191      1.905      6.248      0.592
-pixel u_slice2 to u_slice3             2.958      1.465      6.161      0.430
-pixel ready u_slice3 to u_slice2       3.087      1.994      6.191      0.638
-pixel u_slice3 to east strip           4.364      0.946      6.741      0.339
-pixel ready east strip to u_slice3     4.184      1.109      6.636      0.290
-return lane u_slice3 to frag_credit    2.273      3.521      5.956      1.284
-return lane u_slice2 to frag_credit    3.725      2.170      6.486      0.789
-return lane u_slice1 to frag_credit    5.300      0.985      7.042      0.370
-return lane u_slice0 to frag_credit    6.667      0.575      7.486      0.201
-SRAM read u_slice0                     0.991      4.539      5.499      1.631
-list hop u_slice0                      0.471      1.160      5.070      0.373
-SRAM read u_slice1                     0.991      4.539      5.499      1.631
-list hop u_slice1                      0.471      1.160      5.070      0.373
-SRAM read u_slice2                     0.991      4.539      5.499      1.631
-list hop u_slice2                      0.471      1.160      5.070      0.373
-SRAM read u_slice3                     0.991      4.539      5.499      1.631
-list hop u_slice3                      0.471      1.160      5.070      0.373
-scan in from the top to u_slice0       4.186      0.641      5.300      0.185
-scan out u_slice0 to the top           4.570      0.635      5.478      0.207
-scan in from the top to u_slice1       3.948      0.735      5.194      0.246
-scan out u_slice1 to the top           4.472      0.441      5.423      0.090
-scan in from the top to u_slice2       4.104      0.640      5.263      0.192
-scan out u_slice2 to the top           4.648      0.441      5.490      0.086
-scan in from the top to u_slice3       4.290      0.504      5.349      0.123
-scan out u_slice3 to the top           4.631      0.448      5.463      0.109
-output irq                             6.922      0.809      7.693      0.254
-====================================== ========== ========== ========== ==========
-
-Grounded fill loads every wire more than floating fill does, and it also delays the clocks,
-so these figures bound the fill's effect rather than give it. The list hop keeps 0.471 ns and
-the dispatch into ``u_slice0`` 0.311 ns of setup, and scan out of ``u_slice2`` 0.086 ns of hold
-at the fast corner, the least of any segment (also the least in mode shift).
+The tightest segments are the list hop (0.74 ns) and the SRAM read (1.08 ns). The dispatch from
+the west strip into ``u_slice0`` keeps 2.35 ns, the fragment and pixel hops between slices 2.8
+to 4.2 ns, and the credit from ``u_slice3`` 2.6 ns. At the fast corner ``irq`` keeps the least
+hold slack (0.109 ns), then scan into ``u_slice2`` (0.205 ns), after the top's layout pads the
+slices' scan inputs (integration notes, Scan test). The row ``irq`` takes its clock reference
+from every ``axi_clk`` register of the flat design. The tables of the releases' layouts are in their run
+records.

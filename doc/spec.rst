@@ -30,15 +30,15 @@ all four positions.
 ======= ============== ============================ ================= ================= ===============
 level   module         instances                    planned size      synthesized       ``cells`` limit
 ======= ============== ============================ ================= ================= ===============
-top     ``sayama_aa``  1                            10,000 cells      3,780 cells       20,000
-slice   ``aa_slice``   4, ``u_slice0`` (west) to    15,000 cells and  41,928 cells and  30,000
+top     ``sayama_aa``  1                            10,000 cells      3,816 cells       20,000
+slice   ``aa_slice``   4, ``u_slice0`` (west) to    15,000 cells and  38,708 cells and  30,000
                        ``u_slice3`` (east)          3 SRAMs           3 SRAMs
 ======= ============== ============================ ================= ================= ===============
 
 The ``cells`` figure in each level's limits is twice the planned size, and the size check
 admits up to 1.5 times that figure (45,000 for the slice). The synthesized counts are those
-of the clean-checkout sign-off run of commit ``5394aa9``, with the throughput change. The
-slice is almost three times its planned size, because the two walk slots, the pending ring
+of the sixth routing run (commit ``4e02cf1``). The
+slice is about two and a half times its planned size, because the two walk slots, the pending ring
 and the 16 sample evaluators at 8.40 ns take 9,127 registers and the throughput change adds
 3,312 more (12,439), and its floorplan is sized from the measured area below.
 

@@ -319,7 +319,7 @@ sayama_aa  +0.876 / +0.094 (slow)      +0.083 / +0.084 (fast)
 The top's +0.094 ns with the fill grounded is the reset budget from ``rst_n`` into
 ``u_slice3``, timed through release 1.2's slice views; the earlier run above, through release
 1.1's views, gave +0.524 ns. Flat timing with the grounded fill of both levels met every
-segment (bus plan, section Slack per segment), and with sign-off's parasitics it equals
+segment (section Flat timing with the fill grounded), and with sign-off's parasitics it equals
 release 1.1's.
 
 The changed top's part of ``make fill`` (``b69a755``), with its checks in three groups beside
@@ -353,3 +353,56 @@ What failed or was not run
   own timing with it runs at all three corners in both modes.
 - The input paths of the views are compared with the netlist's timing only; sign-off reports
   no input paths on their own.
+
+Flat timing with the fill grounded
+==================================
+
+Release 1.2 fills both levels and changes no wire. Flat timing with sign-off's parasitics of
+the filled levels (``make fill-check-flat-timing``) gives release 1.1's table (run record Release 1.1), figure
+for figure, since sign-off's extraction leaves the fill out. With every fill shape of both
+levels extracted as grounded metal (``make fill-check-flat-timing-fill``, the working run of
+release 1.2 on 25 December, run record Release 1.2 work), every segment still meets in both
+modes:
+
+====================================== ========== ========== ========== ==========
+segment                                slow setup slow hold  fast setup fast hold
+====================================== ========== ========== ========== ==========
+fragment west strip to u_slice0        0.311      1.029      5.231      0.289
+fragment u_slice0 to u_slice1          2.013      1.158      5.818      0.365
+fragment u_slice1 to u_slice2          2.151      1.032      5.897      0.292
+fragment u_slice2 to u_slice3          2.239      0.927      5.942      0.236
+pixel u_slice0 to u_slice1             2.732      1.697      6.036      0.559
+pixel ready u_slice1 to u_slice0       3.317      1.769      6.320      0.513
+pixel u_slice1 to u_slice2             2.871      1.570      6.116      0.486
+pixel ready u_slice2 to u_slice1       3.191      1.905      6.248      0.592
+pixel u_slice2 to u_slice3             2.958      1.465      6.161      0.430
+pixel ready u_slice3 to u_slice2       3.087      1.994      6.191      0.638
+pixel u_slice3 to east strip           4.364      0.946      6.741      0.339
+pixel ready east strip to u_slice3     4.184      1.109      6.636      0.290
+return lane u_slice3 to frag_credit    2.273      3.521      5.956      1.284
+return lane u_slice2 to frag_credit    3.725      2.170      6.486      0.789
+return lane u_slice1 to frag_credit    5.300      0.985      7.042      0.370
+return lane u_slice0 to frag_credit    6.667      0.575      7.486      0.201
+SRAM read u_slice0                     0.991      4.539      5.499      1.631
+list hop u_slice0                      0.471      1.160      5.070      0.373
+SRAM read u_slice1                     0.991      4.539      5.499      1.631
+list hop u_slice1                      0.471      1.160      5.070      0.373
+SRAM read u_slice2                     0.991      4.539      5.499      1.631
+list hop u_slice2                      0.471      1.160      5.070      0.373
+SRAM read u_slice3                     0.991      4.539      5.499      1.631
+list hop u_slice3                      0.471      1.160      5.070      0.373
+scan in from the top to u_slice0       4.186      0.641      5.300      0.185
+scan out u_slice0 to the top           4.570      0.635      5.478      0.207
+scan in from the top to u_slice1       3.948      0.735      5.194      0.246
+scan out u_slice1 to the top           4.472      0.441      5.423      0.090
+scan in from the top to u_slice2       4.104      0.640      5.263      0.192
+scan out u_slice2 to the top           4.648      0.441      5.490      0.086
+scan in from the top to u_slice3       4.290      0.504      5.349      0.123
+scan out u_slice3 to the top           4.631      0.448      5.463      0.109
+output irq                             6.922      0.809      7.693      0.254
+====================================== ========== ========== ========== ==========
+
+Grounded fill loads every wire more than floating fill does, and it also delays the clocks,
+so these figures bound the fill's effect rather than give it. The list hop keeps 0.471 ns and
+the dispatch into ``u_slice0`` 0.311 ns of setup, and scan out of ``u_slice2`` 0.086 ns of hold
+at the fast corner, the least of any segment (also the least in mode shift).
