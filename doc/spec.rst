@@ -934,14 +934,18 @@ pool            pool exhaustion with empty lists waiting, full-cover overdraw fo
                 by partial fragments, two insertions on a nearly full pool
 protocol        each protocol error with its credit returned, a lost ``last``, realign,
                 60 refunded drops against the own credits of each slice with 31 of them
-                outstanding, then normal traffic
+                outstanding, then normal traffic, and fragments sent during the head
+                initialization after a core reset (dropped, counted, not refunded)
 ecc             single and double errors injected in head pointers, next pointers and
                 masks through the SRAM wrapper's fault model, single errors at every
                 code position of the head and both pool words, damaged heads read in
                 every insertion context and by resolve, an uncorrectable head with the
                 pool full, damaged heads read ahead of issue, and writes and clears
                 across the whole register map
-axi             every register, clears against increments, saturation
+axi             every register, clears against increments, saturation, and requests
+                that meet at the port: a write while a read waits for ``rready``, a
+                write while a response waits for ``bready``, a read and a write in one
+                cycle
 reset_core      ``rst_n`` alone at its minimum length, mid-traffic, with every pixel
                 station full, in each cycle of an AXI transfer, with an access in the
                 first cycle after release

@@ -534,6 +534,9 @@ module sayama_aa_tb;
         if (item.override_slice == -2)
           item.data.slice = 2'(free_slices.size() > 0 ? free_slices[0] : 0);
         if (item_ready(item, int'(item.data.slice), -1)) begin
+          // A raw fragment without a credit spends none, as the dispatcher returns none for it
+          if (item.no_credit)
+            credits[item.data.slice]++;
           send_fragment(item.data);
           void'(raw_queue.pop_front());
           sent = 1;
@@ -682,6 +685,9 @@ module sayama_aa_tb;
     longint      response_cycle;
   } axi_result_t;
 
+  // Set while two requests that meet are driven at the pins below
+  bit           meeting_active = 1'b0;
+
   axi_request_t axi_queue [$];
   axi_result_t  axi_results [int];
   int           axi_issued = 0;
@@ -720,7 +726,7 @@ module sayama_aa_tb;
         axi_completed++;
         axi_active = 0;
       end
-    end else begin
+    end else if (!meeting_active) begin
       if (!axi_active && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) && !axi_quiet)
         fail($sformatf("AXI response (bvalid %b rvalid %b) with no transaction outstanding", s_axi_bvalid, s_axi_rvalid));
 
@@ -856,6 +862,211 @@ module sayama_aa_tb;
       fail($sformatf("AXI write of 0x%03h answered %b, not OKAY", address, result.resp));
     if (!result.aborted && !irq_exact)
       interrupt.write(address, data, strobe);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Two requests that meet at the register port
+  // The second is presented together with the first, or as soon as the first's response is out, and
+  // keeps its valids high until they are taken, as an AXI4-Lite master may. The slave takes one
+  // transaction at a time, so nothing of the second may be taken while the first is outstanding.
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          answer_delay;
+    int          present_edge;
+    int          address_edge;
+    int          data_edge;
+    int          response_edge;
+    int          answer_edge;
+    logic [31:0] read_data;
+    logic [1:0]  resp;
+  } meeting_request_t;
+
+  meeting_request_t meeting [2];
+  bit               meeting_together = 1'b0;
+  int               meeting_edges = 0;
+  string            meeting_label = "";
+
+  function automatic string meeting_name(int n);
+    string order = "first";
+    string kind = "read of";
+    if (n != 0)
+      order = "second";
+    if (meeting[n].write)
+      kind = "write to";
+    return $sformatf("%s %s 0x%03h", order, kind, meeting[n].address);
+  endfunction
+
+  // Oldest presented request of one kind that still needs a stage: 0 address, 1 data, 2 response
+  function automatic int meeting_owner(bit write, int stage);
+    for (int n = 0; n < 2; n++) begin
+      if (meeting[n].present_edge < 0 || meeting[n].answer_edge >= 0 || meeting[n].write != write)
+        continue;
+      if (stage == 0 && meeting[n].address_edge < 0)
+        return n;
+      if (stage == 1 && meeting[n].data_edge < 0)
+        return n;
+      if (stage == 2 && meeting[n].address_edge >= 0 && (!write || meeting[n].data_edge >= 0))
+        return n;
+    end
+    return -1;
+  endfunction
+
+  function automatic void meeting_present(int n);
+    meeting[n].present_edge = meeting_edges;
+    if (meeting[n].write) begin
+      s_axi_awaddr <= meeting[n].address;
+      s_axi_wdata <= meeting[n].data;
+      s_axi_wstrb <= meeting[n].strobe;
+      s_axi_awvalid <= 1'b1;
+      s_axi_wvalid <= 1'b1;
+    end else begin
+      s_axi_araddr <= meeting[n].address;
+      s_axi_arvalid <= 1'b1;
+    end
+  endfunction
+
+  // Judge a handshake of one request against the other
+  function automatic void meeting_taken(int n, string what);
+    int other = 1 - n;
+    if (n < 0) begin
+      fail($sformatf("%s: %s taken with no request presented for it", meeting_label, what));
+      return;
+    end
+    if ((meeting[other].address_edge >= 0 || meeting[other].data_edge >= 0) && meeting[other].answer_edge < 0)
+      fail($sformatf("%s: %s of the %s taken at axi_clk edge %0d while the %s was outstanding", meeting_label, what,
+                     meeting_name(n), meeting_edges, meeting_name(other)));
+  endfunction
+
+  always @(posedge axi_clk) begin : meeting_master
+    if (meeting_active) begin
+      int n;
+      meeting_edges++;
+
+      // Responses
+      if (s_axi_bvalid === 1'b1) begin
+        n = meeting_owner(1, 2);
+        if (n < 0) begin
+          fail($sformatf("%s: BVALID with no write taken", meeting_label));
+        end else begin
+          if (meeting[n].response_edge < 0)
+            meeting[n].response_edge = meeting_edges;
+          if (s_axi_bready) begin
+            meeting[n].answer_edge = meeting_edges;
+            meeting[n].resp = s_axi_bresp;
+            s_axi_bready <= 1'b0;
+          end
+        end
+      end
+      if (s_axi_rvalid === 1'b1) begin
+        n = meeting_owner(0, 2);
+        if (n < 0) begin
+          fail($sformatf("%s: RVALID with no read taken", meeting_label));
+        end else begin
+          if (meeting[n].response_edge < 0)
+            meeting[n].response_edge = meeting_edges;
+          if (s_axi_rready) begin
+            meeting[n].answer_edge = meeting_edges;
+            meeting[n].resp = s_axi_rresp;
+            meeting[n].read_data = s_axi_rdata;
+            s_axi_rready <= 1'b0;
+          end
+        end
+      end
+
+      // Address and data handshakes. Taken pins change at once, so the slave must use what it held.
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        n = meeting_owner(1, 0);
+        meeting_taken(n, "address");
+        if (n >= 0)
+          meeting[n].address_edge = meeting_edges;
+        s_axi_awvalid <= 1'b0;
+        s_axi_awaddr <= ~s_axi_awaddr;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        n = meeting_owner(1, 1);
+        meeting_taken(n, "data");
+        if (n >= 0)
+          meeting[n].data_edge = meeting_edges;
+        s_axi_wvalid <= 1'b0;
+        s_axi_wdata <= ~s_axi_wdata;
+        s_axi_wstrb <= ~s_axi_wstrb;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        n = meeting_owner(0, 0);
+        meeting_taken(n, "address");
+        if (n >= 0)
+          meeting[n].address_edge = meeting_edges;
+        s_axi_arvalid <= 1'b0;
+      end
+
+      // Present the first at once, the second with it or once the first's response is out
+      if (meeting[0].present_edge < 0)
+        meeting_present(0);
+      if (meeting[1].present_edge < 0 && (meeting_together || meeting[0].response_edge >= 0))
+        meeting_present(1);
+
+      // Take each response after its delay
+      n = meeting_owner(1, 2);
+      if (n >= 0 && meeting[n].response_edge >= 0 && meeting_edges - meeting[n].response_edge >= meeting[n].answer_delay)
+        s_axi_bready <= 1'b1;
+      n = meeting_owner(0, 2);
+      if (n >= 0 && meeting[n].response_edge >= 0 && meeting_edges - meeting[n].response_edge >= meeting[n].answer_delay)
+        s_axi_rready <= 1'b1;
+    end
+  end
+
+  // Run two requests that meet, and book the writes into the interrupt model in the order answered
+  task automatic meeting_requests(string label, meeting_request_t first, meeting_request_t second, bit together);
+    while (axi_active || axi_queue.size() > 0)
+      @(posedge clk);
+    meeting_label = label;
+    meeting[0] = first;
+    meeting[1] = second;
+    foreach (meeting[n]) begin
+      meeting[n].present_edge = -1;
+      meeting[n].address_edge = -1;
+      meeting[n].data_edge = -1;
+      meeting[n].response_edge = -1;
+      meeting[n].answer_edge = -1;
+    end
+    meeting_together = together;
+    meeting_edges = 0;
+    @(posedge clk);
+    #1;
+    meeting_active = 1'b1;
+    while ((meeting[0].answer_edge < 0 || meeting[1].answer_edge < 0) && meeting_edges < 200)
+      @(posedge clk);
+
+    // Give up on a request that is not answered, and leave the pins idle
+    foreach (meeting[n]) begin
+      if (meeting[n].answer_edge < 0)
+        fail($sformatf("%s: %s not answered after %0d axi_clk edges (presented at edge %0d, address taken at %0d, data at %0d, response at %0d)",
+                       label, meeting_name(n), meeting_edges, meeting[n].present_edge, meeting[n].address_edge,
+                       meeting[n].data_edge, meeting[n].response_edge));
+      else if (meeting[n].resp !== 2'b00)
+        fail($sformatf("%s: %s answered %b, not OKAY", label, meeting_name(n), meeting[n].resp));
+    end
+    @(posedge axi_clk);
+    #1;
+    meeting_active = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    wait_cycles(4);
+
+    for (int n = 0; n < 2; n++) begin
+      int k = (meeting[0].answer_edge <= meeting[1].answer_edge) ? n : 1 - n;
+      if (meeting[k].write && meeting[k].answer_edge >= 0)
+        interrupt.write(meeting[k].address, meeting[k].data, meeting[k].strobe);
+    end
+    $display("[%0d] %s: %s taken at axi_clk edge %0d and answered at %0d, %s taken at %0d and answered at %0d", cycle,
+             label, meeting_name(0), meeting[0].address_edge, meeting[0].answer_edge, meeting_name(1),
+             meeting[1].address_edge, meeting[1].answer_edge);
   endtask
 
   function automatic logic [31:0] expected_register(int address);
@@ -2013,6 +2224,7 @@ module sayama_aa_tb;
     for (int k = 0; k < 4; k++)
       owed_credit_burst(k);
     normal_traffic("after the owed credits");
+    fragments_during_initialization();
   endtask
 
   // Fragment without a credit on one slice. The tile before it still resolves on that slice, so the
@@ -2066,6 +2278,65 @@ module sayama_aa_tb;
       fail($sformatf("%s: slice %0d returned %0d credits for %0d delivered fragments", label, slice,
                      credit_pulses[slice] - pulses, delivered));
     check_registers(label);
+  endtask
+
+  // Fragments sent in the head initialization after a core reset. The dispatcher has no credit for any
+  // slice, so each is dropped and counted and none is refunded. Short tiles then start on all four slices
+  // as the credits arrive, so every slice takes a first fragment and its followers into its FIFO while it
+  // still grants its credits.
+  task automatic fragments_during_initialization();
+    tile_plan plans [4];
+    int pulses [4];
+    $display("[%0d] fragments in the head initialization, then tiles on every slice as the credits arrive", cycle);
+    pulse_resets(1, 0, 8, 0);
+    pulses = credit_pulses;
+    wait_cycles(16);
+    for (int k = 0; k < 4; k++) begin
+      frag_item follower = raw_item(raw_fragment(13'(6400 + k), k, 0, 0));
+      frag_item opener = raw_item(raw_fragment(13'(6410 + k), k, 1, 0));
+      follower.no_credit = 1;
+      opener.no_credit = 1;
+      raw_queue.push_back(follower);
+      raw_queue.push_back(opener);
+    end
+    count_protocol(8);
+    foreach (plans[k]) begin
+      plans[k] = short_plan($sformatf("tile started as the credits arrive %0d", k), 4);
+      queue_plan(plans[k]);
+    end
+    while (raw_queue.size() > 0)
+      @(posedge clk);
+    if (cycle - core_release_cycle >= 256)
+      fail($sformatf("bench: fragments of the head initialization sent %0d cycles after the release", cycle - core_release_cycle));
+
+    // Note how many credits each slice had granted when the last fragment of its tile was sent. Below 20 the
+    // tile is in the FIFO before the slice has sent all 32, because the credit loop takes at most 11 cycles.
+    begin
+      int granted [4] = '{default: -1};
+      while ((granted[0] < 0 || granted[1] < 0 || granted[2] < 0 || granted[3] < 0) && cycle - core_release_cycle < 1000) begin
+        @(posedge clk);
+        foreach (plans[k])
+          if (granted[k] < 0 && plans[k].sent == plans[k].items.size())
+            granted[k] = credit_pulses[k] - pulses[k];
+      end
+      $display("[%0d] tiles after the reset sent with %0d, %0d, %0d and %0d credits granted", cycle, granted[0],
+               granted[1], granted[2], granted[3]);
+      foreach (granted[k])
+        if (granted[k] < 0 || granted[k] >= 20)
+          fail($sformatf("bench: tile on slice %0d sent with %0d of its first credits granted", k, granted[k]));
+    end
+    wait_idle("fragments in the head initialization", 5000);
+
+    // Check that each slice granted its 32 credits and one for each fragment of its tile, and none for the drops
+    foreach (plans[k]) begin
+      if (plans[k].slice != k)
+        fail($sformatf("bench: tile %0d after the reset opened on slice %0d", k, plans[k].slice));
+      if (credit_pulses[k] - pulses[k] != CREDITS + plans[k].items.size())
+        fail($sformatf("fragments in the head initialization: slice %0d returned %0d credits after the reset, not %0d",
+                       k, credit_pulses[k] - pulses[k], CREDITS + plans[k].items.size()));
+    end
+    check_registers("fragments in the head initialization");
+    normal_traffic("after the fragments in the head initialization");
   endtask
 
   task automatic wait_sent(tile_plan plan);
@@ -2628,6 +2899,47 @@ module sayama_aa_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Requests that meet at the register port: a write behind a read held by RREADY, a write behind a
+  // response held by BREADY, and a read and a write presented together. A read returns the counter as it
+  // was when its address was taken, before or after the clear.
+  task automatic meeting_cases();
+    meeting_request_t read_counter = '{write: 0, address: 12'h030, answer_delay: 6, default: 0};
+    meeting_request_t clear_counter = '{write: 1, address: 12'h030, data: 32'h0, strobe: 4'b0011, answer_delay: 6,
+                                        default: 0};
+    meeting_request_t enable_write = '{write: 1, address: 12'h038, data: 32'(UNCORRECTABLE), strobe: 4'b0001,
+                                       answer_delay: 0, default: 0};
+    logic [31:0] due;
+
+    // Write behind a read held by RREADY
+    make_protocol_errors(3);
+    due = 32'(expected_protocol);
+    meeting_requests("write behind a read held by RREADY", read_counter, clear_counter, 0);
+    if (meeting[0].read_data !== due)
+      fail($sformatf("write behind a read held by RREADY: read returned %h where %h was due", meeting[0].read_data, due));
+    expected_protocol = 0;
+    check_registers("write behind a read held by RREADY");
+
+    // Write behind a write whose response is held by BREADY
+    make_protocol_errors(2);
+    meeting_requests("write behind a response held by BREADY", clear_counter, enable_write, 0);
+    expected_protocol = 0;
+    check_registers("write behind a response held by BREADY");
+
+    // Read and write presented in one cycle, in either order
+    make_protocol_errors(4);
+    due = 32'(expected_protocol);
+    meeting_requests("read and write presented together", read_counter, clear_counter, 1);
+    if (meeting[1].answer_edge >= 0 && meeting[0].address_edge > meeting[1].answer_edge)
+      due = 32'd0;
+    if (meeting[0].read_data !== due)
+      fail($sformatf("read and write presented together: read taken at axi_clk edge %0d, write answered at %0d, read returned %h where %h was due",
+                     meeting[0].address_edge, meeting[1].answer_edge, meeting[0].read_data, due));
+    expected_protocol = 0;
+    check_registers("read and write presented together");
+    axi_write(12'h038, 32'h5, 4'b0001);
+  endtask
+
+  // ------------------------------------------------------------------
   // Register port
   task automatic test_axi();
     logic [31:0] value;
@@ -2674,6 +2986,7 @@ module sayama_aa_tb;
     axi_read(12'h030, value, 3);
     if (value !== 32'd4)
       fail($sformatf("read held by RREADY returned %h", value));
+    meeting_cases();
 
     // Saturate the protocol counter
     for (int k = 0; k < 65540; k++)
