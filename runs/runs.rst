@@ -57,6 +57,16 @@ fill 2 (recorded)     aa_slice    fill,          +0.113   0       +0.052   0    
 fill 2 (recorded)     sayama_aa   fill,          +0.876   0       +0.083   0         0     117,279     fill_stage.rst
                                   sign-off,
                                   recorded
+synthesis 6           aa_slice    synthesis      -1.142   -690.0  --       --        --    866,710     sixth_routing.rst
+synthesis 6           sayama_aa   synthesis      +2.392   0       --       --        --    76,933      sixth_routing.rst
+routing 6 (recorded)  aa_slice    sign-off,      +0.229   0       +0.073   0         0     1,173,715   sixth_routing.rst
+                                  recorded
+routing 6 (recorded)  sayama_aa   sign-off,      +1.520   0       +0.079   0         0     115,503     sixth_routing.rst
+                                  recorded
+release bars 6        aa_slice    sign-off,      +0.229   0       +0.073   0         0     1,173,715   sixth_routing.rst
+                                  release
+release bars 6        sayama_aa   sign-off,      +1.520   0       +0.079   0         0     115,503     sixth_routing.rst
+                                  release
 ===================== =========== ============== ======== ======= ======== ========= ===== =========== ============================
 
 The pictures in ``runs/pictures`` and ``doc/layout.png`` are generated: the flow draws each
